@@ -1,0 +1,678 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and ordering of the aging engine
+.. ---------------------------------------------------------------------------
+
+==================================
+Odiham-AGE Interface Specification
+==================================
+
+1. Design
+=========
+
+Odiham-AGE ages the MAC table of an eight-pipe switch. The top level
+``age_engine`` holds a sweep sequencer and eight identical partitions
+``u_partition0`` to ``u_partition7`` of the module ``age_partition``. Partition
+p keeps the hit bitmap of pipe p for all 65,536 entries and the 4-bit age of
+the 8,192 entries that it owns. The sequencer reads one 64-entry word from all
+eight partitions every cycle, ORs the eight bitmap words, and sends the result
+to the owner, which updates the ages and returns the entries that expired. The
+top turns expiries into deletes, which are offered to the learn engine on the
+notify port and broadcast to every pipe. Learns and refreshes from the learn
+engine are applied in order with the sweep.
+
+This document gives what is seen at the ports and registers of both levels.
+The design behind it, with its floorplan, clocking and budgets, is described in
+the Odiham-AGE Plan.
+
+1.1 Timing conventions
+----------------------
+
+Edge En is the rising edge of ``clk`` that starts cycle Cn. A signal
+registered at En is loaded by its flop at En and holds its value during Cn. A
+signal sampled at En is the value that a flop captures at En, which is the
+value driven during C(n-1). Every latency in this document is counted in
+``clk`` cycles, except on the ring, where it is counted in ``clk_ring`` cycles.
+
+The sweep of a word is described by the edges E0 to E8. The sequencer
+registers the word at E0 and drives it during C0, so every partition samples
+it at E1.
+
+1.2 Entry index
+---------------
+
+An entry is named by a 16-bit index e[15:0]. Its fields are listed below.
+
+============  =========  =================================================
+Field         Bits       Use
+============  =========  =================================================
+bit           e[5:0]     bit of the 64-bit bitmap word, and 4-bit field of
+                         the 256-bit age word
+word          e[15:6]    sweep word, 0 to 1023
+bank          e[8:6]     bitmap bank in every partition, and owner
+                         partition of the age
+bitmap row    e[15:9]    row of the bank
+age macro     e[9]       age macro of the owner
+age row       e[15:10]   row of that age macro
+============  =========  =================================================
+
+Word w therefore lies in bank w[2:0] at bitmap row w[9:3] of every partition,
+and its ages lie in partition w[2:0], age macro w[3], age row w[9:4]. One age
+row holds exactly one word.
+
+1.3 Aging function
+------------------
+
+An age of 0 means that the entry is not in the table. Ages 1 to 15 are live.
+FULL is the value of the owner's FULL_AGE register (15 after a ring reset).
+Each operation on the age x of entry e is defined below.
+
+============  ==================================================================
+Operation     New age
+============  ==================================================================
+learn         FULL
+refresh       FULL if x is not 0, else 0
+sweep         0 if x is 0, FULL if the entry was hit, else x - 1
+============  ==================================================================
+
+The sweep reports entry e as expired when x is 1 and the entry was not hit.
+An entry counts as hit in a sweep when the OR of the eight partitions'
+bitmap words has its bit set. A hit on an entry of age 0 changes nothing,
+although its bitmap bit is set until the next clearing read of its row.
+
+Every word is swept once per pass, in the order 0, 1, 2 up to 1023, after
+which the order wraps to 0. Every expiry that the learn filter does not
+cancel (section 6.2) becomes exactly one delete. A delete is offered on the
+notify port and broadcast to all eight pipes when the notify port transfers
+it.
+
+2. Top level ``age_engine``
+===========================
+
+2.1 Ports
+---------
+
+The ports of ``age_engine`` are listed below. Pipe k is 0 to 7. Every port
+is sampled or driven on the clock named in the table. The port timing budgets
+are given in the Odiham-AGE Integration Notes.
+
+=======================  ====  =====  ==========  ========  =====================================
+Port                     Dir   Width  Edge        Clock     Function
+=======================  ====  =====  ==========  ========  =====================================
+clk                      in    1      west                  main clock, 1.125 GHz
+clk_ring                 in    1      west                  ring clock, 200 MHz, asynchronous
+rst_n                    in    1      west        async     main reset, active low
+rst_ring_n               in    1      west        async     ring reset, active low
+pipe<k>_hit_valid        in    4      north,      clk       one bit per hit lane
+                                      south
+pipe<k>_hit_index        in    64     north,      clk       lane j is bits [16j+15:16j]
+                                      south
+pipe<k>_del_valid        out   1      north,      clk       delete to pipe k
+                                      south
+pipe<k>_del_index        out   16     north,      clk       index of the deleted entry
+                                      south
+learn_valid              in    1      west        clk       learn command offered
+learn_ready              out   1      west        clk       learn command can be taken
+learn_refresh            in    1      west        clk       0 learn, 1 refresh
+learn_index              in    16     west        clk       entry to learn or refresh
+notify_valid             out   1      west        clk       delete offered
+notify_ready             in    1      west        clk       learn engine takes the delete
+notify_index             out   16     west        clk       index of the deleted entry
+ring_in_valid            in    1      west        clk_ring  ring word valid
+ring_in_data             in    16     west        clk_ring  ring word
+ring_out_valid           out   1      west        clk_ring  ring word valid
+ring_out_data            out   16     west        clk_ring  ring word
+scan_en                  in    1      west                  scan shift enable
+test_mode                in    1      west                  test mode
+scan_in                  in    10     west                  scan chain inputs
+scan_out                 out   10     west                  scan chain outputs
+=======================  ====  =====  ==========  ========  =====================================
+
+Pipes 0 to 3 connect on the north edge and pipes 4 to 7 on the south edge.
+The ports ``pipe<k>_hit_*`` go straight to the ``hit_*`` ports of
+``u_partition<k>``, and ``pipe<k>_del_*`` come straight from its ``del_*``
+ports. The top adds no logic on them, so their behaviour is that of the
+partition (sections 3.3 and 3.6).
+
+2.2 Learn port
+--------------
+
+A command is accepted at an edge where learn_valid and learn_ready are both
+high. The index and the kind are sampled at that edge. learn_ready is high
+when the top's learn FIFO (4 entries) is not full and the engine is neither
+in reset nor initializing (section 5.1). It depends only on registered state,
+so it never depends on learn_valid in the same cycle.
+
+Accepted commands are applied in the order in which they were accepted. A
+command accepted at edge A into an empty FIFO, whose owner partition e[8:6]
+holds a credit, is driven to that partition during C(A+1) and sampled by it
+at A+2. Each partition grants the top 4 credits after a main reset, so up to
+four commands can be outstanding at one partition. A command whose partition
+has no credit waits at the head of the FIFO and holds back every command
+behind it.
+
+2.3 Notify port
+---------------
+
+A delete is loaded into the notify register, and notify_valid is high from
+the edge that loads it until the edge at which notify_valid and notify_ready
+are both high, which is the transfer edge T. notify_index stays constant over
+that time. A loaded delete is never withdrawn, except by a main reset. A new
+delete can be loaded at the transfer edge, so one delete per cycle is
+transferred while notify_ready stays high.
+
+Deletes are offered in sweep order. Deletes from one word are offered in
+ascending order of e[5:0]. The first delete of a word is loaded at E10 when
+the delete queue is empty and the notify register is empty during C9 or
+transfers at E10. Otherwise it follows the deletes ahead of it.
+
+At the transfer edge T the top registers the delete for broadcast. Every
+partition samples it at T+1 and registers it on ``del_*`` at T+2, so every
+``pipe<k>_del_valid`` is high during C(T+2) only, with
+``pipe<k>_del_index`` equal to notify_index as transferred. The pipes sample
+it at T+3.
+
+2.4 Sweep pass
+--------------
+
+After a main reset the sequencer issues word 0 at the first edge at which
+learn_ready is sampled high (section 5.1). It then issues one word per cycle
+while CONTROL.sweep_enable is 1 and the number of free entries of the
+16-entry delete queue is at least the number of words in flight plus one. A
+word is in flight from its issue at E0 until the sequencer registers its
+expiry mask at E8. Only a non-zero mask takes an entry of the delete
+queue. An entry is freed in the cycle in which its last
+delete is loaded into the notify register. When the sequencer stalls it keeps
+the next word number, so no word is skipped.
+
+A pass lasts from the issue of word 0 to the next issue of word 0. It is
+exactly 1,024 cycles when the sequencer never stalls. This length is read
+from the LAST_PASS register (section 4.3).
+
+3. Partition ``age_partition``
+==============================
+
+3.1 Ports
+---------
+
+The ports of ``age_partition`` are listed below. The outer edge faces the
+pipe and the inner edge faces the spine. Every input and output is registered
+inside the partition.
+
+==============  ====  =====  =====  ========  ==========================================
+Port            Dir   Width  Side   Clock     Function
+==============  ====  =====  =====  ========  ==========================================
+clk             in    1      inner            main clock
+clk_ring        in    1      inner            ring clock
+rst_n           in    1      inner  async     main reset, active low
+rst_ring_n      in    1      inner  async     ring reset, active low
+hit_valid       in    4      outer  clk       one bit per hit lane
+hit_index       in    64     outer  clk       lane j is bits [16j+15:16j]
+del_valid       out   1      outer  clk       delete to the pipe
+del_index       out   16     outer  clk       index of the deleted entry
+sweep_valid     in    1      inner  clk       sweep command
+sweep_code      in    2      inner  clk       0 idle, 1 read and clear,
+                                              2 read without clear, 3 reserved
+sweep_word      in    10     inner  clk       word w
+sweep_owner     in    1      inner  clk       this partition owns w (w[2:0] is its number)
+bitmap_valid    out   1      inner  clk       bitmap word returned
+bitmap_data     out   64     inner  clk       bitmap word of w
+merged_valid    in    1      inner  clk       OR of the eight bitmap words, owner only
+merged_data     in    64     inner  clk       OR of the eight bitmap words
+expiry_valid    out   1      inner  clk       expiry mask of an owned word
+expiry_mask     out   64     inner  clk       bit i set when entry {w, i} expired
+learn_valid     in    1      inner  clk       learn command, owner only
+learn_kind      in    2      inner  clk       0 learn, 1 refresh, 2 spare, 3 reserved
+learn_index     in    16     inner  clk       entry e
+learn_credit    out   1      inner  clk       one pulse per freed learn queue entry
+delete_valid    in    1      inner  clk       broadcast delete from the top
+delete_index    in    16     inner  clk       index of the deleted entry
+ring_in_valid   in    1      inner  clk_ring  ring word valid
+ring_in_data    in    16     inner  clk_ring  ring word
+ring_out_valid  out   1      inner  clk_ring  ring word valid
+ring_out_data   out   16     inner  clk_ring  ring word
+scan_en         in    1      inner            scan shift enable
+test_mode       in    1      inner            test mode
+scan_in         in    9      inner            chains 0 to 7 on clk, chain 8 on clk_ring
+scan_out        out   9      inner            0 in the RTL, stitched after placement
+==============  ====  =====  =====  ========  ==========================================
+
+The parameter HIT_QUEUE_DEPTH sets the number of entries of each bank queue
+(4 to 12, 8 by default). No other parameter changes the ports or the
+function.
+
+3.2 Sweep command
+-----------------
+
+A sweep command is sampled at E1 when sweep_valid is high and sweep_code is 1
+or 2. A command with sweep_code 0 does nothing. Every partition reads row w[9:3]
+of bank w[2:0], and the partition with sweep_owner high also updates the
+ages of w. The port events of one command are listed below.
+
+=====  ===========================  ==============================================
+Edge   Partition port               Event
+=====  ===========================  ==============================================
+E1     sweep_*                      command sampled, learn_* of the same cycle
+                                    sampled with it and ordered after it
+E3     bitmap_valid, bitmap_data    bitmap word registered, in every partition
+E5     merged_valid, merged_data    OR word sampled by the owner (the top drives
+                                    it during C4)
+E7     expiry_valid, expiry_mask    expiry mask registered by the owner
+=====  ===========================  ==============================================
+
+bitmap_valid is high during C3 for every command of code 1 or 2. For code 1
+the bitmap word is the word as stored in the bank, with all 64 bits set if
+the row's overflow flag was set (section 6.5). The row is then cleared
+without losing a hit (section 6.3). Code 2 is a read without clear, whose
+result is given in section 6.6.
+
+The top drives merged_valid high to the owner only, during C4 of every owned
+command of code 1 or 2. For code 1 the owner updates the 64 ages of w by the
+sweep operation of section 1.3, with hit taken from merged_data, and drives
+expiry_valid high during C7 with the expiry mask, even when the mask is 0.
+An expiry bit is set exactly for an entry whose age was 1 before the sweep
+and whose merged bit was 0. In this revision the owner ignores the merged
+word of a code 2 command, makes no age access for it, and returns no expiry.
+
+Sweep commands for one bank must be at least 8 cycles apart. The sequencer
+meets this by issuing words in order.
+
+3.3 Hits
+--------
+
+A hit is reported in lane j when hit_valid[j] is high. Its index is sampled at
+the ingress edge H. The hit is allocated into the queue of bank e[8:6] at H+1
+and is written into the bank by a masked set write at H+2 at the earliest.
+Each bank queue holds HIT_QUEUE_DEPTH entries, each a bitmap row with a
+64-bit mask. A hit to a row already in the queue is ORed into that entry's
+mask. Hits of one cycle to one new row share one entry. Each bank writes at
+most one entry per cycle, and never writes the row that its sweep read
+samples at the same edge.
+
+Which sweep sees a hit depends on how long it waits in the queue. A hit
+sampled at H to an entry of word w is seen by the first clearing read of w
+whose command is sampled at E1 at or after H+2, or by the clearing read of w
+that follows it. No hit is lost unless it is dropped (section 6.5).
+
+3.4 Learns and credits
+----------------------
+
+A learn command is sampled at an edge where learn_valid is high. The
+partition ignores learn_index[8:6], because the top sends a command only to
+its owner. learn_kind 0 is a learn and 1 a refresh, applied as in section 1.3
+to the field learn_index[5:0] of age macro learn_index[9], age row
+learn_index[15:10]. The ordering of a learn against a sweep of the same row
+is given in section 6.1.
+
+Commands wait in a learn queue of 4 entries. An entry leaves the queue when
+its command is written to the age macro or is merged into a sweep's update.
+learn_credit is a registered output that is high for one cycle for every
+entry that leaves, and low during reset and initialization. When two entries leave in one cycle the second pulse
+follows in the next cycle. Every command's credit is returned within 24
+cycles of the edge at which it was sampled. The sender must never have more
+than 4 commands outstanding after a main reset.
+
+3.5 Age updates outside the sweep
+---------------------------------
+
+A learn or refresh of a row that no sweep has open reads the age row and
+writes it back two or more cycles later, on access edges that the sweep does
+not use. The result is the same as if each command were applied at the edge
+at which it was sampled, in that order. Learn and refresh commute, so only
+their order against the sweep can change the outcome.
+
+3.6 Delete relay
+----------------
+
+A delete is sampled from delete_valid and delete_index at edge D1 and
+registered on del_valid and del_index at D1+1. del_valid is high for one cycle
+for each sampled delete. The partition makes no other use of the delete.
+
+4. Register ring
+================
+
+4.1 Frames
+----------
+
+The ring carries 16-bit words, one per ``clk_ring`` cycle, each marked by
+ring_in_valid or ring_out_valid. A frame is a header word followed by a data
+word in the next cycle. Frames may follow each other without a gap. A node
+takes the first valid word after its ring reset as a header, and the valid
+words then alternate between header and data. The header fields are listed
+below.
+
+=======  ========  ===========================================================
+Bits     Field     Meaning
+=======  ========  ===========================================================
+15       response  0 request, 1 response
+14       write     0 read, 1 write
+13       error     set in a response when the access failed
+12:8     hop       number of nodes still to pass before the target
+7:0      address   register address in the target node
+=======  ========  ===========================================================
+
+The data word of a write request holds the value to write. The data word of a
+read request is ignored.
+
+4.2 Nodes
+---------
+
+A word sampled by a node at edge X is driven on the node's ring output
+during C(X+1), so the next node samples it at X+2. The pattern of valid
+words passes unchanged. A request with a hop count other than 0
+leaves with the hop count less one. A request with hop count 0 is executed by
+the node and leaves as a response, with bit 15 set, the write bit and address
+of the request, hop count 0, and the error bit as executed. The data word of
+a response holds the register's value after the access, which is the read
+value or the value now held after a write. The data word of an error
+response is 0. Responses pass every node unchanged.
+
+An access fails, and changes nothing, when the address is unknown, when it
+writes a read-only register, when it writes 0 to FULL_AGE, or when the node's
+main domain is busy (section 5.1) and the address is not STATUS.
+
+The ring enters the top at the west edge and passes the nodes in the order
+below, then leaves at the west edge. A word sampled from ring_in of
+``age_engine`` at edge X is sampled from its ring_out at X+18.
+
+=====  ===========
+Hop    Node
+=====  ===========
+0      top
+1-4    P0, P1, P2, P3
+5-8    P7, P6, P5, P4
+=====  ===========
+
+A request sent with a hop count of 9 or more reaches no node and leaves the
+top as a request, with its hop count reduced by 9.
+
+4.3 Top registers
+-----------------
+
+The registers of the top node are listed below. Counters are 16 bits wide and
+wrap, and a main reset clears them. A ring reset sets CONTROL to its reset
+value. Unused bits read 0 and ignore writes.
+
+=======  =========  ====  =======  ==============================================
+Address  Name       Type  Reset    Contents
+=======  =========  ====  =======  ==============================================
+0x00     STATUS     ro    0x0001   [0] busy (main reset or initialization)
+0x01     CONTROL    rw    0x0001   [0] sweep_enable
+0x02     PASSES     ro    0        passes completed
+0x03     DELETES    ro    0        notify transfers
+0x04     CANCELS    ro    0        deletes cancelled by the learn filter
+0x05     LEARNS     ro    0        learns and refreshes accepted at the learn port
+0x06     LAST_PASS  ro    0        cycles of the last complete pass
+=======  =========  ====  =======  ==============================================
+
+PASSES counts each issue of word 0 after the first one since the main reset,
+and LAST_PASS is loaded at the same edge with the number of cycles since the
+previous issue of word 0. LAST_PASS holds 0xFFFF when the pass took 65,535 cycles or more.
+CANCELS counts one for every entry whose delete is cancelled.
+
+4.4 Partition registers
+-----------------------
+
+The registers of each partition node are listed below. Counters are 16 bits
+wide and wrap, and a main reset clears them. A ring reset sets FULL_AGE to
+15. Unused bits read 0 and ignore writes.
+
+=======  =========  ====  =======  ==============================================
+Address  Name       Type  Reset    Contents
+=======  =========  ====  =======  ==============================================
+0x00     STATUS     ro    0x0001   [0] busy, [1] any row overflow flag set
+0x01     FULL_AGE   rw    15       [3:0] full age, 1 to 15
+0x02     HIT_DROPS  ro    0        hits dropped for want of a queue entry
+0x03     EXPIRED    ro    0        expiry bits set in the owner's expiry masks
+0x04     LEARNS     ro    0        learns and refreshes applied
+=======  =========  ====  =======  ==============================================
+
+HIT_DROPS counts one for every dropped hit lane, so it can grow by up to 4 in
+a cycle. Hits ignored during reset and initialization are not counted.
+LEARNS counts a command when it leaves the learn queue. Summed
+over the partitions, EXPIRED equals DELETES plus CANCELS of the top once no
+delete is left in the top.
+
+4.5 Crossing between the clocks
+-------------------------------
+
+CONTROL and FULL_AGE are held in the ring domain and copied to the main
+domain. The main domain uses a new value no later than two ``clk_ring``
+cycles after the edge that executed the write. A sweep update formed in that
+time can use either value, so a test changes FULL_AGE only when no sweep is
+running or accepts either value for the words swept then.
+
+Counters are kept in the main domain. The ring domain requests a copy of all
+counters of its node without pause, and a read returns the latest copy. A
+read returns a count that the main domain held no more than 12 ``clk_ring``
+cycles before the read was executed.
+
+5. Resets and modes
+===================
+
+Both resets are asserted asynchronously and synchronized in each level by two
+flops in their own clock domain. All logic resets synchronously from the
+synchronizer's output, so a reset acts only while its clock runs. The minimum
+lengths below cover the synchronizer and the edge at which every register
+takes its reset value. Their derivation is given in the Odiham-AGE Plan.
+
+==========  ===================  =================
+Reset       Minimum low time     Clock
+==========  ===================  =================
+rst_n       4 cycles             clk
+rst_ring_n  4 cycles             clk_ring
+==========  ===================  =================
+
+Edge R of a domain is the second edge of its clock at which its reset input
+is sampled high. The synchronized reset is released at R, and logic runs
+normally from the cycle CR.
+
+5.1 Main reset
+--------------
+
+A main reset returns every register of the main domain of both levels to its
+reset value. It empties the learn FIFO, the learn queues, the bank queues,
+the delete queue and the notify register. The overflow flags are cleared and
+the credits return to 4 per partition. After R each partition clears every
+row of every bank and both age macros at the edges R+1 to R+128, and its
+initialization then ends. The top's initialization ends at R+136
+(INIT_CYCLES). Each node's main domain is busy from the reset until its own
+initialization ends, and its STATUS bit 0 shows this through a synchronizer
+in the ring domain. Busy falls there within 3 ``clk_ring`` cycles after the
+initialization ends.
+
+The table is empty after a main reset. The learn engine and the pipes' own
+tables must be cleared with it (Odiham-AGE Integration Notes).
+
+The top's learn_ready is low during the reset and is registered high at
+R+136. The first edge at which learn_ready is sampled high is R+137. Word 0
+is issued at that edge, and a learn can first be accepted there.
+notify_valid is low from the reset until the first delete. A partition
+ignores hits sampled at its edges up to R+128, and does not count them. It
+keeps hits from R+129 on. The synchronizers of the two levels release at the
+same edge, or one cycle apart when rst_n rises close to an edge, so a hit
+sampled from the edge at which learn_ready is first sampled high is always
+kept.
+
+The ring domain keeps its registers through a main reset alone. When a node
+sees busy fall it sends its whole configuration to the main domain again.
+Until that copy arrives, which is no later than 5 ``clk_ring`` cycles after
+the initialization ends, the main domain uses the reset values of CONTROL and
+FULL_AGE. A test that needs the configured values after a main reset waits
+that long before it relies on them.
+
+5.2 Ring reset
+--------------
+
+A ring reset returns every ring register (CONTROL and FULL_AGE included) to
+its reset value and empties each node's word registers. Words sampled from
+the reset until the edge R of the ring domain are dropped, and the first word
+sampled at R+1 is taken as a header. ring_out_valid is low during the reset.
+When the ring reset ends, each node sends its configuration to the main
+domain, which then holds the reset values. The counters of the main domain
+are kept and read correctly after the reset. The main domain's function is
+not interrupted.
+
+5.3 Both resets
+---------------
+
+When both resets are applied, each domain behaves as in sections 5.1 and 5.2.
+The configuration is sent again when the later of the two ends.
+
+5.4 Modes
+---------
+
+The two modes are set by the ports listed below.
+
+=====  =======  =========  ===============================================
+Mode   scan_en  test_mode  Use
+=====  =======  =========  ===============================================
+func   0        0          normal operation
+shift  1        1          scan shift, both clocks at 10 ns
+=====  =======  =========  ===============================================
+
+When test_mode is 1 the synchronized resets are held inactive, so that scan
+shift is not disturbed by reset. scan_out is 0 in the RTL. Chains are
+stitched after placement, and the chain plan is given in the Odiham-AGE Plan.
+
+6. Requests that meet
+=====================
+
+6.1 Learn against a sweep of the same age row
+---------------------------------------------
+
+A learn or refresh of an entry of word w is ordered before the sweep of w when the owner
+samples it before E1 of that sweep, and after the sweep when it is sampled at
+E1 or later, E1 included. The age that the sweep writes back at E7 is the
+result of applying, to the stored age, first every command ordered before
+the sweep that was not yet written, then the sweep, then every command
+sampled at E1 to E6. A command sampled at E7 or later is applied to the value
+written at E7. None of these commands is lost, none is applied twice, and no
+earlier value is written over a later one.
+
+The expiry mask is taken from the age after the commands ordered before the
+sweep. A command ordered after the sweep does not clear an expiry bit. The
+top's learn filter cancels such a delete (section 6.2).
+
+At the top a learn or refresh is ordered against the words by its dispatch
+from the learn FIFO, which the ports do not show. A command accepted while
+its word is in flight can be applied before or after that sweep, and both
+outcomes are correct. Ordered before, a learned entry leaves the sweep at
+FULL or FULL - 1, as it was hit or not. Ordered after, it leaves at FULL.
+
+6.2 Learn against a delete
+--------------------------
+
+A delete of entry e that comes from the sweep of word w is cancelled when a
+learn (not a refresh) of e is accepted at the learn port at an edge before
+the edge that loads the delete into the notify register, and that learn is
+ordered at or after the issue of w. This holds wherever the delete is at the
+time of the learn: in the owner's pipeline, on its way back to the top, in
+the delete queue, or waiting to be loaded. A cancelled delete is counted in
+CANCELS and is neither offered on the notify port nor broadcast.
+
+With FULL_AGE of 2 or more, the outcome at the ports is therefore exact. A
+learn of e accepted at edge A prevents any later load of a delete of e into
+the notify register until e has aged out again, which takes at least
+FULL_AGE - 1 further passes without a hit. With FULL_AGE of 1, a learn ordered
+before the sweep of its word expires at that sweep unless the entry is hit,
+and that delete is not cancelled.
+
+A delete already loaded into the notify register stays there until it
+transfers. A learn of e accepted at or after the edge that loaded it does not
+cancel it and is ordered after it. Seen from the learn engine, a delete of e
+that notify_valid first presents in the cycle after its learn of e was
+accepted, or earlier, precedes that learn.
+
+A refresh cancels nothing, because the age that it finds is 0 and stays 0.
+
+6.3 Hit against a clear of the same bitmap row
+----------------------------------------------
+
+For a code 1 command of word w sampled at E1, the bank's row is read at E2
+and cleared at E3. The clear write stores the OR of the masks that the queue
+held for that row during C2, and those entries are freed at E3. A hit in them
+is therefore seen by the next clearing read of w. A hit that joins the queue
+for that row at E3 or later is kept in a fresh entry and written after the
+clear, and is also seen by the next clearing read. Within the window given
+in section 3.3, a hit is seen by one of two consecutive clearing reads and
+never by both.
+
+6.4 Hits on one bank or one row in one cycle
+--------------------------------------------
+
+All four lanes can hit one bank, or one row, in the same cycle. Hits to a
+row that has an entry are ORed into it. Hits to new rows take free entries in
+ascending lane order, and lanes that hit the same new row share one entry.
+Lanes that hit the same entry give the same result as one hit.
+
+6.5 Queue overflow
+------------------
+
+A hit to a new row that finds no free entry in its bank queue is dropped at
+its allocation edge H+1. The drop is counted in HIT_DROPS and sets the
+overflow flag of its bank and row. There are 1,024 flags in each partition,
+one per bank and row.
+
+A code 1 read of a row whose flag is set during C2 returns all 64 bits set,
+and the flag is cleared at E3. A drop to the same row at E3 wins, and the
+flag stays set for the next read. A drop at allocation edge H+1 is thus seen
+by the first clearing read of its row whose read edge E2 is at or after H+1,
+so no live entry of that word expires in that sweep. The flag affects no
+other row. STATUS bit 1 is set while any flag of the partition is set.
+
+6.6 Read without clear against queued hits
+------------------------------------------
+
+A code 2 command of word w sampled at E1 returns at E3 the OR of these:
+
+* the row as stored in the bank,
+* all 64 bits if the row's overflow flag is set during C2,
+* the masks that the bank queue holds for the row during C2,
+* the hits of the row in the ingress register during C2.
+
+It therefore includes every hit to the row sampled at the ingress at or
+before E2 since the row's last clear, and no hit sampled later. It writes
+nothing into the bank, changes no queue entry and leaves the flag as it is.
+
+6.7 Ring access during a reset
+------------------------------
+
+Words sampled while a node's ring domain is in reset are dropped, and a
+frame whose header was dropped is lost as a whole. A frame whose header is
+sampled at R+1 of the ring domain is served. During a main reset and the
+initialization that follows it, a node answers as section 4.2 gives for a
+busy main domain. An access executed while busy falls in the ring domain
+(section 5.1) can receive either answer.
+
+6.8 Hit against a delete of the same entry
+------------------------------------------
+
+A delete does not touch the bitmap or the ages. A hit on a deleted entry,
+whose age is 0, changes nothing. If the entry is learned again before its
+row is swept, a bitmap bit set before the learn counts as a hit in that
+sweep.
+
+7. Port rules
+=============
+
+The partition carries assertion checkers on its ports. The rules listed
+below hold for every input. A broken rule fires an assertion, so the top
+never breaks one and a testbench must not.
+
+============  ============================================================
+Input         Rule
+============  ============================================================
+sweep_valid   low during reset and initialization
+sweep_code    never 3 while sweep_valid is high
+sweep_word    commands for one bank at least 8 cycles apart
+learn_valid   low during reset and initialization, and never high while
+              the learn queue holds 4 commands
+learn_kind    never 2 (spare) or 3 while learn_valid is high
+merged_valid  sampled high only at E5 of an owned command of code 1 or 2
+all valids    never X after reset
+============  ============================================================
+
+A command that breaks one of these rules is ignored. A learn of kind 2 or 3
+takes no queue entry and returns no credit. While a valid output is low, the
+data output that it qualifies is undefined.
