@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Timing-driven global placement of the top
+# ----------------------------------------------------------------------------
+
+source flow/common/stage.tcl
+set_thread_count $::env(THREADS)
+
+open_stage 3_grid.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# The spine lies between the two rows of partitions, and each column spans
+# the x extent of its north partition.
+set spine_low  0
+set spine_high [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "age_partition"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+        regexp {([0-3])$} [$inst getName] -> column
+        set column_low($column)  [$box xMin]
+        set column_high($column) [$box xMax]
+    }
+}
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set middle_half [expr {round($::env(SPINE_MIDDLE_WIDTH) * $dbu / 2)}]
+
+proc add_region {name low high patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $low $::spine_low $high $::spine_high
+    foreach pattern $patterns {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "region $name: no instance matches $pattern"
+        }
+        puts "Region $name: $count instances of $pattern"
+    }
+}
+
+# Column nodes 1 and 2 stop short of the middle, which holds the sweep core
+foreach column {0 1 2 3} {
+    set low  $column_low($column)
+    set high $column_high($column)
+    if {$column == 1} { set high [expr {$middle - $middle_half}] }
+    if {$column == 2} { set low  [expr {$middle + $middle_half}] }
+    add_region column_node$column $low $high [list [format $::env(COLUMN_NODE_PATTERN) $column]]
+}
+
+add_region spine_middle [expr {$middle - $middle_half}] [expr {$middle + $middle_half}] \
+           $::env(SPINE_MIDDLE_PATTERNS)
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage 4_1_place.odb
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(REPORTS_DIR)/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $::env(REPORTS_DIR)/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.rpt
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 4_2_place.odb
+write_def $::env(RESULTS_DIR)/4_2_place.def
