@@ -336,10 +336,10 @@ for each sampled delete. The partition makes no other use of the delete.
 
 The ring carries 16-bit words, one per ``clk_ring`` cycle, each marked by
 ring_in_valid or ring_out_valid. A frame is a header word followed by a data
-word in the next cycle. Frames may follow each other without a gap. A node
-takes the first valid word after its ring reset as a header, and the valid
-words then alternate between header and data. The header fields are listed
-below.
+word in the next cycle. Frames may follow each other without a gap. A valid
+word is a data word when the word in the cycle before it was a valid header.
+Every other valid word is a header, so a gap restarts the framing. The header
+fields are listed below.
 
 =======  ========  ===========================================================
 Bits     Field     Meaning
@@ -357,15 +357,17 @@ read request is ignored.
 4.2 Nodes
 ---------
 
-A word sampled by a node at edge X is driven on the node's ring output
-during C(X+1), so the next node samples it at X+2. The pattern of valid
-words passes unchanged. A request with a hop count other than 0
+A word sampled by a node at edge X is registered on the node's ring output
+at X+2, so the next node samples it at X+3. The pattern of valid words passes
+unchanged. A request with a hop count other than 0
 leaves with the hop count less one. A request with hop count 0 is executed by
 the node and leaves as a response, with bit 15 set, the write bit and address
 of the request, hop count 0, and the error bit as executed. The data word of
 a response holds the register's value after the access, which is the read
 value or the value now held after a write. The data word of an error
-response is 0. Responses pass every node unchanged.
+response is 0. A request for the node that arrives without its data word is
+answered by an error response header alone, and nothing is executed.
+Responses pass every node unchanged.
 
 An access fails, and changes nothing, when the address is unknown, when it
 writes a read-only register, when it writes 0 to FULL_AGE, or when the node's
@@ -373,7 +375,7 @@ main domain is busy (section 5.1) and the address is not STATUS.
 
 The ring enters the top at the west edge and passes the nodes in the order
 below, then leaves at the west edge. A word sampled from ring_in of
-``age_engine`` at edge X is sampled from its ring_out at X+18.
+``age_engine`` at edge X is registered on its ring_out at X+26.
 
 =====  ===========
 Hop    Node
@@ -437,8 +439,9 @@ delete is left in the top.
 -------------------------------
 
 CONTROL and FULL_AGE are held in the ring domain and copied to the main
-domain. The main domain uses a new value no later than two ``clk_ring``
-cycles after the edge that executed the write. A sweep update formed in that
+domain every second ``clk_ring`` cycle, whether or not they changed. The main
+domain uses a new value no later than three ``clk_ring`` cycles after the
+edge that executed the write. A sweep update formed in that
 time can use either value, so a test changes FULL_AGE only when no sweep is
 running or accepts either value for the words swept then.
 
@@ -463,9 +466,11 @@ rst_n       4 cycles             clk
 rst_ring_n  4 cycles             clk_ring
 ==========  ===================  =================
 
-Edge R of a domain is the second edge of its clock at which its reset input
-is sampled high. The synchronized reset is released at R, and logic runs
-normally from the cycle CR.
+A reset takes effect at the second or third edge of its clock after its
+input falls. Whatever a port accepted before that edge is lost with the
+reset. Edge R of a domain is the second edge of its clock at which its reset
+input is sampled high. The synchronized reset is released at R, and logic
+runs normally from the cycle CR.
 
 5.1 Main reset
 --------------
@@ -494,12 +499,10 @@ same edge, or one cycle apart when rst_n rises close to an edge, so a hit
 sampled from the edge at which learn_ready is first sampled high is always
 kept.
 
-The ring domain keeps its registers through a main reset alone. When a node
-sees busy fall it sends its whole configuration to the main domain again.
-Until that copy arrives, which is no later than 5 ``clk_ring`` cycles after
-the initialization ends, the main domain uses the reset values of CONTROL and
-FULL_AGE. A test that needs the configured values after a main reset waits
-that long before it relies on them.
+The ring domain keeps its registers through a main reset alone. The main
+domain takes its copy of CONTROL and FULL_AGE again within three
+``clk_ring`` cycles after R (section 4.5), long before the initialization
+ends, so the first word is swept with the configured values.
 
 5.2 Ring reset
 --------------
@@ -508,16 +511,17 @@ A ring reset returns every ring register (CONTROL and FULL_AGE included) to
 its reset value and empties each node's word registers. Words sampled from
 the reset until the edge R of the ring domain are dropped, and the first word
 sampled at R+1 is taken as a header. ring_out_valid is low during the reset.
-When the ring reset ends, each node sends its configuration to the main
-domain, which then holds the reset values. The counters of the main domain
+Within three ``clk_ring`` cycles after R the main domain holds the reset
+values of CONTROL and FULL_AGE. The counters of the main domain
 are kept and read correctly after the reset. The main domain's function is
 not interrupted.
 
 5.3 Both resets
 ---------------
 
-When both resets are applied, each domain behaves as in sections 5.1 and 5.2.
-The configuration is sent again when the later of the two ends.
+When both resets are applied, each domain behaves as in sections 5.1 and 5.2,
+and the main domain holds the reset values of the configuration from three
+``clk_ring`` cycles after the later R.
 
 5.4 Modes
 ---------
