@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build targets of the aging engine
+# ----------------------------------------------------------------------------
+
+BUILD_DIR ?= build
+
+.PHONY: all
+all: partition-place
+
+include tools/tools.mk
+include flow/partition/partition.mk
+include flow/top/top.mk

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# picture.tcl
+# Layout picture of a partition checkpoint
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The display controls exist only in the viewer, which runs the view and closes
+set view {
+    gui::set_display_controls "*"                    visible false
+    gui::set_display_controls "Layers/M6"            visible true
+    gui::set_display_controls "Instances/*"          visible true
+    gui::set_display_controls "Misc/Instances/*"     visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Shape Types/Pins"     visible true
+    save_image -width 2400 $::env(PICTURE_PNG)
+}
+gui::show $view false

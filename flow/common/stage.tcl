@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# stage.tcl
+# Loading and saving stage checkpoints
+# ----------------------------------------------------------------------------
+
+proc read_kit {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+}
+
+proc open_stage {checkpoint} {
+    read_kit
+    read_db [file join $::env(RESULTS_DIR) $checkpoint]
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {checkpoint} {
+    write_db [file join $::env(RESULTS_DIR) $checkpoint]
+}
