@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// engine_counters.sv
+// Event counters of the top in the main domain
+// ----------------------------------------------------------------------------
+
+module engine_counters (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        pass_end,
+  input  logic        notify_transfer,
+  input  logic [6:0]  queue_cancels,
+  input  logic        notify_cancel,
+  input  logic        learn_accept,
+  output logic [15:0] passes,
+  output logic [15:0] deletes,
+  output logic [15:0] cancels,
+  output logic [15:0] learns
+);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      passes  <= '0;
+      deletes <= '0;
+      cancels <= '0;
+      learns  <= '0;
+    end else begin
+      passes  <= passes  + 16'(pass_end);
+      deletes <= deletes + 16'(notify_transfer);
+      cancels <= cancels + 16'(queue_cancels) + 16'(notify_cancel);
+      learns  <= learns  + 16'(learn_accept);
+    end
+  end
+
+endmodule
