@@ -1,0 +1,630 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst
+.. Specification, floorplan and clocking of the aging engine
+.. ---------------------------------------------------------------------------
+
+=================
+Odiham-AGE Plan
+=================
+
+1. Design
+=========
+
+Odiham-AGE is the MAC-table aging engine of an eight-pipe switch ASIC, built
+in ASAP7 for 1.125 GHz as two hardened levels. Each pipe reports hits on
+16-bit entry indices. A sweeper visits every 64-entry word of the 64K-entry
+table once a pass, sets hit entries back to full age, decrements the others
+and turns entries that reach zero into deletes. The deletes go to every pipe
+and to the learn engine, whose learns and refreshes are applied in order with
+the sweep. A pass takes 1,024 cycles when deletes do not back up.
+
+The two levels are listed below. Their names, and the names of the clocks,
+modes, resets and port prefixes, are fixed, because the sign-off limits use
+them.
+
+=============  =============  ==================================  =============  =========================================
+Level          Module         Instances                           Planned cells  Macros
+=============  =============  ==================================  =============  =========================================
+partition      age_partition  8, ``u_partition0`` to                23,000         8 fakeregfile_128x64, 2 fakeram7_64x256
+                              ``u_partition7``
+top            age_engine     1                                   13,000 own     the 8 partitions
+=============  =============  ==================================  =============  =========================================
+
+The ports, registers, latencies and the outcome of every collision are
+specified in the Odiham-AGE Interface Specification, which this plan does
+not repeat. This plan gives the design behind them, the floorplan, the
+clocking and the budgets.
+
+2. Entry mapping
+================
+
+The fields of an entry index are given in section 1.2 of the Interface
+Specification. Partition p holds the hit bitmap of pipe p for the whole
+table, one bit per entry, in eight banks of 128 rows of 64 bits. It also owns
+the ages of the 8,192 entries whose bank field is p, as 64 fields of 4 bits
+in each row of two 64 x 256 macros. One bitmap row and one age row each hold
+exactly one sweep word.
+
+Because the sweeper issues words in order, bank b of every partition is read
+once every 8 cycles, each partition owns one word in 8, and each age macro is
+read and written once every 16 cycles. These rates set the access schedule
+of section 6.
+
+3. Units
+========
+
+3.1 Partition
+-------------
+
+The partition contains the units listed below.
+
+=================  ===========================================================
+Unit               Function
+=================  ===========================================================
+hit ingress        registers the four hit lanes at the pipe edge and routes
+                   each hit to the queue of its bank
+bank queue (x8)    HIT_QUEUE_DEPTH entries of a 7-bit row and a 64-bit mask,
+                   merging hits to a queued row, with a drop counter and
+                   128 overflow flags, one per row
+bitmap bank (x8)   ``bitmap_ram`` around fakeregfile_128x64, with masked set
+                   writes from the queue and the sweep's read and clear
+bitmap return      bank select, overflow and queue merge for the two read
+                   codes, and the output register toward the spine
+age unit           two ``age_ram`` around fakeram7_64x256, the sweep's
+                   read-modify-write, the learn queue and the learns'
+                   read-modify-writes, bypasses, and the expiry mask
+delete relay       two registers from the spine edge to the pipe edge
+ring node          partition registers, counter snapshots and the
+                   configuration copy
+reset and init     synchronizers of both domains, and the clearing of every
+                   macro after a main reset
+=================  ===========================================================
+
+HIT_QUEUE_DEPTH is planned at 8 and accepted from 4 to 12. It is set once,
+after the first synthesis, to bring the partition nearest 23,000 cells. The
+outline is then sized from the netlist at that depth, and the workload's drop
+count at that depth is recorded with the synthesis run.
+
+3.2 Top
+-------
+
+The top contains the units listed below, besides the eight partitions.
+
+=================  ===========================================================
+Unit               Function
+=================  ===========================================================
+sweep sequencer    the ordering point, which issues one word a cycle, merges
+                   learns and refreshes into the command stream, keeps the
+                   partitions' credits and measures the pass
+column node (x4)   spine register under each column, holding the OR of the
+                   north and south partitions' bitmap words
+merge              OR of the four column registers, driven to every partition
+delete queue       16 entries of word and 64-bit mask, emptied one delete a
+                   cycle by find-first-set
+learn filter       cancels deletes of entries learned after their sweep
+learn and notify   learn FIFO of 4 entries and the notify register
+broadcast          delete register that drives every partition's delete input
+ring node          top registers, counter snapshots and configuration copy
+reset and init     synchronizers of both domains and the INIT_CYCLES wait
+=================  ===========================================================
+
+3.3 Wrappers
+------------
+
+SRAMs, clock gates and synchronizers stand behind the wrappers listed below.
+The project has its own behavioral models of both macros, because the kit
+ships none that match their pins. Both models start at X.
+
+============  ===============================  ==========================================
+Wrapper       Contents                         Note
+============  ===============================  ==========================================
+bitmap_ram    fakeregfile_128x64               1 read and 1 masked write port
+age_ram       fakeram7_64x256                  1 port, full 256-bit write
+clock_gate    ICGx1_ASAP7_75t_R                test enable driven by scan_en
+sync_cell     two flops                        no reset, also used for the resets
+============  ===============================  ==========================================
+
+4. Sweep pipeline
+=================
+
+4.1 Stages
+----------
+
+The sweep of word w takes the stages listed below. Edge En starts cycle Cn,
+as in section 1.1 of the Interface Specification.
+
+=====  ======================================  ==========================================  ==========================================
+Edge   Top                                     Every partition                             Owner
+=====  ======================================  ==========================================  ==========================================
+E0     sequencer registers w and drives it
+E1                                             registers the command                       registers the age address
+E2                                             reads row w[9:3] of bank w[2:0]             reads row w[9:4] of age macro w[3]
+E3                                             registers the bitmap word, clears the row   registers the age word
+E4     column node c registers the OR of
+       partitions c and c+4
+C4     merge ORs the four column registers
+E5                                                                                         registers the merged word
+E6                                                                                         registers the new age word and expiry mask
+E7                                                                                         writes the age word back, registers
+                                                                                           expiry_valid and expiry_mask
+E8     sequencer registers the expiry mask
+E9     a non-zero mask enters the delete
+       queue
+E10    first delete loaded into the notify
+       register
+=====  ======================================  ==========================================  ==========================================
+
+4.2 Round trip
+--------------
+
+The round trip from issue at E0 to the expiry mask at E8 is 8 cycles and may
+not exceed 12. A spine register may be added on a path that placed timing
+cannot close, up to that bound. Every such register moves the merged word and
+the expiry mask by one edge at the partition's ports, so the Interface
+Specification and the learn filter's window (section 5.3) move with it.
+
+4.3 Issue and delete back-pressure
+----------------------------------
+
+The sequencer issues a word only while the delete queue's free entries are
+at least the words in flight plus one. At most 8 words are in flight, and
+each can need one entry, so the queue never overflows. Only non-zero masks
+take an entry, and an entry is freed in the cycle of its last delete, so a
+pass with sparse expiries is not slowed. When every fourth word holds two
+expiries, the queue's head spends two cycles on each of those words, which
+the 16 entries absorb, and the pass stays at 1,024 cycles.
+
+5. Ordering
+===========
+
+5.1 Command stream
+------------------
+
+Sweep words and learns are ordered at the sequencer. A learn or refresh
+dispatched in the same cycle as a word is ordered after it. Every partition
+receives the stream with the same latency and keeps its order. The rules
+below hold in every partition and at the top, and their outcomes at the
+ports are given in section 6 of the Interface Specification.
+
+1. The owner keeps at most one read-modify-write open on an age row. From the
+   sweep's read at E2 to its write-back at E7, every learn and refresh of
+   that row is merged into the write-back in stream order and makes no access
+   of its own.
+2. A learn or refresh of that row that is ordered before the word, but whose
+   own write has not been captured by E1, is applied ahead of the sweep
+   update. This covers a command still in the learn queue and one that has
+   been read but not written, whose pending write is cancelled.
+3. A learn or refresh registered at E1 to E6 is applied after the sweep
+   update. The one registered at E6 reaches the write data through a bypass.
+   No learn starts a read of a row that is open.
+4. A learn or refresh of any other row reads at an edge t that the sweep does
+   not use and writes at t+2 or later. Two read-modify-writes of one row never
+   overlap.
+5. A hit and a clear of the same bitmap row never lose the hit. The hit lands
+   either before the read or in the clear write, or it stays queued and lands
+   after the clear.
+
+Learn and refresh commute, so only their side of the sweep matters.
+
+5.2 Learn credits
+-----------------
+
+Each partition holds learns in a queue of 4 entries. The sequencer starts
+with 4 credits per partition after a main reset and spends one per
+dispatched command. A partition returns one credit pulse for every entry that
+leaves its queue, by a write of its own or by a merge into a sweep. A burst
+of learns to one partition is therefore held back at learn_ready, and the
+commands behind it wait, so learns are applied in the order they were
+accepted.
+
+5.3 Learn filter
+----------------
+
+A delete of entry e that comes from word w is cancelled when a learn of e is
+accepted before the edge that loads the delete into the notify register and
+is dispatched at or after the issue of w. The filter works in three places:
+
+1. the arriving expiry mask is masked with the learns still in the learn
+   FIFO,
+2. it is masked with the learns dispatched in the last 8 cycles, which
+   reach from the issue of w to the arrival of its mask,
+3. every accepted learn clears its bit in every delete-queue entry and every
+   stage up to the notify register.
+
+A learn accepted at the edge that loads the delete is not matched, and the
+delete is presented in the next cycle. The learn engine must then take that
+delete as earlier than its learn, as section 6.2 of the Interface
+Specification states. A refresh cancels nothing, because it finds an age of
+0.
+
+6. Memories
+===========
+
+6.1 Access schedule
+-------------------
+
+The macros of each partition are used as listed below.
+
+==================  ======================  =============================================
+Macro               Ports                   Use per cycle
+==================  ======================  =============================================
+fakeregfile_128x64  1 read, 1 masked write  read: the sweep, once in 8 cycles.
+                                            write: queue drains, and the clear once in 8
+fakeram7_64x256     1 read or write         sweep read at E2 and write at E7, once in
+                                            16 cycles, learns on the other edges
+==================  ======================  =============================================
+
+A bank's write port drains one queue entry per cycle except at the clear
+edge E3, and never drains the row that the read takes at the same edge. A
+bank thus drains up to 7 entries in 8 cycles, while four hits a cycle spread
+over eight banks bring half a hit per bank per cycle before merging. Four
+hits a cycle to new rows of one bank fill a queue of depth 8 in about 3
+cycles, which is the overflow case of section 6.5 of the Interface
+Specification.
+
+Each age macro gives 14 of every 16 edges to learns. A learn takes two
+accesses, so one macro sustains a learn every 2.3 cycles, and the credits
+keep a burst within the queue.
+
+6.2 Initialization
+------------------
+
+After a main reset each partition writes 0 to row 0 to 127 of every bank and
+to row 0 to 63 of both age macros, all macros in parallel, in 128 cycles. The
+age macros are done after 64 of them. Hits are ignored until the clearing
+ends, so the table is empty and no expiry can come from an old value, and
+the X contents of the models never reach an output.
+
+6.3 Timing views
+----------------
+
+Both macros have only typical timing views. Their cells take a 10% derate,
+twice that of the standard cells, and every figure that rests on them is
+marked as an estimate.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+==========  ========================  ============  ==========================
+Clock       Period                    Relation      Domain
+==========  ========================  ============  ==========================
+clk         888.9 ps (1.125 GHz),     main          everything but the ring
+            888.8 ps in constraints
+clk_ring    5.0 ns (200 MHz)          asynchronous  ring nodes and their
+                                                    registers
+==========  ========================  ============  ==========================
+
+The configuration (CONTROL, FULL_AGE) is held in the ring domain and copied
+to the main domain every second ring cycle, as held data qualified by a
+synchronized toggle. The held data is stable for two ring cycles, far longer
+than the three main cycles that the toggle takes to cross. Counters cross
+the other way as snapshots taken on a synchronized request and acknowledged
+by a synchronized toggle, one loop after another without pause. The main
+domain's busy state crosses into the ring domain through a ``sync_cell``.
+Every crossing is bounded in the constraints to one main clock period.
+
+7.2 Resets
+----------
+
+Each level has one ``sync_cell`` per reset, in the reset's own clock domain.
+ASAP7's scan flops have no asynchronous reset, so all logic resets
+synchronously from the synchronizer's output, and a reset acts only while
+its clock runs. In shift mode the synchronized resets are held inactive.
+
+A main reset clears every register of the main domain and starts the
+clearing of the macros. The ring registers keep their values, and the main
+domain's copy of the configuration is taken again from the ring within three
+ring cycles. A ring reset returns the ring registers to their defaults and
+empties the ring nodes, and the main domain takes the defaults within three
+ring cycles while it keeps running. The snapshot crossing needs nothing from
+either reset. After a reset on one side, the two toggles differ at most once,
+which starts one more loop. Section 5 of the Interface Specification gives
+the behaviour at the ports.
+
+7.3 Minimum reset lengths
+-------------------------
+
+A reset must be seen by every register at two edges in a row. At the first
+edge the asserted reset opens every clock gate, whose latch passes the enable
+in the low phase before the next edge. At the second edge the registers
+behind the gates take their reset values. The synchronizer's output pulse
+has the length of the input pulse, less one edge at each end where the input
+changes inside the first stage's setup or hold window. The arithmetic for
+both resets is shown below.
+
+================================  ===========  ==================
+Term                              clk edges    clk_ring edges
+================================  ===========  ==================
+edges the reset must cover        2            2
+edge lost where the input falls   1            1
+edge lost where the input rises   1            1
+minimum low time                  4 cycles     4 cycles
+                                  (3.6 ns)     (20 ns)
+================================  ===========  ==================
+
+The pipelines need no extra time, because every pipeline register resets at
+once and none has to drain. No handshake between the clocks needs the other
+clock during the reset, so neither reset has to last for cycles of the other
+clock.
+
+7.4 Initialization length
+-------------------------
+
+The top waits INIT_CYCLES = 136 cycles after its own release R before
+learn_ready rises, and issues word 0 at R+137. A partition's release can
+follow the top's by one edge, and its last clearing write is then captured at
+R+129. Word 0 reads its bank at R+139 and the first learn reaches a partition
+at R+139, ten edges after the last clearing write, so the first sweep and
+the first learn always find cleared macros.
+
+7.5 Modes
+---------
+
+The modes are listed below.
+
+=====  =======  =========  ===============================================
+Mode   scan_en  test_mode  Clocks
+=====  =======  =========  ===============================================
+func   0        0          clk 888.8 ps, clk_ring 5.0 ns
+shift  1        1          both at 10 ns
+=====  =======  =========  ===============================================
+
+8. Scan
+=======
+
+Every flop is a scan flop, and every clock gate is a ``clock_gate`` whose
+test enable is scan_en. Each chain stays in one clock domain, and none ends
+on the first stage of a synchronizer. Chains are stitched by location after
+the first global placement, so scan_out is 0 in the RTL. The chains of each
+level are listed below.
+
+=========  ======  ========  ====================================================
+Level      Chain   Clock     Contents
+=========  ======  ========  ====================================================
+partition  0 to 7  clk       the partition's main-domain flops, in eight chains
+                             of equal length
+partition  8       clk_ring  the ring node and its registers
+top        k, 0-7  clk       chain k of P0 to P7 in turn, then a share of the
+                             top's own clk flops
+top        8       clk_ring  chain 8 of every partition, then the top's ring
+                             flops
+top        9       clk       the rest of the top's own clk flops
+=========  ======  ========  ====================================================
+
+At depth 8 a partition holds an estimated 6,700 flops, of which the bank
+queues take 4,608 (8 banks, 8 entries, 72 bits) and the overflow flags 1,024.
+A main chain then holds about 810 flops, and a top chain of eight partition
+chains about 6,700, which shifts in 67 us at 100 MHz.
+
+9. Floorplan
+============
+
+9.1 Partition
+-------------
+
+Utilization is standard-cell area, taps included and fill excluded, over core
+area less macro area. The ten macros are listed below.
+
+==================  =====  ===============  ==========  =================
+Macro               Count  Size (um)        Area (um2)  Pins
+==================  =====  ===============  ==========  =================
+fakeregfile_128x64  8      8.36 x 33.6      2,247       left edge, M4
+fakeram7_64x256     2      33.25 x 46.8     3,112       left edge, M4
+total                                       5,359
+==================  =====  ===============  ==========  =================
+
+The process is FinFET, so every macro is placed R0, R180, MX or MY, and none
+is turned. A macro whose pins must face east is placed MY. With about 3,650
+um2 of cells at 52% utilization, the cells need 7,020 um2 of placement area
+and the core about 12,380 um2, which is 145 x 85 um at 1.7:1.
+
+The first floorplan snaps this to a core of 145.152 x 86.4 um (84 steps of
+1.728 um, 320 rows of 0.27 um), 1.68:1, with pin strips of 2.16 um on the
+inner edge and 1.08 um on the outer edge, for a die of 145.152 x 89.64 um.
+The core then holds 12,541 um2, of which 7,182 um2 remain after the macros,
+so 52% is reached at 3,735 um2 of cells. The macros take 43% of the core,
+and the final drop's 8% more cells lands at 56%. The outline is sized again
+from the netlist once the queue depth is chosen.
+
+The arrangement follows the data flow. The two age macros sit side by side
+at the middle of the inner edge, the west one MY and the east one R0, so that
+their pins face an age channel of 14 um, which holds the age unit. Banks 2 to
+5 form a row along the outer edge above them. Banks 0 and 1 are stacked at
+the west end and banks 6 and 7 at the east end. Every bank's pins face the
+region that holds its queue. Every macro has a halo of 1 um, and every origin
+lies on the site grid in x and on a 2.16 um grid in y, where the rows meet
+the M4 tracks of the macro pins. The regions are listed below.
+
+=============  ==============  ==========  ==========================================
+Region         Size (um)       Area (um2)  Contents
+=============  ==============  ==========  ==========================================
+west           23.9 x 86.4     2,068       queues 0 to 2, bitmap return, ring node
+centre         46.2 x 39.6     1,829       queues 3 and 4, hit ingress, delete relay
+age channel    14.0 x 46.8     655         age unit, sweep and merged registers
+east           24.0 x 86.4     2,074       queues 5 to 7, learn queue, expiry and
+                                           delete registers
+strips         between banks   461         spill of the neighbouring regions
+=============  ==============  ==========  ==========================================
+
+The pipe pins (85) sit on the outer edge over the centre region. The spine
+pins (304) sit on the inner edge in front of the region that serves them:
+ring, scan and bitmap pins before the west region, sweep, clock and merged
+pins before the age channel, and expiry, learn, delete and the other scan
+pins before the east region. All are on M5, whose vertical tracks have a
+48 nm pitch. The densest stretch is the age channel's, with 81 pins on 12 um,
+one pin every three tracks.
+
+9.2 Top
+-------
+
+The top holds two rows of four partitions with the spine between them. The
+north row P0 to P3 is placed R0 from west to east. The south row P4 to P7 is
+placed MX, so that P(k) and P(k+4) share a column and both spine edges face
+the spine. Columns start every 152.064 um, a multiple of 1.728 um that keeps
+the partitions' pins on the top's tracks, which leaves plain channels of
+6.9 um. With a spine of 30.24 um and margins of about 4 um, the die is
+611.7 x 217.6 um.
+
+The column nodes sit in the spine under their columns. The sequencer, merge,
+delete queue, learn filter and delete broadcast register sit at the middle
+of the spine. The learn FIFO, the notify register, the top's ring node and
+the reset synchronizers sit at its west end, beside the west pins. Each pipe
+port stands on the die edge straight above or below the partition pin that
+it feeds, and gets a port buffer in a band along the edge.
+
+The pins of the top are counted below.
+
+=====  ===============================================  ====
+Edge   Ports                                            Pins
+=====  ===============================================  ====
+north  pipes 0 to 3, 85 each                            340
+south  pipes 4 to 7, 85 each                            340
+west   clocks, resets, learn, notify, ring, scan        97
+=====  ===============================================  ====
+
+10. Power
+=========
+
+Partitions route on M1 to M6, with supply straps on M5 and M6 and supply pins
+on M6. A grid of M5 straps over the macros' horizontal M4 supply stripes
+joins every macro. The top routes on M1 to M7 and joins every partition from
+M7 straps. The chip's M8 grid drops onto the top's M7 straps at the feed
+points given in the Odiham-AGE Integration Notes.
+
+The IR-drop limit of 3% per rail is shared between the levels, because their
+drops add. A partition may drop 1.0% from its M6 pins to its cells, and the
+top 2.0% from its feed points to the partitions' pins. For the analysis every
+fakeregfile_128x64 draws 1.5 mW and every fakeram7_64x256 2.5 mW, which is
+17 mW of macros in each partition. The standard cells' power comes from the
+workload run's activity. At the top each partition counts with the power of
+its own run.
+
+11. Timing budgets
+==================
+
+11.1 Clock budget
+-----------------
+
+At the slow corner the period of 888.8 ps less 27 ps of setup uncertainty and
+a 5% late derate (44 ps) leaves about 815 ps for clock to output, logic, wire
+and setup. Placed timing must be within 5% of the period (-44 ps) before the
+first full pass of the flow.
+
+11.2 Spine wires
+----------------
+
+Wire delay is estimated from the kit's extraction settings and the slow
+Liberty. M5 has 19.3 ohm and 0.172 fF per um, and M6 11.9 ohm and 0.176 fF
+per um. A strong buffer (BUFx12f) every 150 to 200 um gives about 51 ps per
+100 um on M5 and 45 ps on M6. With the 5% derate and some detour, the budgets
+take 55 ps per 100 um.
+
+The spine paths are listed below with their longest wire, taken from the
+column positions of section 9.2 and the pin regions of section 9.1. Each
+runs from a register at one level to a register at the other.
+
+======================================  =========  =============================================
+Path                                    Wire (um)  Route
+======================================  =========  =============================================
+sweep commands                          250        spine middle to the age channel pins of P0
+learn commands, expiry mask, credit     300        spine middle to the east pins of P3
+bitmap word                             90         west pins to the column node
+merged word                             480        column node 0 to the middle and on to P3
+delete broadcast                        300        spine middle to the east pins of P3
+======================================  =========  =============================================
+
+11.3 Partition port budgets
+---------------------------
+
+The time used outside the partition is the top register's clock to output
+(55 ps), the wire at 55 ps per 100 um, an OR of four where the path has one
+(40 ps), 20 ps for fan-out and 30 ps for skew between the levels. For
+outputs it is the wire, the top register's setup (25 ps) and the skew. The
+budgets below give that time a margin and are written as shares of 888.8 ps.
+
+==================================  ====  ============  ===========  ============
+Ports                               Dir   Outside (ps)  Budget (ps)  Share
+==================================  ====  ============  ===========  ============
+hit_valid, hit_index                in    pipe          320          36%
+del_valid, del_index                out   pipe          355          40%
+sweep_* inputs                      in    243           355          40%
+learn_* inputs                      in    270           355          40%
+merged_valid, merged_data           in    409           444          50%
+delete_valid, delete_index          in    270           444          50%
+bitmap_valid, bitmap_data           out   105           355          40%
+expiry_*, learn_credit              out   220           355          40%
+ring_*, scan chain 8                both  ring          2,000        40% of 5 ns
+scan chains 0 to 7                  both  idle          355          40%
+==================================  ====  ============  ===========  ============
+
+The pipe ports keep the specification's budgets, because they pass straight
+through the top. The top's port buffers take 15 to 25 ps of them, which the
+partition keeps as slack. The partition keeps at least 390 ps for its own
+side of every spine path, which holds a register at the pin and its wire.
+The delete broadcast register sits at the middle, although its load is the
+notify handshake from the west pins. That path takes 445 ps of port budget
+and about 300 um of wire, 640 ps of the 815 ps. The delete inputs keep 444
+ps, so that the register can also sit at the west end, 580 um from P3, where
+the outside time is 424 ps.
+
+12. Final RTL drop
+==================
+
+The drop adds delete confirmation and is rebuilt inside the base's frozen
+outline, pins, macro placements and power grid, against the same targets.
+An expired entry is then deleted only if no pipe has hit it within a window
+set on the ring (64 cycles at reset, 64 at most). The base reserves the
+following for it.
+
+* The sweep code carries a read without clear (code 2), which the base
+  partition already performs, including the hits still queued or in the
+  ingress register. The owner pairs a merged word with the code it
+  registered at E1, so a reread needs no new port.
+* The learn kind has a spare code (2).
+* The owner holds the waiting expiry masks. The store is sized for the
+  window's maximum of 64 cycles plus a round trip of up to 12. A partition
+  owns at most one word in 8, so it holds 10 masks, which fit in the drop's
+  8% of cells. A reread that waits past its window holds back the words
+  that would need more. The top keeps only word numbers and due cycles,
+  within its 2,000 cells.
+* The partition is sized at 52% for the drop's 8%.
+
+Rereads take sweep slots. A pass must end within 1,280 cycles when at most a
+quarter of words hold expiries, which allows 256 rereads in the pass. This
+must hold also when the expiring words lie at the end of one pass and the
+start of the next, so rereads may wait past their window.
+
+13. Changes from the second review
+==================================
+
+The second review of the plan changed the design as listed below. The
+reasons are kept in the Odiham-AGE Design Review.
+
+1. The age macros are no longer turned, because FinFET macros may only be
+   placed R0, R180, MX or MY. The partition floorplan is redrawn.
+2. The overflow flag is kept per bank row (1,024 per partition) instead of
+   per bank. A drop then keeps only its own word alive for one sweep.
+3. The read without clear also returns the row's flag, its queued hits and
+   its hits in the ingress register.
+4. The confirmation window of the drop gets a maximum of 64 cycles, and the
+   mask store is sized for it.
+5. The IR drop of the partitions at the top is taken from their own runs,
+   which is the sign-off command's default. This is to be confirmed in the
+   top's IR report.
+6. The partition receives sweep_owner, and learn commands go only to their
+   owner.
+
+14. Model checking
+==================
+
+The ordering protocol and the owner's age pipeline are checked in Murphi
+(``make model``) before the age unit's RTL is relied on. One model covers the
+messages between sequencer, partitions, delete queue, notify port and learn
+port, and treats any message that a state does not expect as an error. The
+other follows the owner's age pipeline cycle by cycle with one age row, the
+learn queue, the credits and only the stalls and bypasses of section 5.1.
