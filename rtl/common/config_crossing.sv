@@ -19,23 +19,20 @@ module config_crossing #(
   // Ring side
   // --------------------------------------------------------------------------
 
-  logic             send_phase;
   logic             send_toggle;
   logic [WIDTH-1:0] send_data;
 
-  // The configuration is sent again every second ring cycle. That covers the
-  // resend after either reset, and the main copy never waits for a write.
+  // The configuration is sent again in every ring cycle, which covers the
+  // resend after either reset. The toggle changes once per ring cycle, more
+  // than five main cycles apart, so send_data is stable whenever the main
+  // side loads it.
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      send_phase  <= 1'b0;
       send_toggle <= 1'b0;
       send_data   <= RESET_VALUE;
     end else begin
-      send_phase <= !send_phase;
-      if (send_phase) begin
-        send_toggle <= !send_toggle;
-        send_data   <= config_ring;
-      end
+      send_toggle <= !send_toggle;
+      send_data   <= config_ring;
     end
   end
 

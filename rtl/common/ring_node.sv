@@ -19,74 +19,63 @@ module ring_node (
 );
 
   // --------------------------------------------------------------------------
-  // Input word register
+  // Word register
   // --------------------------------------------------------------------------
 
+  logic        expect_data;
   logic        word_valid;
   logic        word_is_header;
   logic [15:0] word_data;
 
-  // A valid word right after a header is its data word, and any gap restarts
-  // the framing, so a broken frame cannot shift every frame after it
+  // Valid words alternate between header and data from the ring reset on
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
+      expect_data    <= 1'b0;
       word_valid     <= 1'b0;
       word_is_header <= 1'b0;
     end else begin
+      if (ring_in_valid) begin
+        expect_data <= !expect_data;
+      end
       word_valid     <= ring_in_valid;
-      word_is_header <= ring_in_valid && !(word_valid && word_is_header);
+      word_is_header <= ring_in_valid && !expect_data;
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    word_data <= ring_in_data;
-  end
-
   // --------------------------------------------------------------------------
-  // Header hold register
+  // Access
   // --------------------------------------------------------------------------
-
-  logic        hold_valid;
-  logic        hold_is_header;
-  logic [15:0] hold_data;
 
   logic        header_response;
   logic        header_write;
+  logic        header_error;
   logic [4:0]  header_hop;
   logic [7:0]  header_address;
   logic        request_here;
-  logic        data_follows;
+  logic [15:0] response_data;
 
-  assign header_response = hold_data[15];
-  assign header_write    = hold_data[14];
-  assign header_hop      = hold_data[12:8];
-  assign header_address  = hold_data[7:0];
+  assign header_response = word_data[15];
+  assign header_write    = word_data[14];
+  assign header_error    = word_data[13];
+  assign header_hop      = word_data[12:8];
+  assign header_address  = word_data[7:0];
 
-  assign request_here = hold_valid && hold_is_header && !header_response && (header_hop == 5'd0);
-  assign data_follows = word_valid && !word_is_header;
+  assign request_here = word_valid && word_is_header && !header_response && (header_hop == 5'd0);
 
-  // Access
-  assign access_valid      = request_here && data_follows;
+  // The access executes at the edge that samples the data word, which is
+  // taken straight from the ring input so that the node adds one cycle only
+  assign access_valid      = request_here && ring_in_valid;
   assign access_write      = header_write;
   assign access_address    = header_address;
-  assign access_write_data = word_data;
+  assign access_write_data = ring_in_data;
 
-  // The executed data word is replaced by the register value after the access
-  always_ff @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
-      hold_valid     <= 1'b0;
-      hold_is_header <= 1'b0;
-    end else begin
-      hold_valid     <= word_valid;
-      hold_is_header <= word_is_header;
-    end
-  end
+  assign response_data = access_error ? 16'h0000 : access_read_data;
 
   always_ff @(posedge clk_ring) begin
     if (access_valid) begin
-      hold_data <= access_read_data;
+      word_data <= response_data;
     end else begin
-      hold_data <= word_data;
+      word_data <= ring_in_data;
     end
   end
 
@@ -97,15 +86,15 @@ module ring_node (
   logic [15:0] header_out;
   logic        response_error;
 
-  // A request for this node that arrives without its data word is answered
-  // with an error and executes nothing
-  assign response_error = access_valid ? access_error : 1'b1;
+  // A request for this node without a data word in the next cycle is
+  // answered with an error and executes nothing
+  assign response_error = !access_valid || access_error;
 
   always_comb begin
     if (header_response) begin
-      header_out = hold_data;
+      header_out = word_data;
     end else if (header_hop != 5'd0) begin
-      header_out = {hold_data[15:13], header_hop - 5'd1, header_address};
+      header_out = {header_response, header_write, header_error, header_hop - 5'd1, header_address};
     end else begin
       header_out = {1'b1, header_write, response_error, 5'd0, header_address};
     end
@@ -115,15 +104,15 @@ module ring_node (
     if (!rst_ring_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= hold_valid;
+      ring_out_valid <= word_valid;
     end
   end
 
   always_ff @(posedge clk_ring) begin
-    if (hold_is_header) begin
+    if (word_is_header) begin
       ring_out_data <= header_out;
     end else begin
-      ring_out_data <= hold_data;
+      ring_out_data <= word_data;
     end
   end
 

@@ -72,9 +72,11 @@ module snapshot_crossing #(
 
   assign copy = acknowledge_synced == request;
 
+  // The request starts high after a ring reset, so the first copy waits for
+  // a snapshot that the main side has really taken
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      request <= 1'b0;
+      request <= 1'b1;
     end else if (copy) begin
       request <= !request;
     end

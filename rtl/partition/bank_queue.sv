@@ -1,0 +1,289 @@
+// ----------------------------------------------------------------------------
+// bank_queue.sv
+// Hit queue and write port of one bitmap bank
+// ----------------------------------------------------------------------------
+
+module bank_queue #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // Hits of this bank
+  input  logic [3:0]  hit_valid,
+  input  logic [6:0]  hit_row [4],
+  input  logic [63:0] hit_bits [4],
+  input  logic [3:0]  hit_same_row [4],
+
+  // Sweep read and clear
+  input  logic        read_valid,
+  input  logic [6:0]  read_row,
+  input  logic        clear_valid,
+  input  logic [6:0]  swept_row,
+  output logic [63:0] row_mask,
+
+  // Initialization
+  input  logic        init_active,
+  input  logic [6:0]  init_row,
+
+  // Bank write port
+  output logic        write_enable,
+  output logic [6:0]  write_address,
+  output logic [63:0] write_mask,
+  output logic [63:0] write_data,
+
+  output logic [3:0]  dropped
+);
+
+  // Free-entry counts reach 12 at the largest depth
+  localparam int COUNT_WIDTH = 4;
+
+  logic [DEPTH-1:0] entry_valid;
+  logic [6:0]       entry_row  [DEPTH];
+  logic [63:0]      entry_mask [DEPTH];
+
+  // --------------------------------------------------------------------------
+  // Hit matching
+  // --------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] hit_match [4];
+  logic [3:0]       hit_matched;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        hit_match[k][i] = hit_valid[k] && entry_valid[i] && (entry_row[i] == hit_row[k]);
+      end
+      hit_matched[k] = |hit_match[k];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // New rows and their ranks
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  new_row;
+  logic [1:0]  new_row_rank [4];
+  logic [63:0] group_bits [4];
+
+  // A lane leads its row when no lower lane hits the same row
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      new_row[k] = hit_valid[k] && !hit_matched[k];
+      for (int j = 0; j < k; j++) begin
+        if (hit_valid[j] && hit_same_row[j][k]) begin
+          new_row[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      new_row_rank[k] = 2'd0;
+      for (int j = 0; j < k; j++) begin
+        new_row_rank[k] = new_row_rank[k] + {1'b0, new_row[j]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      group_bits[k] = '0;
+      for (int j = k; j < 4; j++) begin
+        if (hit_valid[j] && hit_same_row[k][j]) begin
+          group_bits[k] = group_bits[k] | hit_bits[j];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation
+  // --------------------------------------------------------------------------
+
+  logic [COUNT_WIDTH-1:0] free_below [DEPTH];
+  logic [DEPTH-1:0]       allocate [4];
+  logic [3:0]             allocated;
+
+  // The n-th new row of the cycle takes the n-th free entry
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      free_below[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        free_below[i] = free_below[i] + {{(COUNT_WIDTH-1){1'b0}}, !entry_valid[j]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        allocate[k][i] = new_row[k] && !entry_valid[i] && (free_below[i] == COUNT_WIDTH'(new_row_rank[k]));
+      end
+      allocated[k] = |allocate[k];
+    end
+  end
+
+  // A lane is dropped when its row neither matched nor got an entry
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      dropped[j] = hit_valid[j] && !hit_matched[j];
+      for (int k = 0; k <= j; k++) begin
+        if (allocated[k] && hit_same_row[k][j]) begin
+          dropped[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drain selection
+  // --------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] drain_eligible;
+  logic [DEPTH-1:0] drain_select;
+
+  // No drain while the clear or the initialization holds the write port, and
+  // none to the row that the sweep reads at the same edge
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      drain_eligible[i] = entry_valid[i] && !(read_valid && (entry_row[i] == read_row));
+    end
+  end
+
+  always_comb begin
+    drain_select = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (drain_eligible[i]) begin
+        drain_select = '0;
+        drain_select[i] = !clear_valid && !init_active;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Swept row
+  // --------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] swept_match;
+
+  always_comb begin
+    row_mask = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      swept_match[i] = entry_valid[i] && (entry_row[i] == swept_row);
+      if (swept_match[i]) begin
+        row_mask = row_mask | entry_mask[i];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry update
+  // --------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] entry_leaving;
+  logic [DEPTH-1:0] entry_merging;
+  logic [DEPTH-1:0] entry_allocated;
+  logic [63:0]      merge_bits [DEPTH];
+  logic [63:0]      allocate_bits [DEPTH];
+  logic [6:0]       allocate_row [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_leaving[i]   = drain_select[i] || (clear_valid && swept_match[i]);
+      entry_merging[i]   = 1'b0;
+      entry_allocated[i] = 1'b0;
+      merge_bits[i]      = '0;
+      allocate_bits[i]   = '0;
+      allocate_row[i]    = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (hit_match[k][i]) begin
+          entry_merging[i] = 1'b1;
+          merge_bits[i]    = merge_bits[i] | hit_bits[k];
+        end
+        if (allocate[k][i]) begin
+          entry_allocated[i] = 1'b1;
+          allocate_bits[i]   = allocate_bits[i] | group_bits[k];
+          allocate_row[i]    = allocate_row[i] | hit_row[k];
+        end
+      end
+    end
+  end
+
+  // A hit that meets its entry at the edge where the entry is written or
+  // cleared keeps the entry, holding only the new bits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~entry_leaving) | entry_merging | entry_allocated;
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [6:0]  row;
+    logic [63:0] mask;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_merging[i] || entry_allocated[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_allocated[i]) begin
+        row  <= allocate_row[i];
+        mask <= allocate_bits[i];
+      end else if (entry_leaving[i]) begin
+        mask <= merge_bits[i];
+      end else begin
+        mask <= mask | merge_bits[i];
+      end
+    end
+
+    assign entry_row[i]  = row;
+    assign entry_mask[i] = mask;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write port
+  // --------------------------------------------------------------------------
+
+  logic [6:0]  drain_row;
+  logic [63:0] drain_mask;
+
+  always_comb begin
+    drain_row  = '0;
+    drain_mask = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (drain_select[i]) begin
+        drain_row  = drain_row | entry_row[i];
+        drain_mask = drain_mask | entry_mask[i];
+      end
+    end
+  end
+
+  always_comb begin
+    if (init_active) begin
+      write_enable  = 1'b1;
+      write_address = init_row;
+      write_mask    = '1;
+      write_data    = '0;
+    end else if (clear_valid) begin
+      write_enable  = 1'b1;
+      write_address = swept_row;
+      write_mask    = '1;
+      write_data    = row_mask;
+    end else begin
+      write_enable  = |drain_select;
+      write_address = drain_row;
+      write_mask    = drain_mask;
+      write_data    = '1;
+    end
+  end
+
+endmodule
