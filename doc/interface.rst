@@ -336,10 +336,10 @@ for each sampled delete. The partition makes no other use of the delete.
 
 The ring carries 16-bit words, one per ``clk_ring`` cycle, each marked by
 ring_in_valid or ring_out_valid. A frame is a header word followed by a data
-word in the next cycle. Frames may follow each other without a gap. A valid
-word is a data word when the word in the cycle before it was a valid header.
-Every other valid word is a header, so a gap restarts the framing. The header
-fields are listed below.
+word in the next cycle. Frames may follow each other without a gap. A node
+takes the first valid word after its ring reset as a header, and the valid
+words then alternate between header and data. The header fields are listed
+below.
 
 =======  ========  ===========================================================
 Bits     Field     Meaning
@@ -358,15 +358,15 @@ read request is ignored.
 ---------
 
 A word sampled by a node at edge X is registered on the node's ring output
-at X+2, so the next node samples it at X+3. The pattern of valid words passes
-unchanged. A request with a hop count other than 0
-leaves with the hop count less one. A request with hop count 0 is executed by
+at X+1, so the next node samples it at X+2. The pattern of valid words passes
+unchanged. A request with a hop count other than 0 leaves with the hop count
+less one. A request with hop count 0 is executed by
 the node and leaves as a response, with bit 15 set, the write bit and address
 of the request, hop count 0, and the error bit as executed. The data word of
 a response holds the register's value after the access, which is the read
 value or the value now held after a write. The data word of an error
-response is 0. A request for the node that arrives without its data word is
-answered by an error response header alone, and nothing is executed.
+response is 0. A request for the node whose data word does not follow in the next
+cycle is answered with the error bit set, and nothing is executed.
 Responses pass every node unchanged.
 
 An access fails, and changes nothing, when the address is unknown, when it
@@ -375,7 +375,7 @@ main domain is busy (section 5.1) and the address is not STATUS.
 
 The ring enters the top at the west edge and passes the nodes in the order
 below, then leaves at the west edge. A word sampled from ring_in of
-``age_engine`` at edge X is registered on its ring_out at X+26.
+``age_engine`` at edge X is registered on its ring_out at X+17.
 
 =====  ===========
 Hop    Node
@@ -439,10 +439,10 @@ delete is left in the top.
 -------------------------------
 
 CONTROL and FULL_AGE are held in the ring domain and copied to the main
-domain every second ``clk_ring`` cycle, whether or not they changed. The main
-domain uses a new value no later than three ``clk_ring`` cycles after the
-edge that executed the write. A sweep update formed in that
-time can use either value, so a test changes FULL_AGE only when no sweep is
+domain in every ``clk_ring`` cycle, whether or not they changed. The main
+domain uses a new value no later than two ``clk_ring`` cycles after the edge
+that executed the write. A sweep update formed in that time can use either
+value, so a test changes FULL_AGE only when no sweep is
 running or accepts either value for the words swept then.
 
 Counters are kept in the main domain. The ring domain requests a copy of all
