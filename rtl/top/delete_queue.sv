@@ -144,8 +144,10 @@ module delete_queue (
 
   generate
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic write_here;
-      logic entry_clk;
+      logic        write_here;
+      logic        entry_clk;
+      logic [9:0]  word;
+      logic [63:0] mask;
 
       assign write_here     = queue_write && (write_pointer == 4'(i));
       assign entry_match[i] = accepted_valid && entry_valid[i] && (word == accepted_word);
@@ -157,9 +159,6 @@ module delete_queue (
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
       );
-
-      logic [9:0]  word;
-      logic [63:0] mask;
 
       always_ff @(posedge entry_clk) begin
         if (write_here) begin
@@ -294,7 +293,7 @@ module delete_queue (
   end
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    queue_write |-> !entry_valid[write_pointer])
+    !queue_write || !entry_valid[write_pointer])
     else $error("delete queue overflow");
 
   assert property (@(posedge clk) disable iff (!reset_n)
@@ -302,7 +301,7 @@ module delete_queue (
     else $error("delete queue holds %0d entries against a count of %0d", stored, entry_count);
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    !head_valid |-> queue_empty)
+    head_valid || queue_empty)
     else $error("delete queue holds entries behind an empty head");
 
 endmodule

@@ -101,11 +101,11 @@ module learn_fifo (
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    pop |-> head_valid)
+    !pop || head_valid)
     else $error("learn FIFO popped while empty");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    learn_accept |-> !entry_valid[write_pointer])
+    !learn_accept || !entry_valid[write_pointer])
     else $error("learn FIFO written while full");
 
 endmodule

@@ -155,11 +155,11 @@ module notify_interface (
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    (notify_valid && !notify_ready) |=> (notify_valid && (notify_index == $past(notify_index))))
+    !$past(notify_valid && !notify_ready) || (notify_valid && (notify_index == $past(notify_index))))
     else $error("notify withdrawn or changed before its transfer");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    candidate_valid |-> stage_room)
+    !candidate_valid || stage_room)
     else $error("delete handed on while notify staging is full");
 
   assert property (@(posedge clk) disable iff (!reset_n)
