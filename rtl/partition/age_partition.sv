@@ -124,6 +124,8 @@ module age_partition #(
   logic [9:0]  lane_word [4];
   logic [63:0] lane_bits [4];
   logic [3:0]  lane_same_word [4];
+  logic [3:0]  lane_leader;
+  logic [63:0] group_bits [4];
 
   hit_ingress u_hit_ingress (
     .clk            (clk),
@@ -134,7 +136,9 @@ module age_partition #(
     .lane_valid     (lane_valid),
     .lane_word      (lane_word),
     .lane_bits      (lane_bits),
-    .lane_same_word (lane_same_word)
+    .lane_same_word (lane_same_word),
+    .lane_leader    (lane_leader),
+    .group_bits     (group_bits)
   );
 
   // --------------------------------------------------------------------------
@@ -154,7 +158,9 @@ module age_partition #(
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [3:0]  bank_hit_valid;
+    logic [3:0]  bank_leader;
     logic        bank_read;
+    logic        bank_swept;
     logic        bank_clear;
     logic        write_enable;
     logic [6:0]  write_address;
@@ -164,11 +170,13 @@ module age_partition #(
     always_comb begin
       for (int k = 0; k < 4; k++) begin
         bank_hit_valid[k] = lane_valid[k] && (lane_word[k][2:0] == 3'(b));
+        bank_leader[k]    = lane_leader[k] && (lane_word[k][2:0] == 3'(b));
       end
     end
 
     assign bank_read  = command_valid && (command_word[2:0] == 3'(b));
-    assign bank_clear = read_valid && read_clear && (read_word[2:0] == 3'(b));
+    assign bank_swept = read_valid && (read_word[2:0] == 3'(b));
+    assign bank_clear = bank_swept && read_clear;
 
     bank_queue #(
       .DEPTH (HIT_QUEUE_DEPTH)
@@ -177,11 +185,13 @@ module age_partition #(
       .reset_n       (reset_n),
       .scan_en       (scan_en),
       .hit_valid     (bank_hit_valid),
+      .leader        (bank_leader),
       .hit_row       (lane_row),
-      .hit_bits      (lane_bits),
+      .group_bits    (group_bits),
       .hit_same_row  (lane_same_word),
       .read_valid    (bank_read),
       .read_row      (command_word[9:3]),
+      .swept_valid   (bank_swept),
       .clear_valid   (bank_clear),
       .swept_row     (read_word[9:3]),
       .row_mask      (queued_mask[b]),

@@ -12,13 +12,15 @@ module bank_queue #(
 
   // Hits of this bank
   input  logic [3:0]  hit_valid,
+  input  logic [3:0]  leader,
   input  logic [6:0]  hit_row [4],
-  input  logic [63:0] hit_bits [4],
+  input  logic [63:0] group_bits [4],
   input  logic [3:0]  hit_same_row [4],
 
   // Sweep read and clear
   input  logic        read_valid,
   input  logic [6:0]  read_row,
+  input  logic        swept_valid,
   input  logic        clear_valid,
   input  logic [6:0]  swept_row,
   output logic [63:0] row_mask,
@@ -44,38 +46,22 @@ module bank_queue #(
   logic [63:0]      entry_mask [DEPTH];
 
   // --------------------------------------------------------------------------
-  // Hit matching
+  // Matching and allocation
   // --------------------------------------------------------------------------
 
-  logic [DEPTH-1:0] hit_match [4];
-  logic [3:0]       hit_matched;
+  logic [DEPTH-1:0]       group_match [4];
+  logic [3:0]             new_row;
+  logic [1:0]             new_row_rank [4];
+  logic [COUNT_WIDTH-1:0] free_below [DEPTH];
+  logic [DEPTH-1:0]       allocate [4];
+  logic [3:0]             served;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        hit_match[k][i] = hit_valid[k] && entry_valid[i] && (entry_row[i] == hit_row[k]);
+        group_match[k][i] = leader[k] && entry_valid[i] && (entry_row[i] == hit_row[k]);
       end
-      hit_matched[k] = |hit_match[k];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // New rows and their ranks
-  // --------------------------------------------------------------------------
-
-  logic [3:0]  new_row;
-  logic [1:0]  new_row_rank [4];
-  logic [63:0] group_bits [4];
-
-  // A lane leads its row when no lower lane hits the same row
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      new_row[k] = hit_valid[k] && !hit_matched[k];
-      for (int j = 0; j < k; j++) begin
-        if (hit_valid[j] && hit_same_row[j][k]) begin
-          new_row[k] = 1'b0;
-        end
-      end
+      new_row[k] = leader[k] && !(|group_match[k]);
     end
   end
 
@@ -87,25 +73,6 @@ module bank_queue #(
       end
     end
   end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      group_bits[k] = '0;
-      for (int j = k; j < 4; j++) begin
-        if (hit_valid[j] && hit_same_row[k][j]) begin
-          group_bits[k] = group_bits[k] | hit_bits[j];
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Allocation
-  // --------------------------------------------------------------------------
-
-  logic [COUNT_WIDTH-1:0] free_below [DEPTH];
-  logic [DEPTH-1:0]       allocate [4];
-  logic [3:0]             allocated;
 
   // The n-th new row of the cycle takes the n-th free entry
   always_comb begin
@@ -122,16 +89,16 @@ module bank_queue #(
       for (int i = 0; i < DEPTH; i++) begin
         allocate[k][i] = new_row[k] && !entry_valid[i] && (free_below[i] == COUNT_WIDTH'(new_row_rank[k]));
       end
-      allocated[k] = |allocate[k];
+      served[k] = (|group_match[k]) || (|allocate[k]);
     end
   end
 
-  // A lane is dropped when its row neither matched nor got an entry
+  // A lane is dropped when its group neither matched nor got an entry
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      dropped[j] = hit_valid[j] && !hit_matched[j];
+      dropped[j] = hit_valid[j];
       for (int k = 0; k <= j; k++) begin
-        if (allocated[k] && hit_same_row[k][j]) begin
+        if (served[k] && hit_same_row[k][j]) begin
           dropped[j] = 1'b0;
         end
       end
@@ -145,8 +112,10 @@ module bank_queue #(
   logic [DEPTH-1:0] drain_eligible;
   logic [DEPTH-1:0] drain_select;
 
-  // No drain while the clear or the initialization holds the write port, and
-  // none to the row that the sweep reads at the same edge
+  // No drain in the cycle after a sweep read of this bank, nor during the
+  // initialization, and none to the row that the sweep reads at the same
+  // edge. Keeping the read-back cycle free lets the drain and the swept row
+  // share one entry multiplexer.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       drain_eligible[i] = entry_valid[i] && !(read_valid && (entry_row[i] == read_row));
@@ -158,22 +127,29 @@ module bank_queue #(
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (drain_eligible[i]) begin
         drain_select = '0;
-        drain_select[i] = !clear_valid && !init_active;
+        drain_select[i] = !swept_valid && !init_active;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Swept row
+  // Swept row and drain data
   // --------------------------------------------------------------------------
 
   logic [DEPTH-1:0] swept_match;
+  logic [DEPTH-1:0] entry_select;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      swept_match[i] = entry_valid[i] && (entry_row[i] == swept_row);
+    end
+    entry_select = swept_valid ? swept_match : drain_select;
+  end
 
   always_comb begin
     row_mask = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      swept_match[i] = entry_valid[i] && (entry_row[i] == swept_row);
-      if (swept_match[i]) begin
+      if (entry_select[i]) begin
         row_mask = row_mask | entry_mask[i];
       end
     end
@@ -184,28 +160,27 @@ module bank_queue #(
   // --------------------------------------------------------------------------
 
   logic [DEPTH-1:0] entry_leaving;
-  logic [DEPTH-1:0] entry_merging;
+  logic [DEPTH-1:0] entry_keep;
+  logic [DEPTH-1:0] entry_load;
   logic [DEPTH-1:0] entry_allocated;
-  logic [63:0]      merge_bits [DEPTH];
-  logic [63:0]      allocate_bits [DEPTH];
+  logic [63:0]      new_bits [DEPTH];
   logic [6:0]       allocate_row [DEPTH];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       entry_leaving[i]   = drain_select[i] || (clear_valid && swept_match[i]);
-      entry_merging[i]   = 1'b0;
+      entry_keep[i]      = entry_valid[i] && !entry_leaving[i];
+      entry_load[i]      = 1'b0;
       entry_allocated[i] = 1'b0;
-      merge_bits[i]      = '0;
-      allocate_bits[i]   = '0;
+      new_bits[i]        = '0;
       allocate_row[i]    = '0;
       for (int k = 0; k < 4; k++) begin
-        if (hit_match[k][i]) begin
-          entry_merging[i] = 1'b1;
-          merge_bits[i]    = merge_bits[i] | hit_bits[k];
+        if (group_match[k][i] || allocate[k][i]) begin
+          entry_load[i] = 1'b1;
+          new_bits[i]   = new_bits[i] | group_bits[k];
         end
         if (allocate[k][i]) begin
           entry_allocated[i] = 1'b1;
-          allocate_bits[i]   = allocate_bits[i] | group_bits[k];
           allocate_row[i]    = allocate_row[i] | hit_row[k];
         end
       end
@@ -218,7 +193,7 @@ module bank_queue #(
     if (!reset_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~entry_leaving) | entry_merging | entry_allocated;
+      entry_valid <= entry_keep | entry_load;
     end
   end
 
@@ -229,20 +204,16 @@ module bank_queue #(
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (entry_merging[i] || entry_allocated[i]),
+      .enable    (entry_load[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       if (entry_allocated[i]) begin
-        row  <= allocate_row[i];
-        mask <= allocate_bits[i];
-      end else if (entry_leaving[i]) begin
-        mask <= merge_bits[i];
-      end else begin
-        mask <= mask | merge_bits[i];
+        row <= allocate_row[i];
       end
+      mask <= (entry_keep[i] ? mask : '0) | new_bits[i];
     end
 
     assign entry_row[i]  = row;
@@ -253,16 +224,13 @@ module bank_queue #(
   // Write port
   // --------------------------------------------------------------------------
 
-  logic [6:0]  drain_row;
-  logic [63:0] drain_mask;
+  logic [6:0] drain_row;
 
   always_comb begin
-    drain_row  = '0;
-    drain_mask = '0;
+    drain_row = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (drain_select[i]) begin
-        drain_row  = drain_row | entry_row[i];
-        drain_mask = drain_mask | entry_mask[i];
+        drain_row = drain_row | entry_row[i];
       end
     end
   end
@@ -281,7 +249,7 @@ module bank_queue #(
     end else begin
       write_enable  = |drain_select;
       write_address = drain_row;
-      write_mask    = drain_mask;
+      write_mask    = row_mask;
       write_data    = '1;
     end
   end

@@ -12,7 +12,9 @@ module hit_ingress (
   output logic [3:0]  lane_valid,
   output logic [9:0]  lane_word [4],
   output logic [63:0] lane_bits [4],
-  output logic [3:0]  lane_same_word [4]
+  output logic [3:0]  lane_same_word [4],
+  output logic [3:0]  lane_leader,
+  output logic [63:0] group_bits [4]
 );
 
   // --------------------------------------------------------------------------
@@ -51,6 +53,34 @@ module hit_ingress (
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 4; j++) begin
         lane_same_word[k][j] = lane_index[k][15:6] == lane_index[j][15:6];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row groups
+  // --------------------------------------------------------------------------
+
+  // Lanes that hit one word form a group, led by the lowest of them. A group
+  // lies in one bank, so its bits are formed once for all bank queues.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_leader[k] = lane_valid[k];
+      for (int j = 0; j < k; j++) begin
+        if (lane_valid[j] && lane_same_word[j][k]) begin
+          lane_leader[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      group_bits[k] = '0;
+      for (int j = k; j < 4; j++) begin
+        if (lane_valid[j] && lane_same_word[k][j]) begin
+          group_bits[k] = group_bits[k] | lane_bits[j];
+        end
       end
     end
   end
