@@ -190,7 +190,6 @@ module age_partition #(
       .group_bits    (group_bits),
       .hit_same_row  (lane_same_word),
       .read_valid    (bank_read),
-      .read_row      (command_word[9:3]),
       .swept_valid   (bank_swept),
       .clear_valid   (bank_clear),
       .swept_row     (read_word[9:3]),
@@ -221,6 +220,7 @@ module age_partition #(
   // --------------------------------------------------------------------------
 
   logic [3:0] drop_valid;
+  logic [3:0] drops_registered;
   logic       row_flagged;
   logic       any_flag;
 
@@ -233,16 +233,17 @@ module age_partition #(
   end
 
   overflow_flags u_overflow_flags (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .drop_valid   (drop_valid),
-    .drop_word    (lane_word),
-    .command_word (command_word),
-    .read_valid   (read_valid),
-    .read_clear   (read_clear),
-    .read_word    (read_word),
-    .row_flagged  (row_flagged),
-    .any_flag     (any_flag)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .drop_valid       (drop_valid),
+    .drop_word        (lane_word),
+    .command_word     (command_word),
+    .read_valid       (read_valid),
+    .read_clear       (read_clear),
+    .read_word        (read_word),
+    .row_flagged      (row_flagged),
+    .drops_registered (drops_registered),
+    .any_flag         (any_flag)
   );
 
   // --------------------------------------------------------------------------
@@ -318,7 +319,7 @@ module age_partition #(
   partition_counters u_counters (
     .clk            (clk),
     .reset_n        (reset_n),
-    .drop_valid     (drop_valid),
+    .drop_valid     (drops_registered),
     .expiry_valid   (expiry_valid),
     .expiry_mask    (expiry_mask),
     .learns_applied (learns_applied),

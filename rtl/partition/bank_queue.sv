@@ -19,7 +19,6 @@ module bank_queue #(
 
   // Sweep read and clear
   input  logic        read_valid,
-  input  logic [6:0]  read_row,
   input  logic        swept_valid,
   input  logic        clear_valid,
   input  logic [6:0]  swept_row,
@@ -74,7 +73,12 @@ module bank_queue #(
     end
   end
 
-  // The n-th new row of the cycle takes the n-th free entry
+  // The n-th new row of the cycle takes the n-th free entry. Free entries
+  // are ranked from the registers alone, so the ranking stays off the path
+  // through the row compares.
+  logic [DEPTH-1:0]       free_nth [4];
+  logic [COUNT_WIDTH-1:0] free_count;
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       free_below[i] = '0;
@@ -82,14 +86,21 @@ module bank_queue #(
         free_below[i] = free_below[i] + {{(COUNT_WIDTH-1){1'b0}}, !entry_valid[j]};
       end
     end
+    free_count = free_below[DEPTH-1] + {{(COUNT_WIDTH-1){1'b0}}, !entry_valid[DEPTH-1]};
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        free_nth[n][i] = !entry_valid[i] && (free_below[i] == COUNT_WIDTH'(n));
+      end
+    end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        allocate[k][i] = new_row[k] && !entry_valid[i] && (free_below[i] == COUNT_WIDTH'(new_row_rank[k]));
-      end
-      served[k] = (|group_match[k]) || (|allocate[k]);
+      allocate[k] = new_row[k] ? free_nth[new_row_rank[k]] : '0;
+      served[k]   = leader[k] && ((|group_match[k]) || (COUNT_WIDTH'(new_row_rank[k]) < free_count));
     end
   end
 
@@ -109,25 +120,18 @@ module bank_queue #(
   // Drain selection
   // --------------------------------------------------------------------------
 
-  logic [DEPTH-1:0] drain_eligible;
   logic [DEPTH-1:0] drain_select;
 
-  // No drain in the cycle after a sweep read of this bank, nor during the
-  // initialization, and none to the row that the sweep reads at the same
-  // edge. Keeping the read-back cycle free lets the drain and the swept row
-  // share one entry multiplexer.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      drain_eligible[i] = entry_valid[i] && !(read_valid && (entry_row[i] == read_row));
-    end
-  end
-
+  // No drain in the two cycles around a sweep read of this bank, nor during
+  // the initialization. Pausing the whole bank while it is read keeps the
+  // row compare off the path to the write pins, and keeping the read-back
+  // cycle free lets the drain and the swept row share one multiplexer.
   always_comb begin
     drain_select = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (drain_eligible[i]) begin
+      if (entry_valid[i]) begin
         drain_select = '0;
-        drain_select[i] = !swept_valid && !init_active;
+        drain_select[i] = !read_valid && !swept_valid && !init_active;
       end
     end
   end

@@ -17,6 +17,7 @@ module overflow_flags (
   input  logic        read_clear,
   input  logic [9:0]  read_word,
   output logic        row_flagged,
+  output logic [3:0]  drops_registered,
   output logic        any_flag
 );
 
@@ -42,6 +43,8 @@ module overflow_flags (
   always_ff @(posedge clk) begin
     pending_word <= drop_word;
   end
+
+  assign drops_registered = pending_valid;
 
   // --------------------------------------------------------------------------
   // Flag update
