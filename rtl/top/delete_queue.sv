@@ -104,10 +104,27 @@ module delete_queue (
       prefix = prefix | (prefix << step);
   end
 
-  assign below     = {prefix[62:0], 1'b0};
-  assign lowest    = head_mask & ~below;
-  assign head_any  = prefix[63];
-  assign head_more = |(head_mask & below);
+  assign below  = {prefix[62:0], 1'b0};
+  assign lowest = head_mask & ~below;
+
+  // Any and more-than-one by a pairwise tree, which runs beside the prefix
+  // rather than after it. The queue's control hangs on these two.
+  logic [63:0] tree_any;
+  logic [63:0] tree_more;
+
+  always_comb begin
+    tree_any  = head_mask;
+    tree_more = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        tree_more[i] = tree_more[2*i] || tree_more[2*i+1] || (tree_any[2*i] && tree_any[2*i+1]);
+        tree_any[i]  = tree_any[2*i] || tree_any[2*i+1];
+      end
+    end
+  end
+
+  assign head_any  = tree_any[0];
+  assign head_more = tree_more[0];
 
   always_comb begin
     lowest_bit = '0;
@@ -124,7 +141,18 @@ module delete_queue (
   assign queue_read      = head_take && !queue_empty;
   assign queue_write     = push && !(head_take && queue_empty);
 
-  assign candidate_valid = emit && !(head_match && (lowest_bit == accepted_bit));
+  // The accepted learn cancels the candidate when its bit is set and no
+  // lower bit is, which needs no encoded index.
+  logic [63:0] below_accepted;
+  logic        accepted_lowest;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++)
+      below_accepted[i] = (6'(i) < accepted_bit);
+  end
+
+  assign accepted_lowest = head_mask[accepted_bit] && !(|(head_mask & below_accepted));
+  assign candidate_valid = emit && !(head_match && accepted_lowest);
   assign candidate_index = {head_word, lowest_bit};
   assign candidate_last  = !head_more;
 
@@ -139,8 +167,17 @@ module delete_queue (
   logic [63:0]      entry_mask [DEPTH];
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
 
-  assign queue_empty = !entry_valid[read_pointer];
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write_select[i] = (write_pointer == 4'(i));
+      read_select[i]  = (read_pointer == 4'(i));
+    end
+  end
+
+  assign queue_empty = !(|(entry_valid & read_select));
 
   generate
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -149,7 +186,7 @@ module delete_queue (
       logic [9:0]  word;
       logic [63:0] mask;
 
-      assign write_here     = queue_write && (write_pointer == 4'(i));
+      assign write_here     = queue_write && write_select[i];
       assign entry_match[i] = accepted_valid && entry_valid[i] && (word == accepted_word);
       assign entry_hit[i]   = entry_match[i] && mask[accepted_bit];
 
@@ -176,7 +213,7 @@ module delete_queue (
         if (!reset_n)
           entry_valid[i] <= 1'b0;
         else
-          entry_valid[i] <= (entry_valid[i] && !(queue_read && (read_pointer == 4'(i)))) || write_here;
+          entry_valid[i] <= (entry_valid[i] && !(queue_read && read_select[i])) || write_here;
       end
     end
   endgenerate
@@ -197,11 +234,24 @@ module delete_queue (
   // Head update
   // ==========================================================================
 
+  logic [9:0]  read_word;
   logic [63:0] read_mask;
+  logic        read_match;
   logic        head_load;
   logic        head_clk;
 
-  assign read_mask = entry_mask[read_pointer] & ~(entry_match[read_pointer] ? accepted_onehot : 64'd0);
+  always_comb begin
+    read_word  = '0;
+    read_mask  = '0;
+    read_match = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_select[i]) begin
+        read_word  = read_word | entry_word[i];
+        read_mask  = read_mask | entry_mask[i];
+        read_match = read_match | entry_match[i];
+      end
+    end
+  end
   assign head_load = head_take && (!queue_empty || push);
 
   always_ff @(posedge clk) begin
@@ -220,8 +270,8 @@ module delete_queue (
 
   always_ff @(posedge head_clk) begin
     if (head_load && !queue_empty) begin
-      head_word <= entry_word[read_pointer];
-      head_mask <= read_mask;
+      head_word <= read_word;
+      head_mask <= read_mask & ~(read_match ? accepted_onehot : 64'd0);
     end else if (head_load) begin
       head_word <= expiry_word;
       head_mask <= filtered_mask;
@@ -293,7 +343,7 @@ module delete_queue (
   end
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    !queue_write || !entry_valid[write_pointer])
+    !queue_write || !(|(entry_valid & write_select)))
     else $error("delete queue overflow");
 
   assert property (@(posedge clk) disable iff (!reset_n)

@@ -17,6 +17,24 @@ module engine_counters (
   output logic [15:0] learns
 );
 
+  // Events from the learn and notify ports are registered first, because
+  // those ports leave little of the cycle for a 16-bit increment.
+  logic pass_event;
+  logic delete_event;
+  logic learn_event;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass_event   <= 1'b0;
+      delete_event <= 1'b0;
+      learn_event  <= 1'b0;
+    end else begin
+      pass_event   <= pass_end;
+      delete_event <= notify_transfer;
+      learn_event  <= learn_accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       passes  <= '0;
@@ -24,10 +42,10 @@ module engine_counters (
       cancels <= '0;
       learns  <= '0;
     end else begin
-      passes  <= passes  + 16'(pass_end);
-      deletes <= deletes + 16'(notify_transfer);
+      passes  <= passes  + 16'(pass_event);
+      deletes <= deletes + 16'(delete_event);
       cancels <= cancels + 16'(queue_cancels) + 16'(notify_cancel);
-      learns  <= learns  + 16'(learn_accept);
+      learns  <= learns  + 16'(learn_event);
     end
   end
 

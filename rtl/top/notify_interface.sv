@@ -44,57 +44,97 @@ module notify_interface (
       stage_live[s] = stage_valid[s] && !(accepted_valid && (stage_index[s] == accepted_index));
   end
 
+  // One step of the staging, for a load and for a hold. The late
+  // notify_ready then only selects between the two results.
+  typedef struct packed {
+    logic        load_valid;
+    logic        load_last;
+    logic [15:0] load_index;
+    logic [1:0]  next_valid;
+    logic [1:0]  next_last;
+    logic [15:0] next_index0;
+    logic [15:0] next_index1;
+    logic        overflow;
+  } step_t;
+
+  function automatic step_t advance(
+    input logic        take,
+    input logic [2:0]  valid,
+    input logic [2:0]  last,
+    input logic [47:0] index
+  );
+    step_t      result;
+    logic [2:0] left;
+    logic [1:0] kept;
+
+    // the load takes the oldest live delete
+    result = '0;
+    left   = valid;
+    result.load_index = index[47:32];
+    for (int i = 0; i < 3; i++) begin
+      if (take && left[i] && !result.load_valid) begin
+        result.load_valid = 1'b1;
+        result.load_last  = last[i];
+        result.load_index = index[16*i +: 16];
+        left[i]           = 1'b0;
+      end
+    end
+
+    // the rest close up toward stage 0
+    kept = '0;
+    result.next_index0 = index[47:32];
+    result.next_index1 = index[47:32];
+    for (int i = 0; i < 3; i++) begin
+      if (left[i]) begin
+        if (kept == 2'd0) begin
+          result.next_valid[0] = 1'b1;
+          result.next_last[0]  = last[i];
+          result.next_index0   = index[16*i +: 16];
+        end else if (kept == 2'd1) begin
+          result.next_valid[1] = 1'b1;
+          result.next_last[1]  = last[i];
+          result.next_index1   = index[16*i +: 16];
+        end else begin
+          result.overflow = 1'b1;
+        end
+        kept = kept + 2'd1;
+      end
+    end
+    return result;
+  endfunction
+
   // Oldest first: two staged deletes, then the one arriving
-  logic        item_valid [3];
-  logic        item_last  [3];
-  logic [15:0] item_index [3];
+  logic [2:0]  item_valid;
+  logic [2:0]  item_last;
+  logic [47:0] item_index;
+  step_t       step_load;
+  step_t       step_hold;
+  step_t       step;
+
+  assign item_valid = {candidate_valid, stage_live[1], stage_live[0]};
+  assign item_last  = {candidate_last, stage_last[1], stage_last[0]};
+  assign item_index = {candidate_index, stage_index[1], stage_index[0]};
+
+  assign step_load = advance(1'b1, item_valid, item_last, item_index);
+  assign step_hold = advance(1'b0, item_valid, item_last, item_index);
+  assign step      = load ? step_load : step_hold;
+
   logic        load_valid;
   logic        load_last;
   logic [15:0] load_index;
   logic        next_valid [2];
   logic        next_last  [2];
   logic [15:0] next_index [2];
-  logic [1:0]  kept;
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      item_valid[s] = stage_live[s];
-      item_last[s]  = stage_last[s];
-      item_index[s] = stage_index[s];
-    end
-    item_valid[2] = candidate_valid;
-    item_last[2]  = candidate_last;
-    item_index[2] = candidate_index;
-
-    // the load takes the oldest live delete
-    load_valid = 1'b0;
-    load_last  = 1'b0;
-    load_index = item_index[2];
-    for (int i = 0; i < 3; i++) begin
-      if (load && item_valid[i] && !load_valid) begin
-        load_valid    = 1'b1;
-        load_last     = item_last[i];
-        load_index    = item_index[i];
-        item_valid[i] = 1'b0;
-      end
-    end
-
-    // the rest close up toward stage 0
-    kept = '0;
-    for (int s = 0; s < 2; s++) begin
-      next_valid[s] = 1'b0;
-      next_last[s]  = 1'b0;
-      next_index[s] = item_index[2];
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (item_valid[i] && (kept < 2'd2)) begin
-        next_valid[kept[0]] = 1'b1;
-        next_last[kept[0]]  = item_last[i];
-        next_index[kept[0]] = item_index[i];
-        kept                = kept + 2'd1;
-      end
-    end
-  end
+  assign load_valid    = step.load_valid;
+  assign load_last     = step.load_last;
+  assign load_index    = step.load_index;
+  assign next_valid[0] = step.next_valid[0];
+  assign next_valid[1] = step.next_valid[1];
+  assign next_last[0]  = step.next_last[0];
+  assign next_last[1]  = step.next_last[1];
+  assign next_index[0] = step.next_index0;
+  assign next_index[1] = step.next_index1;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -163,7 +203,7 @@ module notify_interface (
     else $error("delete handed on while notify staging is full");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(item_valid[0] && item_valid[1] && item_valid[2]))
+    !step.overflow)
     else $error("notify staging overflow");
 
 endmodule
