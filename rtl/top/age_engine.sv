@@ -566,6 +566,7 @@ module age_engine (
   ) u_learn_filter (
     .clk            (clk),
     .reset_n        (main_reset_n),
+    .scan_en        (scan_en),
     .learn_accept   (learn_accept),
     .learn_refresh  (learn_refresh),
     .learn_index    (learn_index),

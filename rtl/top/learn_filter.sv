@@ -8,6 +8,7 @@ module learn_filter #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        learn_accept,
   input  logic        learn_refresh,
@@ -64,7 +65,24 @@ module learn_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The indexes shift only while a learn is on its way through
+  logic history_busy;
+  logic history_clk;
+
+  always_comb begin
+    history_busy = command_learn;
+    for (int k = 0; k < HISTORY - 1; k++)
+      history_busy = history_busy || history_learn[k];
+  end
+
+  clock_gate u_history_gate (
+    .clk      (clk),
+    .enable   (history_busy),
+    .scan_en  (scan_en),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     for (int k = 0; k < HISTORY; k++) begin
       if (k == 0)
         history_index[k] <= command_index;

@@ -54,7 +54,6 @@ module notify_interface (
     logic [1:0]  next_last;
     logic [15:0] next_index0;
     logic [15:0] next_index1;
-    logic        overflow;
   } step_t;
 
   function automatic step_t advance(
@@ -90,12 +89,10 @@ module notify_interface (
           result.next_valid[0] = 1'b1;
           result.next_last[0]  = last[i];
           result.next_index0   = index[16*i +: 16];
-        end else if (kept == 2'd1) begin
+        end else begin
           result.next_valid[1] = 1'b1;
           result.next_last[1]  = last[i];
           result.next_index1   = index[16*i +: 16];
-        end else begin
-          result.overflow = 1'b1;
         end
         kept = kept + 2'd1;
       end
@@ -203,7 +200,7 @@ module notify_interface (
     else $error("delete handed on while notify staging is full");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    !step.overflow)
+    load || !(&item_valid))
     else $error("notify staging overflow");
 
 endmodule
