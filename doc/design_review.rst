@@ -81,11 +81,11 @@ R2-5   The top's IR-drop limit leaves out the      medium    The sign-off comman
 R2-6   A partition cannot tell which words and     high      A sweep_owner port, and learn commands      every partition testbench run,
        learns it owns, because it has no                     only to their owner.                        test=learn_sweep
        identity input.
-M-1    A learn accepted at the edge that loads     high      The Interface Specification (section 6.2)   message model, test=notify_race
-       the same entry's delete into the notify               orders such a delete before the learn, so
-       register is not matched. The learn                    the learn engine must take a delete first
-       engine sent the learn before it could                 presented in the cycle after its learn as
-       see the delete, takes the delete as the               the earlier of the two. Suppressing the
-       later one and drops the entry, which the              load in that cycle is the alternative.
+M-1    A learn accepted at the edge that loads     high      A learn accepted at or before the load      message model, cases N1 to N6,
+       the same entry's delete into the notify               edge cancels the delete. At the load edge   test=notify_race
+       register is not matched. The learn                    the load is suppressed by a compare of
+       engine sent the learn before it could                 the learn port's inputs with the delete
+       see the delete, takes the delete as the               (Plan, section 5.3).
+       later one and drops the entry, which the
        owner keeps live at full age.
 =====  ==========================================  ========  ==========================================  ==================================

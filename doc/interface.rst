@@ -307,8 +307,8 @@ is given in section 6.1.
 Commands wait in a learn queue of 4 entries. An entry leaves the queue when
 its command is written to the age macro or is merged into a sweep's update.
 learn_credit is a registered output that is high for one cycle for every
-entry that leaves, and low during reset and initialization. When two entries leave in one cycle the second pulse
-follows in the next cycle. Every command's credit is returned within 24
+entry that leaves, and low during reset and initialization. Up to four entries can leave in one cycle, and their
+pulses then follow one per cycle. Every command's credit is returned within 24
 cycles of the edge at which it was sampled. The sender must never have more
 than 4 commands outstanding after a main reset.
 
@@ -568,25 +568,27 @@ FULL or FULL - 1, as it was hit or not. Ordered after, it leaves at FULL.
 --------------------------
 
 A delete of entry e that comes from the sweep of word w is cancelled when a
-learn (not a refresh) of e is accepted at the learn port at an edge before
-the edge that loads the delete into the notify register, and that learn is
+learn (not a refresh) of e is accepted at the learn port at or before the
+edge that would load the delete into the notify register, and that learn is
 ordered at or after the issue of w. This holds wherever the delete is at the
 time of the learn: in the owner's pipeline, on its way back to the top, in
-the delete queue, or waiting to be loaded. A cancelled delete is counted in
-CANCELS and is neither offered on the notify port nor broadcast.
+the delete queue, or about to be loaded. When the learn is accepted at the
+very edge that would load the delete, nothing is loaded at that edge, and the
+next delete follows one cycle later. A cancelled delete is counted in CANCELS
+and is neither offered on the notify port nor broadcast.
 
-With FULL_AGE of 2 or more, the outcome at the ports is therefore exact. A
-learn of e accepted at edge A prevents any later load of a delete of e into
-the notify register until e has aged out again, which takes at least
+With FULL_AGE of 2 or more, the outcome at the ports is therefore exact. After
+a learn of e is accepted at edge A, no delete of e is loaded into the notify
+register at A or later until e has aged out again, which takes at least
 FULL_AGE - 1 further passes without a hit. With FULL_AGE of 1, a learn ordered
 before the sweep of its word expires at that sweep unless the entry is hit,
 and that delete is not cancelled.
 
 A delete already loaded into the notify register stays there until it
-transfers. A learn of e accepted at or after the edge that loaded it does not
-cancel it and is ordered after it. Seen from the learn engine, a delete of e
-that notify_valid first presents in the cycle after its learn of e was
-accepted, or earlier, precedes that learn.
+transfers. A learn of e accepted while notify presents e does not cancel it
+and is ordered after it. Seen from the learn engine, a delete of e that
+notify presents at the edge where its learn of e is accepted precedes that
+learn, and no later delete of e comes from a sweep ordered before the learn.
 
 A refresh cancels nothing, because the age that it finds is 0 and stays 0.
 

@@ -204,15 +204,27 @@ ports are given in section 6 of the Interface Specification.
    either before the read or in the clear write, or it stays queued and lands
    after the clear.
 
-Learn and refresh commute, so only their side of the sweep matters.
+Learn and refresh commute, so any sequence of them on one field reduces to
+nothing, a refresh or a learn. The pre-ops, the post-ops and the E6 bypass
+therefore each hold two flags per field, 128 per age word. Rule 3's guard
+never acts, because a learn of the swept row that is queued at E1 becomes a
+pre-op and one registered at E1 to E6 a post-op, so it stands as an
+assertion rather than as logic. A learn whose read starts at E1 is decided
+from registered state and cannot see the sweep, so its read is wasted and it
+becomes a pre-op with its write cancelled. The E6 bypass is required by the
+specification rather than for correctness, because queuing that learn for a
+read after the write-back gives the same ages.
 
 5.2 Learn credits
 -----------------
 
 Each partition holds learns in a queue of 4 entries. The sequencer starts
 with 4 credits per partition after a main reset and spends one per
-dispatched command. A partition returns one credit pulse for every entry that
-leaves its queue, by a write of its own or by a merge into a sweep. A burst
+dispatched command. A partition owes a credit when a command leaves its
+queue: at its read, at its merge into a sweep as a pre-op at E1, or at its
+registration as a post-op from E1 to E6. Up to four credits can fall due at
+one edge, so the partition counts the credits it owes and returns them as
+one pulse per cycle. A burst
 of learns to one partition is therefore held back at learn_ready, and the
 commands behind it wait, so learns are applied in the order they were
 accepted.
@@ -221,21 +233,45 @@ accepted.
 ----------------
 
 A delete of entry e that comes from word w is cancelled when a learn of e is
-accepted before the edge that loads the delete into the notify register and
-is dispatched at or after the issue of w. The filter works in three places:
+accepted at or before the edge that would load the delete into the notify
+register, and is dispatched at or after the issue of w. The filter works in
+four places:
 
 1. the arriving expiry mask is masked with the learns still in the learn
    FIFO,
 2. it is masked with the learns dispatched in the last 8 cycles, which
    reach from the issue of w to the arrival of its mask,
 3. every accepted learn clears its bit in every delete-queue entry and every
-   stage up to the notify register.
+   stage up to the notify register, including the entry that the arriving
+   mask is written to at the same edge,
+4. a learn accepted at the edge that would load its entry's delete into the
+   notify register suppresses that load, by a compare of the learn port's
+   inputs with the delete about to be loaded.
 
-A learn accepted at the edge that loads the delete is not matched, and the
-delete is presented in the next cycle. The learn engine must then take that
-delete as earlier than its learn, as section 6.2 of the Interface
-Specification states. A refresh cancels nothing, because it finds an age of
-0.
+The window of the second place must cover exactly the dispatch edges from
+the issue of w to the edge before its mask arrives. One edge short loses a
+learn dispatched with the word. One edge long cancels a real expiry when
+FULL_AGE is 1, because a learn dispatched just before the word is applied
+ahead of the sweep. The window is therefore derived from the same parameter
+as the round trip and grows with any spine register added to it.
+
+The fourth place puts a 16-bit compare behind the learn port's 445 ps input
+budget in front of the notify register's load enable. Without it, a learn
+accepted at the load edge is not matched. The learn engine sent that learn
+before it could see the delete, so it would take the delete as the later of
+the two and drop an entry that the owner keeps live.
+
+A refresh cancels nothing, because it finds an age of 0.
+
+5.4 Reservation
+---------------
+
+A word is in flight from its issue until its expiry mask is written into the
+delete queue, so an arrival register in front of the queue counts as in
+flight. The reservation of section 4.3 needs its extra entry, because
+without it the queue overflows when every word in flight returns a mask. A
+queue entry that the filter has emptied keeps its place until it reaches the
+head, where it is dropped in one cycle without a load.
 
 6. Memories
 ===========
@@ -622,9 +658,81 @@ reasons are kept in the Odiham-AGE Design Review.
 14. Model checking
 ==================
 
-The ordering protocol and the owner's age pipeline are checked in Murphi
-(``make model``) before the age unit's RTL is relied on. One model covers the
-messages between sequencer, partitions, delete queue, notify port and learn
-port, and treats any message that a state does not expect as an error. The
-other follows the owner's age pipeline cycle by cycle with one age row, the
-learn queue, the credits and only the stalls and bypasses of section 5.1.
+14.1 Models
+-----------
+
+The ordering protocol and the owner's age pipeline are checked in Murphi by
+``make model``, one clock edge per rule, before the age unit's RTL is relied
+on. The message model covers sweep words, merged words, expiries, the delete
+queue, the notify port, learns and refreshes, and takes any message that a
+state does not expect as an error. It checks that no live entry is deleted,
+that a loaded delete is never withdrawn, that the delete queue never
+overflows and that the protocol cannot deadlock while notify_ready stalls.
+The pipeline model follows the owner cycle by cycle with the single-port
+macro, the learn queue, the credits and only the stalls and bypasses of
+section 5.1. It checks that at most one read-modify-write is open on a row,
+that no two accesses meet on the port, and that every row ends with the ages
+that the stream order gives. The runs are listed below.
+
+=============  ======  =========  ========
+Model          Result  States     Time
+=============  ======  =========  ========
+message order  pass    313,831    70 s
+age pipeline   pass    977,832    32 s
+=============  ======  =========  ========
+
+Each model was also run with a fault seeded on purpose, and every fault was
+caught. The message model caught a filter without its first or second place,
+a window one edge short or long, a learn at the arrival edge left unmatched,
+a reservation without its extra entry, a filter that also cleared the notify
+register, and the filter as first written, which left a learn at the load
+edge unmatched. The pipeline model caught an open learn not handed to the
+sweep, the E6 learn dropped, a learn write left on E2 or E7, and a learn
+registered at E1 taken as a pre-op.
+
+14.2 Findings
+-------------
+
+The first wording of the filter cancelled a delete only for a learn accepted
+before the load edge. The message model found the learn accepted at the load
+edge itself, which the learn engine takes as earlier than the delete, and
+the fourth place of section 5.3 was added for it. The models also fixed the
+window of the second place to the round trip, the filter's reach to the
+arriving mask, the count of the arrival register as in flight, the owed
+credit counter of section 5.2 and the two flags per field of section 5.1.
+They showed that rule 3's guard and the E6 bypass are not needed for
+correctness. Each counterexample is kept as a directed case for the
+testbenches (cases N1 to N6 for delete and learn order, A1 to A5 for the
+merge of learns into the sweep).
+
+The models took these decisions, which the design follows. The owner's
+expiry is masked by the first two places as it arrives, and a fully
+cancelled queue entry is dropped at the head in one cycle. The learn engine
+treats a learn as making its entry live, and a notify transfer as removing
+it unless a learn of that entry was accepted while notify presented it. The
+owner's port gives the sweep's E2 read and E7 write first place, then a due
+learn write, then a new learn read, with one learn read-modify-write open per
+macro. A credit falls due when a command leaves the learn queue.
+
+14.3 What the models leave out
+------------------------------
+
+The message model runs with a round trip and window of 3 edges instead of 8,
+a delete queue of 2 entries instead of 16, a learn FIFO and owner credits of
+2 instead of 4, FULL_AGE of 1 and one tracked word of 2 entries. Every other
+word carries an empty mask or one untracked delete. Larger runs also passed
+but take longer than five minutes and are not part of ``make model``:
+FULL_AGE 2 (473,523 states, 117 s), round trip and window 4 (1,336,856
+states, 346 s), and learn FIFO and credits 3 (1,244,433 states, 327 s). The
+owner's pipeline is reduced in it to its stream-order result, which the
+pipeline model proves. It has no learns to other partitions, one hit flag
+per entry and sweep, no CONTROL stall beyond a cycle without issue, and no
+reset, initialization, ring or pipes. The tracked word may be issued again
+as soon as its expiry is back, which only adds behaviour.
+
+The pipeline model has one macro, one tracked row of 2 fields, ages 0 to 3
+and FULL_AGE 3 (FULL_AGE 1 and 2 also pass, with 244,708 and 550,343
+states). Other rows are kept only for their use of the port, sweeps of the
+macro are at least 16 edges apart, and the merged word is one hit flag per
+field chosen at E1. It has no bitmap side, initialization, reset, second
+macro or final-drop features.
