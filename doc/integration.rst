@@ -100,12 +100,17 @@ full pass of the table                           1,024 cycles without back-press
 
 Deletes come out in sweep order, at most one per cycle. notify_ready may be
 held low for any time. The delete queue then fills, and the sweep waits for
-it, so no delete is lost and aging slows down. With FULL_AGE at 2 or more, a
-delete of an entry that the learn engine has learned again is cancelled when
-the learn is accepted before the delete is loaded into the notify register. A delete
-that notify presents in the cycle after a learn of the same entry was
-accepted, or earlier, comes before that learn. The learn engine must
-apply the two in that order (Interface Specification, section 6.2).
+it, so no delete is lost and aging slows down.
+
+With FULL_AGE at 2 or more, a delete of an entry that the learn engine has
+learned again is cancelled when the learn is accepted at or before the edge
+that would load the delete into the notify register. A delete that notify
+already presents when the learn is accepted comes before that learn, and the
+learn engine must apply the two in that order (Interface Specification,
+section 6.2). The pipes still receive such a delete after its transfer, so
+the learn engine writes the learned entry into the pipes' tables only after
+the delete has reached them, three edges after the transfer, or writes it
+again then. Otherwise a pipe drops an entry that the engine keeps live.
 
 6. Register ring
 ================
