@@ -66,15 +66,16 @@ set_output_delay {*}$main_clock -min 0   $engine_outputs
 # Scan ports (clk and clk_ring)
 # ----------------------------------------------------------------------------
 
-# The chains are idle here but reach scan pins of the partitions, so they get
-# the pipe budget rather than no constraint. Chain 8 runs on clk_ring.
+# The chains are idle here but still reach scan pins, so they keep a small
+# budget rather than none. Chain outputs cross the whole die from the east
+# partitions to the west edge. Chain 8 runs on clk_ring.
 set ring_clock [at_mean_arrival clk_ring]
 set main_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
 
-set_input_delay  {*}$main_clock -max 355 $main_scan_inputs
+set_input_delay  {*}$main_clock -max 100 $main_scan_inputs
 set_input_delay  {*}$main_clock -min 0   $main_scan_inputs
-set_output_delay {*}$main_clock -max 355 $main_scan_outputs
+set_output_delay {*}$main_clock -max 100 $main_scan_outputs
 set_output_delay {*}$main_clock -min 0   $main_scan_outputs
 set_input_delay  {*}$ring_clock -max 2000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$ring_clock -min 0    [get_ports {scan_in[8]}]

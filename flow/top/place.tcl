@@ -17,8 +17,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Regions
 # ----------------------------------------------------------------------------
 
-# The spine lies between the two rows of partitions, and each column spans
-# the x extent of its north partition.
+# The spine lies between the two rows of partitions
 set spine_low  0
 set spine_high [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
@@ -28,19 +27,16 @@ foreach inst [$block getInsts] {
         set spine_low [expr {max($spine_low, [$box yMax])}]
     } else {
         set spine_high [expr {min($spine_high, [$box yMin])}]
-        regexp {([0-3])$} [$inst getName] -> column
-        set column_low($column)  [$box xMin]
-        set column_high($column) [$box xMax]
     }
 }
-set middle [expr {[[$block getDieArea] xMax] / 2}]
-set middle_half [expr {round($::env(SPINE_MIDDLE_WIDTH) * $dbu / 2)}]
 
-proc add_region {name low high patterns} {
+proc add_region {name center width patterns} {
     set block [ord::get_db_block]
+    set half [expr {round($width * [$block getDbUnitsPerMicron] / 2)}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $low $::spine_low $high $::spine_high
+    odb::dbBox_create $region [expr {$center - $half}] $::spine_low \
+                              [expr {$center + $half}] $::spine_high
     foreach pattern $patterns {
         set count 0
         foreach inst [$block getInsts] {
@@ -56,16 +52,23 @@ proc add_region {name low high patterns} {
     }
 }
 
-# Column nodes 1 and 2 stop short of the middle, which holds the sweep core
+# Each column node sits under the bitmap pins of its north partition. The
+# regions are fences for every other cell, so they are kept narrow.
 foreach column {0 1 2 3} {
-    set low  $column_low($column)
-    set high $column_high($column)
-    if {$column == 1} { set high [expr {$middle - $middle_half}] }
-    if {$column == 2} { set low  [expr {$middle + $middle_half}] }
-    add_region column_node$column $low $high [list [format $::env(COLUMN_NODE_PATTERN) $column]]
+    set sum 0
+    set count 0
+    foreach iterm [[$block findInst u_partition$column] getITerms] {
+        if {[string match bitmap_data* [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+            incr count
+        }
+    }
+    add_region column_node$column [expr {$sum / $count}] $::env(COLUMN_NODE_WIDTH) \
+               [list [format $::env(COLUMN_NODE_PATTERN) $column]]
 }
 
-add_region spine_middle [expr {$middle - $middle_half}] [expr {$middle + $middle_half}] \
+add_region spine_middle [expr {[[$block getDieArea] xMax] / 2}] $::env(SPINE_MIDDLE_WIDTH) \
            $::env(SPINE_MIDDLE_PATTERNS)
 
 # ----------------------------------------------------------------------------
@@ -88,10 +91,13 @@ report_tns
 save_stage 4_1_place.odb
 
 # ----------------------------------------------------------------------------
-# Electrical repair and legalization
+# Repair and legalization
 # ----------------------------------------------------------------------------
 
 repair_design
+detailed_placement
+
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

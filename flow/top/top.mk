@@ -67,9 +67,10 @@ $(TOP_DIR)/%: export M7_STRAP_PITCH  = 10.8
 $(TOP_DIR)/%: export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DFFASRHQN* DHL* DLL*
 $(TOP_DIR)/%: export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_R
 $(TOP_DIR)/%: export PLACE_DENSITY         = 0.55
-$(TOP_DIR)/%: export SPINE_MIDDLE_WIDTH    = 80
-$(TOP_DIR)/%: export COLUMN_NODE_PATTERN   = u_column%d.*
-$(TOP_DIR)/%: export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_queue.*
+$(TOP_DIR)/%: export SPINE_MIDDLE_WIDTH    = 100
+$(TOP_DIR)/%: export COLUMN_NODE_WIDTH     = 30
+$(TOP_DIR)/%: export COLUMN_NODE_PATTERN   = g_column*%d*.u_column.*
+$(TOP_DIR)/%: export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.*
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -100,11 +101,11 @@ $(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_taps.odb $(TOP_SCRIPTS)/grid.tcl
 $(TOP_DIR)/4_2_place.odb: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/place.tcl constraints/age_engine/func.sdc
 	$(call top_stage,place)
 
-$(TOP_DIR)/floorplan.png: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+$(TOP_DIR)/floorplan.png: $(TOP_DIR)/3_grid.odb flow/common/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
 
-$(TOP_DIR)/place.png: $(TOP_DIR)/4_2_place.odb $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/4_2_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+$(TOP_DIR)/place.png: $(TOP_DIR)/4_2_place.odb flow/common/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/4_2_place.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
 
 .PHONY: top-synth top-floorplan top-taps top-grid top-place top-pictures
 
