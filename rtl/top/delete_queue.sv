@@ -342,15 +342,15 @@ module delete_queue (
       stored = stored + 5'(entry_valid[i]);
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !queue_write || !(|(entry_valid & write_select)))
     else $error("delete queue overflow");
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (stored <= entry_count) && (occupancy <= 5'd16))
     else $error("delete queue holds %0d entries against a count of %0d", stored, entry_count);
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     head_valid || queue_empty)
     else $error("delete queue holds entries behind an empty head");
 

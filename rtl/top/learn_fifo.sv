@@ -100,11 +100,11 @@ module learn_fifo (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !pop || head_valid)
     else $error("learn FIFO popped while empty");
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !learn_accept || !entry_valid[write_pointer])
     else $error("learn FIFO written while full");
 

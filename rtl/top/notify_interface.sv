@@ -191,15 +191,15 @@ module notify_interface (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !$past(notify_valid && !notify_ready) || (notify_valid && (notify_index == $past(notify_index))))
     else $error("notify withdrawn or changed before its transfer");
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !candidate_valid || stage_room)
     else $error("delete handed on while notify staging is full");
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     load || !(&item_valid))
     else $error("notify staging overflow");
 
