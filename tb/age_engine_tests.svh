@@ -1,0 +1,621 @@
+// ----------------------------------------------------------------------------
+// age_engine_tests.svh
+// Test sequences of the aging engine testbench
+// ----------------------------------------------------------------------------
+
+  learn_request_t plan_learns [$];
+  hit_request_t   plan_hits   [$];
+
+  // Directed windows of notify_ready low
+  int ready_low_from [$];
+  int ready_low_to   [$];
+
+  function automatic bit ready_forced_low(int edge_number);
+    foreach (ready_low_from[i]) begin
+      if (edge_number >= ready_low_from[i] && edge_number <= ready_low_to[i]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic plan_learn(int edge_number, bit [15:0] index, bit refresh);
+    learn_request_t request;
+    request.edge_number = edge_number;
+    request.index       = index;
+    request.refresh     = refresh;
+    plan_learns.push_back(request);
+  endtask
+
+  task automatic plan_hit(int edge_number, int pipe, bit [15:0] index);
+    hit_request_t request;
+    request.edge_number = edge_number;
+    request.pipe        = pipe;
+    request.index       = index;
+    plan_hits.push_back(request);
+  endtask
+
+  // Hand the planned stimulus to the drivers in edge order
+  task automatic plan_commit();
+    plan_learns.sort(x) with (x.edge_number);
+    plan_hits.sort(x) with (x.edge_number);
+    foreach (plan_learns[i]) begin
+      learn_queue.push_back(plan_learns[i]);
+    end
+    foreach (plan_hits[i]) begin
+      hit_queue.push_back(plan_hits[i]);
+    end
+    plan_learns.delete();
+    plan_hits.delete();
+  endtask
+
+  function automatic bit [15:0] entry_of(int word, int bit_number);
+    return 16'((word << 6) | bit_number);
+  endfunction
+
+  // Sweep index k lies in word k mod 1024 of pass k / 1024
+  function automatic int sweep_edge(int sweep_number);
+    return start_edge + sweep_number;
+  endfunction
+
+  task automatic expect_register(int hop, bit [7:0] address, bit [15:0] mask, bit [15:0] value, string name);
+    bit [15:0] reply;
+    ring_read(hop, address, reply);
+    if ((reply & mask) != value) begin
+      fail($sformatf("%s reads 0x%04x, expected 0x%04x under mask 0x%04x", name, reply, value, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    bit [15:0] value;
+    power_up();
+    for (int p = 0; p < PIPES; p++) begin
+      ring_write(partition_hop(p), 8'h01, (p < 4) ? 16'd1 : 16'd2);
+    end
+    wait_cycles(SETTLE_CYCLES + 2);
+
+    hit_percent      = 100;
+    hit_live_percent = 1;
+    learn_rate       = 3;
+    refresh_percent  = 20;
+    ready_mode       = 2;
+    ready_percent    = 90;
+
+    wait_edge(issue_edge(1, 0) + 64);
+    ring_read(0, 8'h02, value);
+    if (value != 1) begin
+      fail($sformatf("PASSES %0d after the first pass", value));
+    end
+    ring_read(0, 8'h06, value);
+    if (value != WORDS) begin
+      fail($sformatf("LAST_PASS %0d after the first pass", value));
+    end
+    $display("FIGURE pass_cycles %0d", value);
+
+    wait_edge(issue_edge(3, 0));
+    $display("FIGURE cycles %0d", cyc - start_edge);
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Learns and hits around the sweep of their word (DR-1)
+  // ==========================================================================
+
+  task automatic test_learn_sweep();
+    power_up();
+    for (int p = 0; p < PIPES; p++) begin
+      ring_write(partition_hop(p), 8'h01, (p < 4) ? 16'd1 : 16'd2);
+    end
+    wait_cycles(SETTLE_CYCLES + 2);
+
+    hit_percent      = 20;
+    hit_live_percent = 0;
+    ready_mode       = 1;
+
+    // One word every 41 cycles, each at its own offset from -12 to +12
+    for (int pass_number = 1; pass_number <= 3; pass_number++) begin
+      for (int i = 0; i < 25; i++) begin
+        int word;
+        int issue;
+        int offset;
+        word   = 24 + 41 * i;
+        issue  = issue_edge(pass_number, word);
+        offset = i - 12;
+        case (pass_number)
+          1: begin
+            plan_learn(issue + offset - 1, entry_of(word, 6), 0);
+            plan_learn(issue + offset,     entry_of(word, 5), 0);
+            plan_learn(issue - 40,         entry_of(word, 7), 0);
+            plan_hit(issue + offset, i % PIPES, entry_of(word, 7));
+          end
+          2: begin
+            plan_learn(issue + offset,     entry_of(word, 5), 0);
+            plan_learn(issue + offset + 1, entry_of(word, 6), 1);
+            plan_learn(issue - 40,         entry_of(word, 8), 0);
+            plan_hit(issue + offset, (i + 3) % PIPES, entry_of(word, 8));
+            plan_hit(issue + offset, (i + 5) % PIPES, entry_of(word, 5));
+          end
+          default: begin
+            plan_learn(issue + offset,     entry_of(word, 5), 1);
+            plan_learn(issue + offset + 1, entry_of(word, 6), 0);
+            plan_learn(issue + offset - 1, entry_of(word, 9), 0);
+            plan_learn(issue + offset + 2, entry_of(word, 9), 0);
+            plan_hit(issue + offset, i % PIPES, entry_of(word, 7));
+          end
+        endcase
+      end
+    end
+
+    // Learns of one row in every cycle from C-8 to C+8, beyond the credits
+    for (int offset = -8; offset <= 8; offset++) begin
+      plan_learn(issue_edge(1, 2) + offset, entry_of(2, 20 + offset), 0);
+      plan_learn(issue_edge(2, 1020) + offset, entry_of(1020, 30 + offset), 0);
+    end
+    plan_commit();
+
+    wait_edge(issue_edge(4, 0));
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Learns around the notify handshake (DR-3)
+  // ==========================================================================
+
+  task automatic test_notify_learn();
+    int scenario;
+    int queued_offsets [6];
+    queued_offsets = '{0, 5, 19, 20, 21, 22};
+    power_up();
+    configure_full(1);
+    hit_percent      = 25;
+    hit_live_percent = 0;
+    ready_mode       = 3;
+    scenario         = 0;
+
+    // Learn at each edge around the load, notify_ready low
+    for (int j = -12; j <= 3; j++) begin
+      notify_scenario(scenario, 0, j);
+      scenario++;
+    end
+
+    // Learn at each edge around the transfer
+    for (int j = -3; j <= 3; j++) begin
+      notify_scenario(scenario, 1, j);
+      scenario++;
+    end
+
+    // Learn of a delete waiting behind the presented one
+    foreach (queued_offsets[j]) begin
+      notify_scenario(scenario, 2, queued_offsets[j]);
+      scenario++;
+    end
+
+    // Learn while the word is in flight
+    for (int j = -3; j <= 9; j++) begin
+      notify_scenario(scenario, 3, j);
+      scenario++;
+    end
+
+    // Learn held in the FIFO behind a partition without credits
+    notify_scenario(scenario, 4, 0);
+    scenario++;
+    notify_scenario(scenario, 4, 3);
+    scenario++;
+    plan_commit();
+
+    wait_edge(sweep_edge(SCENARIO_BASE + SCENARIO_SLOT * scenario + 120));
+    ready_low_from.delete();
+    ready_low_to.delete();
+    drain();
+    final_registers();
+  endtask
+
+  localparam int SCENARIO_BASE = 400;
+  localparam int SCENARIO_SLOT = 56;
+
+  // One delete scenario in its own slot of the sweep
+  task automatic notify_scenario(int scenario, int kind, int offset);
+    int        sweep_number;
+    int        word;
+    int        issue;
+    int        load;
+    bit [15:0] first;
+    bit [15:0] second;
+    sweep_number = SCENARIO_BASE + SCENARIO_SLOT * scenario;
+    word         = sweep_number % WORDS;
+    issue        = sweep_edge(sweep_number);
+    load         = issue + NOTIFY_LATENCY;
+    first        = entry_of(word, 3 + scenario % 40);
+    second       = entry_of(word, 50 + scenario % 10);
+
+    plan_learn(issue - 28, first, 0);
+    case (kind)
+      0: begin
+        ready_low_from.push_back(load - 6);
+        ready_low_to.push_back(load + 19);
+        plan_learn(load + offset, first, 0);
+      end
+      1: begin
+        ready_low_from.push_back(load - 6);
+        ready_low_to.push_back(load + 14);
+        plan_learn(load + 15 + offset, first, 0);
+      end
+      2: begin
+        plan_learn(issue - 27, second, 0);
+        ready_low_from.push_back(load - 6);
+        ready_low_to.push_back(load + 19);
+        plan_learn(load + offset, second, 0);
+      end
+      3: begin
+        plan_learn(issue + offset, first, 0);
+      end
+      default: begin
+        int other;
+        other = (word + 3) % WORDS;
+        for (int i = 0; i < 8; i++) begin
+          plan_learn(issue - 10 + i, entry_of(other, i), 0);
+        end
+        plan_learn(issue - 2 + offset, first, 0);
+        ready_low_from.push_back(load - 2);
+        ready_low_to.push_back(load + 4);
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Random memories at start, then sparse expiries (DR-4, DR-7)
+  // ==========================================================================
+
+  task automatic test_sparse();
+    bit [15:0] value;
+    power_up();
+    configure_full(1);
+
+    // No delete may appear before the first learn
+    hit_percent      = 10;
+    hit_live_percent = 0;
+    ready_mode       = 1;
+
+    // Two entries in every fourth word, expiring in the second pass
+    for (int word = 0; word < WORDS; word += 4) begin
+      int first;
+      int second;
+      first  = $urandom % 64;
+      second = (first + 1 + $urandom % 63) % 64;
+      plan_learn(issue_edge(1, word) - 300, entry_of(word, first), 0);
+      plan_learn(issue_edge(1, word) - 299, entry_of(word, second), 0);
+    end
+    plan_commit();
+
+    wait_edge(issue_edge(2, 0) + 64);
+    ring_read(0, 8'h06, value);
+    if (value != WORDS) begin
+      fail($sformatf("LAST_PASS %0d with two expiries in every fourth word", value));
+    end
+    $display("FIGURE pass_cycles %0d", value);
+    $display("sparse: %0d deletes in the second pass", transfers);
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // One bank overloaded by one pipe (DR-6)
+  // ==========================================================================
+
+  task automatic test_overload();
+    bit [15:0] value;
+    int        overload_start;
+    int        overload_end;
+    power_up();
+    configure_full(1);
+
+    // Live entries in every row of bank 5, expiring in the second pass
+    for (int row = 0; row < 128; row++) begin
+      int word;
+      word = row * 8 + 5;
+      plan_learn(issue_edge(1, word) - 200, entry_of(word, row % 64), 0);
+    end
+    plan_commit();
+
+    hit_percent      = 30;
+    hit_pipe_mask    = 8'hFF & ~(8'h1 << 3);
+    ready_mode       = 1;
+    overload_pipe    = 3;
+    overload_bank    = 5;
+    overload_rows    = 64;
+    overload_start   = issue_edge(1, 0) - 100;
+    overload_end     = issue_edge(1, 0) + 450;
+
+    wait_edge(overload_start);
+    model.drop_risk[3][5] = 1;
+    overload_on           = 1;
+    wait_edge(overload_start + 300);
+    ring_read(partition_hop(3), 8'h02, value);
+    if (value == 0) begin
+      fail("HIT_DROPS of partition 3 is 0 under overload");
+    end
+    expect_register(partition_hop(3), 8'h00, 16'h0002, 16'h0002, "STATUS of partition 3 under overload");
+    wait_edge(overload_end);
+    overload_on = 0;
+    wait_cycles(40);
+    model.drop_risk[3][5] = 0;
+
+    // Every flag is read and cleared within the next pass
+    wait_edge(issue_edge(2, 520));
+    expect_register(partition_hop(3), 8'h00, 16'h0002, 16'h0000, "STATUS of partition 3 after the overload");
+    for (int p = 0; p < PIPES; p++) begin
+      if (p != 3) begin
+        expect_register(partition_hop(p), 8'h02, 16'hFFFF, 16'h0000, "HIT_DROPS without overload");
+      end
+    end
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Delete back-pressure and recovery of the pass length
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    bit [15:0] value;
+    power_up();
+    configure_full(1);
+    hit_percent = 10;
+
+    // One entry in each of words 450 to 999, expiring in the first pass
+    for (int word = 450; word < 1000; word++) begin
+      plan_learn(issue_edge(0, word) - 90, entry_of(word, word % 64), 0);
+    end
+    plan_commit();
+
+    ready_mode = 3;
+    ready_low_from.push_back(issue_edge(0, 450));
+    ready_low_to.push_back(issue_edge(0, 700));
+    ready_low_from.push_back(issue_edge(0, 720));
+    ready_low_to.push_back(issue_edge(0, 970));
+
+    wait_edge(issue_edge(1, 0) + 600);
+    ring_read(0, 8'h06, value);
+    if (value <= WORDS) begin
+      fail($sformatf("LAST_PASS %0d after a pass with delete back-pressure", value));
+    end
+    $display("backpressure: stalled pass took %0d cycles", value);
+
+    wait_edge(issue_edge(2, 0) + 600);
+    ring_read(0, 8'h06, value);
+    if (value != WORDS) begin
+      fail($sformatf("LAST_PASS %0d after recovery", value));
+    end
+    ready_low_from.delete();
+    ready_low_to.delete();
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Main reset alone in mid-traffic (DR-5)
+  // ==========================================================================
+
+  task automatic test_main_reset();
+    power_up();
+    configure_full(1);
+    background_traffic();
+
+    for (int i = 0; i < 6; i++) begin
+      int        id;
+      int        hop;
+      int        first;
+      bit [15:0] value;
+      hop = partition_hop(i % PIPES);
+
+      // Configuration write whose crossing meets the reset
+      wait_cycles(200);
+      ring_post(hop, 1, 8'h01, (ring_full[i % PIPES] == 1) ? 16'd2 : 16'd1, id);
+      while (ring_send.size() > 0) begin
+        @(negedge clk_ring);
+      end
+      #((2 * hop) * ring_period_ns);
+      main_reset(4, i * period_ns + 0.1 * i);
+
+      // Accesses during initialization are refused, STATUS shows busy
+      ring_post(hop, 0, 8'h01, 0, id);
+      ring_post(hop, 1, 8'h01, 16'd3, id);
+      ring_post(0, 0, 8'h01, 0, id);
+      ring_post(0, 0, 8'h00, 0, id);
+      ring_post(hop, 0, 8'h00, 0, id);
+      ring_post(hop, 0, 8'h03, 0, id);
+      ring_wait(id);
+      if (ring_reply[id] != 0 || !ring_reply_hd[id][13]) begin
+        fail("EXPIRED read during initialization not refused");
+      end
+
+      // Learn and hit in the first cycle after initialization
+      first = start_edge;
+      learn_at(first, entry_of(40, 9), 0);
+      hit_at(first, i % PIPES, entry_of(5, 1));
+      wait_edge(first - 6);
+      ring_post(0, 0, 8'h01, 0, id);
+      ring_post(hop, 0, 8'h01, 0, id);
+      wait_edge(first + SETTLE_CYCLES);
+      background_traffic();
+    end
+    wait_cycles(300);
+    drain();
+    final_registers();
+  endtask
+
+  task automatic background_traffic();
+    hit_percent      = 20;
+    hit_live_percent = 5;
+    learn_rate       = 6;
+    refresh_percent  = 20;
+    ready_mode       = 2;
+    ready_percent    = 80;
+  endtask
+
+  // ==========================================================================
+  // Ring reset alone in mid-traffic (DR-5)
+  // ==========================================================================
+
+  task automatic test_ring_reset();
+    bit [15:0] value;
+    int        deletes_before;
+    power_up();
+    configure_full(1);
+    background_traffic();
+
+    for (int i = 0; i < 6; i++) begin
+      int id;
+      int first;
+      wait_cycles(150);
+      configure_full(1 + i % 3);
+      if (i == 5) begin
+        ring_write(0, 8'h01, 16'h0000);
+      end
+      deletes_before = transfers;
+
+      // A frame in flight when the reset starts is lost
+      ring_post(8, 0, 8'h01, 0, id);
+      while (ring_send.size() > 0) begin
+        @(negedge clk_ring);
+      end
+      repeat (i % 4) @(negedge clk_ring);
+      fork
+        ring_reset(4, 0.7 * i);
+        begin
+          int lost;
+          repeat (2) @(negedge clk_ring);
+          ring_post(0, 0, 8'h00, 0, lost, RING_IN_RESET);
+        end
+      join
+
+      // The first header sampled after the reset is served
+      first = ring_release_cyc;
+      ring_post(partition_hop(i % PIPES), 0, 8'h01, 0, id, first);
+      ring_wait(id);
+      if (ring_reply[id] != 15) begin
+        fail($sformatf("FULL_AGE reads %0d in the first frame after a ring reset", ring_reply[id]));
+      end
+      expect_register(0, 8'h01, 16'hFFFF, 16'h0001, "CONTROL after a ring reset");
+      ring_read(0, 8'h03, value);
+      if (value < 16'(deletes_before)) begin
+        fail($sformatf("DELETES %0d fell to below %0d after a ring reset", value, deletes_before));
+      end
+      ring_read(0, 8'h05, value);
+    end
+    wait_cycles(200);
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Both resets together
+  // ==========================================================================
+
+  task automatic test_both_resets();
+    power_up();
+    configure_full(1);
+    background_traffic();
+
+    for (int i = 0; i < 4; i++) begin
+      int id;
+      wait_cycles(250);
+      ring_post(partition_hop(i), 1, 8'h01, 16'd2, id);
+      repeat (i) @(negedge clk_ring);
+      fork
+        main_reset(4, 0.2 * i);
+        begin
+          #(1.3 * i);
+          ring_reset(4, 0.0);
+        end
+      join
+      wait_edge(start_edge + SETTLE_CYCLES);
+      for (int p = 0; p < PIPES; p++) begin
+        expect_register(partition_hop(p), 8'h01, 16'hFFFF, 16'd15, "FULL_AGE after both resets");
+      end
+      configure_full(1);
+      background_traffic();
+    end
+    wait_cycles(300);
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  task automatic test_ring();
+    bit [15:0] header;
+    bit [15:0] reply;
+    int        id;
+    int        disabled_from;
+    power_up();
+    configure_full(1);
+    hit_percent = 10;
+    ready_mode  = 1;
+
+    // Every address at every node, read, and written where read-only
+    for (int hop = 0; hop <= 8; hop++) begin
+      int last;
+      last = (hop == 0) ? 7 : 5;
+      for (int address = 0; address <= last; address++) begin
+        ring_post(hop, 0, 8'(address), 16'($urandom), id);
+        if (address != 1 && (hop % 4 == 0 || address == 0)) begin
+          ring_post(hop, 1, 8'(address), 16'($urandom), id);
+        end
+      end
+      ring_post(hop, hop % 2, 8'h80 | 8'(hop), 16'($urandom), id);
+    end
+    ring_wait(id);
+
+    // Requests past the last node and responses pass unchanged
+    for (int h = 0; h < 4; h++) begin
+      int hops [4];
+      hops = '{9, 10, 17, 31};
+      ring_post_raw({1'b0, 1'b0, 1'b0, 5'(hops[h]), 8'h01}, 16'($urandom), id);
+      ring_post_raw({1'b0, 1'b1, 1'b1, 5'(hops[h]), 8'h02}, 16'($urandom), id);
+      ring_post_raw({1'b1, 1'b1, 1'b0, 5'(h), 8'h01}, 16'($urandom), id);
+      ring_post_raw({1'b1, 1'b0, 1'b1, 5'(hops[h] - 9), 8'h55}, 16'($urandom), id);
+    end
+    ring_wait(id);
+
+    // FULL_AGE values, a refused 0 and ignored upper bits
+    for (int p = 0; p < PIPES; p++) begin
+      ring_access(partition_hop(p), 1, 8'h01, 16'h0000, header, reply);
+      if (!header[13]) begin
+        fail($sformatf("write of 0 to FULL_AGE of partition %0d accepted", p));
+      end
+      ring_access(partition_hop(p), 1, 8'h01, 16'hFFF0 | 16'(p + 3), header, reply);
+      expect_register(partition_hop(p), 8'h01, 16'hFFFF, 16'(p + 3), "FULL_AGE after a write");
+      ring_write(partition_hop(p), 8'h01, 16'd1);
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    // Sweep disabled: no new delete once the queue has drained
+    for (int word = 0; word < 256; word++) begin
+      plan_learn(cyc + 40 + word, entry_of((cyc + 400 + word - start_edge) % WORDS, word % 64), 0);
+    end
+    plan_commit();
+    wait_cycles(120);
+    ring_access(0, 1, 8'h01, 16'hFFFE, header, reply);
+    if (reply != 0) begin
+      fail($sformatf("CONTROL write of 0xFFFE answered 0x%04x", reply));
+    end
+    wait_cycles(40);
+    disabled_from = notify_loads;
+    wait_cycles(400);
+    if (notify_loads != disabled_from) begin
+      fail($sformatf("%0d deletes loaded with the sweep disabled", notify_loads - disabled_from));
+    end
+    ring_write(0, 8'h01, 16'h0001);
+    wait_cycles(1200);
+    drain();
+    final_registers();
+  endtask
