@@ -101,11 +101,11 @@ $(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_taps.odb $(TOP_SCRIPTS)/grid.tcl
 $(TOP_DIR)/4_2_place.odb: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/place.tcl constraints/age_engine/func.sdc
 	$(call top_stage,place)
 
-$(TOP_DIR)/floorplan.png: $(TOP_DIR)/3_grid.odb flow/common/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
+$(TOP_DIR)/floorplan.png: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
-$(TOP_DIR)/place.png: $(TOP_DIR)/4_2_place.odb flow/common/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/4_2_place.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
+$(TOP_DIR)/place.png: $(TOP_DIR)/4_2_place.odb $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/4_2_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
 .PHONY: top-synth top-floorplan top-taps top-grid top-place top-pictures
 
