@@ -55,7 +55,7 @@ set_design_rules -same_polarity
 # Read and constrain
 # ----------------------------------------------------------------------------
 
-set sources [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/partition/*.sv]]]
+set sources [lsort [glob rtl/common/*.sv rtl/common/checkers/*.sv rtl/partition/*.sv]]
 # A depth on the command line is for sizing runs only; the RTL's own stands
 if {[llength $argv] > 1} {
     read_rtl -parameter HIT_QUEUE_DEPTH=[lindex $argv 1]
