@@ -11,9 +11,6 @@ PARTITION_EQUIV_LIB = $(foreach vt,LVT SLVT RVT,$(wildcard $(ASAP7_LIB)/asap7sc7
                       $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeram7_64x256.lib
 PARTITION_EQUIV_WALL ?= 3600
 
-$(PARTITION_DIR)/6_3_place.v: $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/netlist.tcl
-	$(call partition_stage,netlist)
-
 .PHONY: partition-equiv
 partition-equiv: $(PARTITION_DIR)/6_3_place.v
 	rm -rf $(PARTITION_EQUIV_DIR)
