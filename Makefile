@@ -11,3 +11,4 @@ all: partition-place
 include tools/tools.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
+include tools/equiv.mk

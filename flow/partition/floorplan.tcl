@@ -14,16 +14,18 @@ read_sdc $::env(SDC_FILE)
 # Outline
 # ----------------------------------------------------------------------------
 
-# Rows fill the whole width. The strips above and below the rows keep the
-# pins of the long edges clear of the M5 supply straps, which end at the core.
+# The strips above and below the rows keep the pins of the long edges clear
+# of the M5 supply straps, which end at the core. The narrow strips at the
+# short edges keep the rails off the die's edge, where they would become pins.
 set width  $::env(CORE_WIDTH)
 set height $::env(CORE_HEIGHT)
 set south  $::env(CORE_MARGIN_SOUTH)
 set north  $::env(CORE_MARGIN_NORTH)
+set side   $::env(CORE_MARGIN_SIDE)
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area  [list 0 0 $width [expr {$south + $height + $north}]] \
-    -core_area [list 0 $south $width [expr {$south + $height}]]
+    -die_area  [list 0 0 [expr {$side + $width + $side}] [expr {$south + $height + $north}]] \
+    -core_area [list $side $south [expr {$side + $width}] [expr {$south + $height}]]
 
 source $::env(MAKE_TRACKS)
 
@@ -63,24 +65,26 @@ place_groups top [expr {$centre_x0 + 1}] [expr {$centre_x1 - 1}] [list \
     [bus del_valid del_index*]]
 
 # Spine pins on the inner edge, in front of the logic that serves them.
+# The bitmap return gathers from all eight banks, so it and the sweep word
+# that steers it take the middle of the edge. The age unit's ports flank it.
 lassign $west_region west_x0 - west_x1 -
 place_groups bottom [expr {$west_x0 + 1}] [expr {$west_x1 - 1}] [list \
     [bus clk_ring rst_ring_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*] \
     [bus scan_in\[8\] scan_out\[8\]] \
     [bus scan_in\[0\] scan_out\[0\] scan_in\[1\] scan_out\[1\] \
          scan_in\[2\] scan_out\[2\] scan_in\[3\] scan_out\[3\]] \
-    [bus bitmap_valid bitmap_data*]]
+    [bus merged_valid merged_data*] \
+    [bus learn_valid learn_kind* learn_index* learn_credit]]
 
 lassign $age_region age_x0 - age_x1 -
 place_groups bottom [expr {$age_x0 + 1}] [expr {$age_x1 - 1}] [list \
     [bus sweep_valid sweep_code* sweep_word* sweep_owner] \
     [bus clk rst_n] \
-    [bus merged_valid merged_data*]]
+    [bus bitmap_valid bitmap_data*]]
 
 lassign $east_region east_x0 - east_x1 -
 place_groups bottom [expr {$east_x0 + 1}] [expr {$east_x1 - 1}] [list \
     [bus expiry_valid expiry_mask*] \
-    [bus learn_valid learn_kind* learn_index* learn_credit] \
     [bus delete_valid delete_index*] \
     [bus scan_in\[4\] scan_out\[4\] scan_in\[5\] scan_out\[5\] \
          scan_in\[6\] scan_out\[6\] scan_in\[7\] scan_out\[7\]] \

@@ -61,21 +61,32 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer's first stage loads from another domain or from a reset
-# port. No chain may end there, or the scan output would carry a signal that
-# has not been synchronized.
+# port, through inverters and buffers at most. No chain may end there, or the
+# scan output would carry a signal that has not been synchronized.
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in {rst_n rst_ring_n}} {
-            return 1
+    for {set step 0} {$step < 8} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in {rst_n rst_ring_n}} {
+                return 1
+            }
         }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set source [$iterm getInst]
-        if {[info exists ::domain($source)] && $::domain($source) ne $::domain($inst)} {
-            return 1
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
         }
+        if {$source eq ""} {
+            return 0
+        }
+        if {[info exists ::domain($source)]} {
+            return [expr {$::domain($source) ne $::domain($inst)}]
+        }
+        if {![regexp {^(INV|BUF|HB)} [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
     }
     return 0
 }
