@@ -128,6 +128,10 @@ $(PARTITION_DIR)/6_3_place.v: $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS
 
 CHECK_RUN ?= openroad -no_init -exit
 
+# A global route that is not saved shows that every macro pin is reached
+partition-route-check: $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/route_check.tcl
+	$(PNR_RUN) -log $(PARTITION_DIR)/logs/route_check.log $(PARTITION_SCRIPTS)/route_check.tcl
+
 # Holds the placed layout and the settings above to the floorplan and scan
 # targets. The second target feeds it a copy with one macro turned R90, which
 # it must refuse.
@@ -150,7 +154,7 @@ $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/6_3_place.odb flow/common/picture.t
 	PICTURE_DEF=$(PARTITION_DIR)/6_3_place.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
 
 .PHONY: partition-synth partition-floorplan partition-macros partition-grid partition-taps \
-        partition-scan partition-place partition-netlist partition-picture partition-check partition-check-turned
+        partition-scan partition-place partition-netlist partition-picture partition-route-check partition-check partition-check-turned
 
 partition-synth:     $(PARTITION_DIR)/synth.v
 partition-floorplan: $(PARTITION_DIR)/1_floorplan.odb
