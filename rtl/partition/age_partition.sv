@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module age_partition #(
-  parameter int HIT_QUEUE_DEPTH = 8
+  parameter int HIT_QUEUE_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        clk_ring,
