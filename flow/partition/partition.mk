@@ -83,7 +83,7 @@ $(PARTITION_TARGETS): export PLACE_DENSITY   = 0.62
 
 define partition_stage
 	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
-	$(PNR_RUN) -log $(PARTITION_DIR)/logs/$(basename $(notdir $@)).log $(PARTITION_SCRIPTS)/$(1).tcl
+	$(PNR_RUN) -log $(PARTITION_DIR)/logs/$(1).log $(PARTITION_SCRIPTS)/$(1).tcl
 endef
 
 # The RTL's own HIT_QUEUE_DEPTH stands unless a depth is given here
