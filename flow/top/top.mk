@@ -81,7 +81,7 @@ PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	$(PNR_RUN) -log $(TOP_DIR)/logs/$(basename $(notdir $@)).log $(TOP_SCRIPTS)/$(1).tcl
+	$(PNR_RUN) -log $(TOP_DIR)/logs/$(basename $(notdir $@)).log $(1)
 endef
 
 $(TOP_DIR)/synth.v: $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv) \
@@ -90,28 +90,40 @@ $(TOP_DIR)/synth.v: $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv) 
 	$(SYNTH_RUN) tools/synth_age_engine.tcl $(TOP_DIR) $(TOP_PARTITION_LIB) > $(TOP_DIR)/logs/synth.log 2>&1
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON)
-	$(call top_stage,floorplan)
+	$(call top_stage,$(TOP_SCRIPTS)/floorplan.tcl)
 
 $(TOP_DIR)/2_taps.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/taps.tcl
-	$(call top_stage,taps)
+	$(call top_stage,$(TOP_SCRIPTS)/taps.tcl)
 
 $(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_taps.odb $(TOP_SCRIPTS)/grid.tcl
-	$(call top_stage,grid)
+	$(call top_stage,$(TOP_SCRIPTS)/grid.tcl)
 
-$(TOP_DIR)/4_2_place.odb: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/place.tcl constraints/age_engine/func.sdc
-	$(call top_stage,place)
+$(TOP_DIR)/3_scan.odb: export SCAN_SWAP_FROM = 3_grid.odb
+$(TOP_DIR)/3_scan.odb: export SCAN_SWAP_TO   = 3_scan.odb
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_grid.odb flow/common/scan_swap.tcl
+	$(call top_stage,flow/common/scan_swap.tcl)
+
+$(TOP_DIR)/4_1_place.odb: $(TOP_DIR)/3_scan.odb $(TOP_SCRIPTS)/place_first.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/place_first.tcl)
+
+$(TOP_DIR)/4_2_stitch.odb: $(TOP_DIR)/4_1_place.odb $(TOP_SCRIPTS)/scan_stitch.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/scan_stitch.tcl)
+
+$(TOP_DIR)/4_3_place.odb: $(TOP_DIR)/4_2_stitch.odb $(TOP_SCRIPTS)/place.tcl constraints/age_engine/func.sdc
+	$(call top_stage,$(TOP_SCRIPTS)/place.tcl)
 
 $(TOP_DIR)/floorplan.png: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
-$(TOP_DIR)/place.png: $(TOP_DIR)/4_2_place.odb $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/4_2_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+$(TOP_DIR)/place.png: $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/4_3_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
-.PHONY: top-synth top-floorplan top-taps top-grid top-place top-pictures
+.PHONY: top-synth top-floorplan top-taps top-grid top-scan top-place top-pictures
 
 top-synth:     $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-taps:      $(TOP_DIR)/2_taps.odb
 top-grid:      $(TOP_DIR)/3_grid.odb
-top-place:     $(TOP_DIR)/4_2_place.odb
+top-scan:      $(TOP_DIR)/3_scan.odb
+top-place:     $(TOP_DIR)/4_3_place.odb
 top-pictures:  $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
