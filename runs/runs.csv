@@ -4,3 +4,9 @@ top_place_2,age_engine,global placement,-1331.4,-520967.7,27.8,,,,top_place_1.rs
 top_place_3,age_engine,global placement,-175.9,-113520.8,27.7,,,,top_place_1.rst
 top_place_4,age_engine,global placement,-16.5,-26.7,27.7,,,,top_place_1.rst
 top_place_5,age_engine,global placement,28.7,0.0,18.7,,,2088,top_place_1.rst
+partition_place_1,age_partition,global placement,-111.0,-1867.9,-10.2,,,5767,partition_place_1.rst
+partition_place_2,age_partition,global placement,-30.5,-39.5,-8.1,,,5757,partition_place_1.rst
+partition_place_3,age_partition,global placement,-85.7,-1355.6,-7.7,,,5772,partition_place_1.rst
+partition_place_4,age_partition,global placement,25.3,0.0,-9.1,,,4432,partition_place_1.rst
+partition_place_5,age_partition,global placement,-79.9,-1135.1,-11.0,,,4487,partition_place_1.rst
+partition_place_6,age_partition,global placement,-53.2,-150.6,-9.7,0,,4452,partition_place_1.rst
