@@ -208,6 +208,7 @@ module age_partition_tb;
 
   hit_mode_t hit_mode      = HITS_OFF;
   int        hit_percent   = 30;
+  int        aim_percent   = 15;
   int        burst_bank    = 0;
   int        burst_left    = 0;
   bit        sweeps_on     = 1'b0;
@@ -217,6 +218,7 @@ module age_partition_tb;
   int        learn_percent = 30;
   int        refresh_percent = 30;
   bit        learn_window  = 1'b0;
+  bit        learn_dense   = 1'b0;
   int        delete_percent = 20;
   int        others_percent = 6;
 
@@ -408,8 +410,10 @@ module age_partition_tb;
     if (bitmap_valid !== want) begin
       fail($sformatf("bitmap_valid is %b, expected %b", bitmap_valid, want));
     end else if (want) begin
-      if (!bitmap.check_read(cycle - 1, read.word, read.code, bitmap_data)) begin
+      bitmap.check_read(cycle - 1, read.word, read.code, bitmap_data);
+      if (bitmap.failed) begin
         fail({"bitmap_data mismatch, ", bitmap.message});
+        bitmap.failed = 0;
       end
     end
     last_bitmap = bitmap_data;
@@ -463,8 +467,10 @@ module age_partition_tb;
     bit          idle;
 
     bitmap.promote(cycle - 4);
-    if (!ages.process(cycle - 30)) begin
+    ages.process(cycle - 30);
+    if (ages.failed) begin
       fail({"expiry mismatch, ", ages.message});
+      ages.failed = 0;
     end
 
     // Main copy of FULL_AGE
@@ -473,7 +479,7 @@ module age_partition_tb;
     end
     full = 16'(1) << full_main;
     full |= full_other;
-    ages.full_history[slot(cycle) % HISTORY] = full;
+    ages.full_history[cycle % HISTORY] = full;
     ages.full_history[(cycle + 1) % HISTORY] = full;
 
     // Busy as held by the main domain
@@ -499,6 +505,12 @@ module age_partition_tb;
     int       pick;
     command_t command;
     pick = below(100);
+    if (chance(aim_percent)) begin
+      command = command_at(below(4) - 1);
+      if (command.valid) begin
+        return command.word;
+      end
+    end
     if (pick < 40) begin
       command = command_at(below(13) - 4);
       if (command.valid) begin
@@ -615,6 +627,8 @@ module age_partition_tb;
         d = choices[below(choices.size())];
         owned_word = command_at(d).word / 8;
       end
+    end else if (learn_dense) begin
+      owned_word = ((next_word / 8) + 4 + below(3)) % OWNED;
     end else if (chance(50)) begin
       owned_word = ((next_word / 8) + below(6)) % OWNED;
     end
@@ -744,6 +758,7 @@ module age_partition_tb;
   ring_word_t  ring_sent[16];
   bit          ring_traffic    = 1'b0;
   bit          ring_gapless    = 1'b0;
+  bit          ring_full_writes = 1'b0;
   int          ring_percent    = 20;
   int          ring_responses  = 0;
   int          ring_errors     = 0;
@@ -794,7 +809,9 @@ module age_partition_tb;
     if (pick < 45) begin
       void'(ring_frame(request(0, 0, below(5)), 16'(random32())));
     end else if (pick < 55) begin
-      void'(ring_frame(request(1, 0, 1), {12'(random32()), 4'(1 + below(3))}));
+      if (ring_full_writes) begin
+        void'(ring_frame(request(1, 0, 1), {12'(random32()), 4'(1 + below(3))}));
+      end
     end else if (pick < 62) begin
       void'(ring_frame(request(below(2), 0, 2 + below(3)), 16'(random32())));
     end else if (pick < 70) begin
@@ -828,6 +845,8 @@ module age_partition_tb;
     return 1;
   endfunction
 
+  // The interface gives no latency from a port event to its counter, so a
+  // count may lag the event by up to 16 cycles besides the copy to the ring.
   function automatic void counter_range(int address, int first, int last, output int low, output int high);
     low  = NEVER;
     high = 0;
@@ -836,11 +855,11 @@ module age_partition_tb;
       int hi_value;
       case (address)
         2: begin
-          lo_value = history_drops_lo[slot(c - 8)];
+          lo_value = history_drops_lo[slot(c - 16)];
           hi_value = history_drops_hi[slot(c)];
         end
         3: begin
-          lo_value = history_expired[slot(c - 2)];
+          lo_value = history_expired[slot(c - 16)];
           hi_value = history_expired[slot(c)];
         end
         default: begin
@@ -1030,7 +1049,8 @@ module age_partition_tb;
       word.frame   = ring_sending;
       word.data    = frames[ring_sending].data;
       ring_sending = -1;
-    end else if (!ring_in_reset && ring_edge >= ring_release && ring_queue.size() > 0 && (ring_gapless || chance(60))) begin
+    end else if (!ring_in_reset && ring_edge >= ring_release && ring_queue.size() > 0
+                 && (ring_gapless || ring_edge == ring_release || chance(60))) begin
       word.valid   = 1;
       word.header  = 1;
       word.frame   = ring_queue.pop_front();
@@ -1176,15 +1196,19 @@ module age_partition_tb;
     end
   endtask
 
+  // FULL_AGE stays at 15, so that entries learned in the first pass count
+  // down through every age before they expire sixteen passes later.
   task automatic run_sweep();
     start(6, 5, 9);
     ring_traffic   = 1;
     reread_percent = 5;
+    others_percent = 2;
+    learn_percent  = 60;
     traffic(30);
-    set_full_age(2);
-    wait_cycles(2600);
-    set_full_age(1);
-    wait_cycles(1400);
+    wait_cycles(1200);
+    learn_percent  = 10;
+    stall_percent  = 1;
+    wait_cycles(16600);
     quiet(200);
     read_counters();
   endtask
@@ -1205,12 +1229,25 @@ module age_partition_tb;
         fail($sformatf("only %0d learns %0d cycles from a sweep of their row", offset_count[d], 8 - d));
       end
     end
+
+    // Many entries of one word expiring together
+    quiet(60);
+    set_full_age(1);
+    learn_window  = 0;
+    learn_dense   = 1;
+    learn_percent = 80;
+    others_percent = 1;
+    traffic(15);
+    wait_cycles(1200);
+    quiet(200);
+    read_counters();
   endtask
 
   task automatic run_reread();
     start(6, 5, 9);
     reread_percent = 30;
     stall_percent  = 10;
+    aim_percent    = 50;
     traffic(50);
     set_full_age(2);
     wait_cycles(3000);
@@ -1218,6 +1255,8 @@ module age_partition_tb;
     read_counters();
   endtask
 
+  // Each burst is followed by two passes, so that every flagged row is read
+  // once with all bits set and once more after its flag was cleared.
   task automatic run_overflow();
     start(6, 5, 9);
     set_full_age(2);
@@ -1233,13 +1272,14 @@ module age_partition_tb;
       wait_cycles(60);
       read_counters();
       traffic(30);
-      wait_cycles(1100);
+      wait_cycles(2200);
+      read_counters();
     end
     hit_mode    = HITS_WILD;
     hit_percent = 60;
     wait_cycles(800);
     hit_mode    = HITS_OFF;
-    wait_cycles(1100);
+    wait_cycles(2200);
     quiet(200);
     read_counters();
   endtask
@@ -1276,8 +1316,9 @@ module age_partition_tb;
     ring_gapless = 0;
 
     // Counters read while they move
-    ring_traffic = 1;
-    ring_percent = 60;
+    ring_traffic     = 1;
+    ring_full_writes = 1;
+    ring_percent     = 60;
     wait_cycles(2500);
     ring_traffic = 0;
     quiet(200);
@@ -1329,12 +1370,22 @@ module age_partition_tb;
       wait_executed(index);
       wait_ring(round);
       ring_reset(4 + (round % 3) * 2);
+      void'(ring_frame(request(0, 0, 4), '0));
       void'(ring_frame(request(0, 0, 1), '0));
       void'(ring_frame(request(0, 0, 3), '0));
       wait_cycles(200 + below(200));
       set_full_age(1);
       wait_cycles(100 + below(100));
     end
+
+    // Entries learned after a last ring reset must hold 15 for 15 passes.
+    ring_reset(4);
+    learn_dense    = 1;
+    learn_percent  = 80;
+    others_percent = 1;
+    wait_cycles(1100);
+    learns_on      = 0;
+    wait_cycles(12400);
     ring_traffic = 0;
     quiet(200);
     read_counters();
@@ -1439,9 +1490,9 @@ module age_partition_tb;
     quiet(40);
     $display("Run %s: %0d cycles, %0d sweeps, %0d rereads, %0d hits, %0d learns, %0d deletes, %0d passes",
              test_name, cycle, sweeps_sent, rereads_sent, hits_sent, learns_sent, deletes_sent, passes);
-    $display("Checked: %0d bitmap words (%0d all ones), %0d owned sweeps, %0d expiries, %0d open choices, %0d ring responses (%0d refused)",
-             bitmap.reads_checked, bitmap.reads_with_ones, ages.sweeps_checked, ages.expiries_checked,
-             ages.open_choices, ring_responses, ring_errors);
+    $display("Checked: %0d bitmap words (%0d all ones, %0d with hits queued at the read, %0d with hits in ingress), %0d owned sweeps, %0d expiries, %0d open choices, %0d ring responses (%0d refused)",
+             bitmap.reads_checked, bitmap.reads_with_ones, bitmap.young_seen, bitmap.ingress_seen,
+             ages.sweeps_checked, ages.expiries_checked, ages.open_choices, ring_responses, ring_errors);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
     end else begin

@@ -77,6 +77,7 @@ package partition_model_pkg;
     int          reads_with_ones;
     int          young_seen;
     int          ingress_seen;
+    bit          failed;
     string       message;
 
     function new();
@@ -104,6 +105,7 @@ package partition_model_pkg;
         end
       end
       pending.delete();
+      failed     = 0;
       drops_low  = 0;
       drops_high = 0;
       flags_set  = 0;
@@ -273,8 +275,9 @@ package partition_model_pkg;
       return 0;
     endfunction
 
-    // Bitmap word read at edge t (E2) and returned at t+1 (E3)
-    function bit check_read(int t, int word, int code, logic [63:0] data);
+    // Bitmap word read at edge t (E2) and returned at t+1 (E3); failed is
+    // set when the word is not one that the specification allows
+    function void check_read(int t, int word, int code, logic [63:0] data);
       logic [63:0] young_keep;
       logic [63:0] young_opt;
       logic [63:0] ingress_keep;
@@ -343,6 +346,7 @@ package partition_model_pkg;
         ones_reads[word]++;
       end
       if (!ok) begin
+        failed = 1;
         $sformat(message, "word %0d code %0d read at edge %0d: got %016h, needs %016h, allows %016h%s",
                  word, code, t, data, low, high,
                  flag_in ? ", overflow flag set" : (flag_may_in ? ", overflow flag possible" : ""));
@@ -371,7 +375,6 @@ package partition_model_pkg;
           queued_rows[word % 8]--;
         end
       end
-      return ok;
     endfunction
 
   endclass
@@ -392,6 +395,7 @@ package partition_model_pkg;
     int          sweeps_checked;
     int          expiries_checked;
     int          open_choices;
+    bit          failed;
     string       message;
 
     function new();
@@ -408,6 +412,7 @@ package partition_model_pkg;
         end
       end
       ops.delete();
+      failed = 0;
     endfunction
 
     function void add_sweep(int at_edge, int owned);
@@ -481,62 +486,56 @@ package partition_model_pkg;
       return next;
     endfunction
 
-    // Apply every operation sampled at or before the given edge; returns 0
-    // on the first mismatch with the recorded expiry mask
-    function bit process(int last);
-      bit ok;
-      ok = 1;
+    // One sweep of an owned word against the expiry mask that it returned
+    function void sweep(op_t op, logic [15:0] full);
+      sweeps_checked++;
+      for (int i = 0; i < 64; i++) begin
+        logic [15:0] now;
+        logic        hit;
+        logic        seen;
+        bit          can_one;
+        bit          can_zero;
+        now      = ages[op.owned][i];
+        hit      = op.merged[i];
+        seen     = op.expiry[i];
+        can_one  = now[1] && !hit;
+        can_zero = hit ? (now != 0) : ((now & 16'hfffd) != 0);
+        if (can_one && can_zero) begin
+          open_choices++;
+        end
+        if ($isunknown(seen) || $isunknown(hit) || !op.has_expiry || !op.has_merged
+            || (seen && !can_one) || (!seen && !can_zero)) begin
+          if (!failed) begin
+            $sformat(message, "owned word %0d sampled at edge %0d: expiry bit %0d is %b, ages possible %04h, merged %b",
+                     op.owned, op.at_edge, i, seen, now, hit);
+          end
+          failed = 1;
+        end else if (!hit) begin
+          now = seen ? (now & 16'h0002) : (now & 16'hfffd);
+        end
+        if (seen && can_one) begin
+          expiries_checked++;
+        end
+        ages[op.owned][i] = after_sweep(now, hit, full);
+      end
+    endfunction
+
+    // Apply every operation sampled at or before the given edge; failed is
+    // set on the first mismatch with a recorded expiry mask
+    function void process(int last);
       while (ops.size() > 0 && ops[0].at_edge <= last) begin
         op_t         op;
         logic [15:0] full;
+        logic [15:0] now;
         op   = ops.pop_front();
         full = full_at(op.at_edge - 2, op.at_edge + 24);
+        now  = ages[op.owned][op.field];
         case (op.kind)
-          OP_LEARN: begin
-            ages[op.owned][op.field] = full;
-          end
-          OP_REFRESH: begin
-            logic [15:0] now;
-            now = ages[op.owned][op.field];
-            ages[op.owned][op.field] = (now[0] ? 16'h0001 : 16'h0000) | ((now & 16'hfffe) != 0 ? full : 16'h0000);
-          end
-          default: begin
-            sweeps_checked++;
-            for (int i = 0; i < 64; i++) begin
-              logic [15:0] now;
-              logic        hit;
-              logic        seen;
-              bit          can_one;
-              bit          can_zero;
-              now      = ages[op.owned][i];
-              hit      = op.merged[i];
-              seen     = op.expiry[i];
-              can_one  = now[1] && !hit;
-              can_zero = hit ? (now != 0) : ((now & 16'hfffd) != 0);
-              if (can_one && can_zero) begin
-                open_choices++;
-              end
-              if ($isunknown(seen) || $isunknown(hit) || !op.has_expiry || !op.has_merged
-                  || (seen && !can_one) || (!seen && !can_zero)) begin
-                if (ok) begin
-                  $sformat(message, "owned word %0d sampled at edge %0d: expiry bit %0d is %b, ages possible %04h, merged %b",
-                           op.owned, op.at_edge, i, seen, now, hit);
-                end
-                ok = 0;
-                continue;
-              end
-              if (seen) begin
-                expiries_checked++;
-              end
-              if (!hit) begin
-                now = seen ? (now & 16'h0002) : (now & 16'hfffd);
-              end
-              ages[op.owned][i] = after_sweep(now, hit, full);
-            end
-          end
+          OP_LEARN:   ages[op.owned][op.field] = full;
+          OP_REFRESH: ages[op.owned][op.field] = (now[0] ? 16'h0001 : 16'h0000) | ((now & 16'hfffe) != 0 ? full : 16'h0000);
+          default:    sweep(op, full);
         endcase
       end
-      return ok;
     endfunction
 
     // Number of fields of one word that can be at a given age
