@@ -58,6 +58,7 @@ run     change                                          GP WNS    placed WNS  pl
 3       borders kept, notify in the middle, repair      -129 ps   -176 ps     -113.5 ns
 4       learn filter in the middle, repair after DP     -68 ps    -16.5 ps    -26.7 ps
 5       newer partition views                           -85 ps    +28.7 ps    0 ps
+6       scan flops swapped and stitched                 -98 ps    +13.7 ps    0 ps
 ======  ==============================================  ========  ==========  =========
 
 Run 5 has a die of 646.3 x 225.7 um and about 2,090 um2 of the top's own
@@ -65,9 +66,20 @@ cells, taps and port buffers. Its worst setup path runs from learn_valid to
 the learn filter's accepted index (+28.7 ps), hold under ideal clocks is
 +18.7 ps, and no slew, capacitance or fanout limit is broken.
 
+In run 6 the top's 2,334 flops are scan flops, placed once without timing
+and stitched by location: chain 9 holds the 2,208 main clock flops and
+chain 8 ends on the 126 ring flops. The scan flops cost 15 ps against
+run 5. The top then has 18,762 cells and 1,902 taps (2,337 um2, 10.6% of
+the spine rows), 21.3% of its cells SLVT::
+
+    8      clk_ring     126  u_ring_node.u_busy_sync.first_stage$_DFF_P_ ...
+    9      clk         2208  u_ring_node.u_counter_crossing.u_request_sync.first_stage$_DFF_P_ ...
+    worst slack max 13.72
+    worst slack min 27.24
+
 Not checked
 ===========
 
-Scan flops at the top, the clock tree, routing and extracted parasitics
-were not part of these runs. The partition views carry no clock latency, so
+The clock tree, routing and extracted parasitics were not part of these
+runs, and neither was the drop on the supply grid. The partition views carry no clock latency, so
 every port path will move once the partitions and the top have their trees.
