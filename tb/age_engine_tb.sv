@@ -1496,6 +1496,7 @@ module age_engine_tb;
     end
     void'($urandom(seed));
     model = new();
+    model.verbose = $test$plusargs("verbose");
     if ($value$plusargs("trace=%h", model.trace)) begin
       $display("tracing entry 0x%04x", model.trace);
     end

@@ -424,14 +424,15 @@
       main_reset(4, i * period_ns + 0.1 * i);
 
       // Accesses during initialization are refused, STATUS shows busy
+      ring_post(hop, 0, 8'h03, 0, id);
+      first = id;
       ring_post(hop, 0, 8'h01, 0, id);
       ring_post(hop, 1, 8'h01, 16'd3, id);
       ring_post(0, 0, 8'h01, 0, id);
       ring_post(0, 0, 8'h00, 0, id);
       ring_post(hop, 0, 8'h00, 0, id);
-      ring_post(hop, 0, 8'h03, 0, id);
       ring_wait(id);
-      if (ring_reply[id] != 0 || !ring_reply_hd[id][13]) begin
+      if (ring_reply[first] != 0 || !ring_reply_hd[first][13]) begin
         fail("EXPIRED read during initialization not refused");
       end
 

@@ -54,8 +54,9 @@ package age_ref_pkg;
   class age_model;
 
     // Bench settings
-    int hit_window = 32;
+    int hit_window = 8;
     int trace      = -1;
+    bit verbose    = 0;
 
     // Entry state
     bit [15:0] ageset      [ENTRIES];
@@ -491,6 +492,10 @@ package age_ref_pkg;
           record.optional = !delete_must;
           expected.push_back(record);
           if (record.optional) begin
+            if (verbose) begin
+              $display("optional delete 0x%04x sweep %0d issue %0d..%0d hit %0d commands %0d ages %04x",
+                       entry, index, lo, hi, hit, commands.size(), ageset[entry]);
+            end
             records_optional++;
           end else begin
             records_mandatory++;
