@@ -107,8 +107,8 @@ module delete_queue (
   assign below  = {prefix[62:0], 1'b0};
   assign lowest = head_mask & ~below;
 
-  // Any and more-than-one by a pairwise tree, which runs beside the prefix
-  // rather than after it. The queue's control hangs on these two.
+  // Any and more-than-one come from a pairwise tree that runs beside the
+  // prefix rather than after it, since the queue's control waits on them.
   logic [63:0] tree_any;
   logic [63:0] tree_more;
 
@@ -252,6 +252,7 @@ module delete_queue (
       end
     end
   end
+
   assign head_load = head_take && (!queue_empty || push);
 
   always_ff @(posedge clk) begin

@@ -49,8 +49,8 @@ module learn_filter #(
   // ==========================================================================
 
   // Learns dispatched from the issue edge of the arriving word onwards are
-  // ordered after it. The command register holds the newest of them and this
-  // history the HISTORY before it.
+  // ordered after it. The command register holds the newest of them, and
+  // this history holds the HISTORY learns dispatched before that one.
   logic        history_learn [HISTORY];
   logic [15:0] history_index [HISTORY];
 

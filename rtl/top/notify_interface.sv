@@ -66,7 +66,7 @@ module notify_interface (
     logic [2:0] left;
     logic [1:0] kept;
 
-    // the load takes the oldest live delete
+    // Load the oldest live delete
     result = '0;
     left   = valid;
     result.load_index = index[47:32];
@@ -79,7 +79,7 @@ module notify_interface (
       end
     end
 
-    // the rest close up toward stage 0
+    // Close up toward stage 0
     kept = '0;
     result.next_index0 = index[47:32];
     result.next_index1 = index[47:32];

@@ -43,6 +43,8 @@ module sweep_sequencer #(
   logic [5:0] reserved;
   logic       issue;
 
+  // A word issues only while the delete queue could still take the masks of
+  // every word in flight and of this one.
   assign next_word = sweep_word + 10'd1;
   assign reserved  = {1'b0, in_flight} + {1'b0, queue_occupancy};
   assign issue     = !busy && sweep_enable && (reserved < 6'd16);
@@ -71,6 +73,7 @@ module sweep_sequencer #(
 
   assign sweep_code = {1'b0, sweep_valid};
 
+  // Words in flight
   always_ff @(posedge clk) begin
     if (!reset_n)
       in_flight <= '0;
@@ -85,8 +88,8 @@ module sweep_sequencer #(
   // ==========================================================================
 
   logic [7:0][2:0] credit;
-  logic [2:0] head_owner;
-  logic       learn_refresh;
+  logic [2:0]      head_owner;
+  logic            learn_refresh;
 
   assign head_owner     = learn_head_index[8:6];
   assign learn_dispatch = learn_pending && (credit[head_owner] != 3'd0);
@@ -110,10 +113,7 @@ module sweep_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      learn_refresh <= 1'b0;
-      learn_index   <= '0;
-    end else if (learn_dispatch) begin
+    if (learn_dispatch) begin
       learn_refresh <= learn_head_refresh;
       learn_index   <= learn_head_index;
     end
