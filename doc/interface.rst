@@ -238,7 +238,8 @@ scan_out        out   9      inner            0 in the RTL, stitched after place
 ==============  ====  =====  =====  ========  ==========================================
 
 The parameter HIT_QUEUE_DEPTH sets the number of entries of each bank queue
-(4 to 12, 8 by default). No other parameter changes the ports or the
+(4 to 12). It is 4, the value set after the first synthesis, and the top
+never overrides it. No other parameter changes the ports or the
 function.
 
 3.2 Sweep command
@@ -649,7 +650,10 @@ frame whose header was dropped is lost as a whole. A frame whose header is
 sampled at R+1 of the ring domain is served. During a main reset and the
 initialization that follows it, a node answers as section 4.2 gives for a
 busy main domain. An access executed while busy falls in the ring domain
-(section 5.1) can receive either answer.
+(section 5.1) can receive either answer. So can an access executed in the 3
+``clk_ring`` cycles after rst_n falls, which busy needs to reach the ring
+domain. It is answered either as before the reset or with the error bit
+set.
 
 6.8 Hit against a delete of the same entry
 ------------------------------------------

@@ -63,7 +63,7 @@ Unit               Function
 =================  ===========================================================
 hit ingress        registers the four hit lanes at the pipe edge and routes
                    each hit to the queue of its bank
-bank queue (x8)    HIT_QUEUE_DEPTH entries of a 7-bit row and a 64-bit mask,
+bank queue (x8)    HIT_QUEUE_DEPTH (4) entries of a 7-bit row and a 64-bit mask,
                    merging hits to a queued row, with a drop counter and
                    128 overflow flags, one per row
 bitmap bank (x8)   ``bitmap_ram`` around fakeregfile_128x64, with masked set
@@ -80,9 +80,12 @@ reset and init     synchronizers of both domains, and the clearing of every
                    macro after a main reset
 =================  ===========================================================
 
-HIT_QUEUE_DEPTH is planned at 8 and accepted from 4 to 12. It is set once,
-after the first synthesis, to bring the partition nearest 23,000 cells. The
-outline is then sized from the netlist at that depth, and the workload's drop
+HIT_QUEUE_DEPTH was planned at 8 and is accepted from 4 to 12. It is set
+once, after the first synthesis, to bring the partition nearest 23,000 cells.
+The first synthesis gave 46,093 cells at depth 8 and 32,186 at depth 4, each
+step of depth costing about 3,500 cells, so the depth is 4. The partition is
+still about 40% above its planned size, so its outline is sized from the
+netlist at depth 4 rather than from the plan's estimate. The workload's drop
 count at that depth is recorded with the synthesis run.
 
 3.2 Top
@@ -294,7 +297,7 @@ A bank's write port drains one queue entry per cycle except at the clear
 edge E3, and never drains the row that the read takes at the same edge. A
 bank thus drains up to 7 entries in 8 cycles, while four hits a cycle spread
 over eight banks bring half a hit per bank per cycle before merging. Four
-hits a cycle to new rows of one bank fill a queue of depth 8 in about 3
+hits a cycle to new rows of one bank fill a queue of depth 4 in one or two
 cycles, which is the overflow case of section 6.5 of the Interface
 Specification.
 
@@ -432,10 +435,10 @@ top        8       clk_ring  chain 8 of every partition, then the top's ring
 top        9       clk       the rest of the top's own clk flops
 =========  ======  ========  ====================================================
 
-At depth 8 a partition holds an estimated 6,700 flops, of which the bank
-queues take 4,608 (8 banks, 8 entries, 72 bits) and the overflow flags 1,024.
-A main chain then holds about 810 flops, and a top chain of eight partition
-chains about 6,700, which shifts in 67 us at 100 MHz.
+At depth 4 a partition holds 4,722 flops, of which the bank queues take
+2,304 (8 banks, 4 entries, 72 bits) and the overflow flags 1,024. A main
+chain then holds about 580 flops, and a top chain of eight partition chains
+about 4,700, which shifts in 47 us at 100 MHz.
 
 9. Floorplan
 ============
@@ -455,45 +458,62 @@ total                                       5,359
 ==================  =====  ===============  ==========  =================
 
 The process is FinFET, so every macro is placed R0, R180, MX or MY, and none
-is turned. A macro whose pins must face east is placed MY. With about 3,650
-um2 of cells at 52% utilization, the cells need 7,020 um2 of placement area
-and the core about 12,380 um2, which is 145 x 85 um at 1.7:1.
+is turned. A macro whose pins must face east is placed MY.
 
-The first floorplan snaps this to a core of 145.152 x 86.4 um (84 steps of
-1.728 um, 320 rows of 0.27 um), 1.68:1, with pin strips of 2.16 um on the
-inner edge and 1.08 um on the outer edge, for a die of 145.152 x 89.64 um.
-The core then holds 12,541 um2, of which 7,182 um2 remain after the macros,
-so 52% is reached at 3,735 um2 of cells. The macros take 43% of the core,
-and the final drop's 8% more cells lands at 56%. The outline is sized again
-from the netlist once the queue depth is chosen.
+The outline is sized from the placed netlist at depth 4. The area arithmetic
+is shown below.
+
+======================================================  ==========
+Item                                                    Area (um2)
+======================================================  ==========
+cells after synthesis, flops included                   3,431
+swap of 4,722 flops to scan flops, 0.073 um2 each       345
+taps and end caps                                       71
+buffers added by placement and repair                   605
+placed cells and taps, as measured                      4,452
+macros                                                  5,359
+core needed at 52%: 5,359 + 4,452 / 0.52                13,921
+core chosen: 152.928 x 90.45 (2,832 sites, 335 rows)    13,832
+======================================================  ==========
+
+The core is 1.69:1, and the placed design fills 52.5% of it. The macros take
+39% of the core. A strip of 0.432 um keeps the rails off each die edge, and
+the pins of the long edges sit outside the core, in strips of 2.16 um on the
+inner edge and 1.08 um on the outer edge, clear of the M5 straps. The die is
+153.792 x 93.69 um, 89 steps of the top's 1.728 um grid wide. The final
+drop's 8% more cells brings the placed design to about 57%, slightly above
+the specification's 56%.
 
 The arrangement follows the data flow. The two age macros sit side by side
 at the middle of the inner edge, the west one MY and the east one R0, so that
-their pins face an age channel of 14 um, which holds the age unit. Banks 2 to
-5 form a row along the outer edge above them. Banks 0 and 1 are stacked at
-the west end and banks 6 and 7 at the east end. Every bank's pins face the
-region that holds its queue. Every macro has a halo of 1 um, and every origin
-lies on the site grid in x and on a 2.16 um grid in y, where the rows meet
-the M4 tracks of the macro pins. The regions are listed below.
+their pins face an age channel of 26 um, which holds the age unit. Banks 2 to
+5 form a row along the outer edge above them, with banks 3 (MY) and 4 (R0)
+facing a centre channel of 58 um. Banks 0 and 1 are stacked at the west end
+(MY) and banks 6 and 7 at the east end (R0). Every bank's pins face the
+region that holds its queue, and a street of about 8 um between the age
+macros and the bank row joins all regions. Every macro has a halo of 1 um,
+and every origin lies on the site grid in x and on a 2.16 um grid in y, where
+the rows meet the M4 tracks of the macro pins. The regions and their density
+after the first placement are listed below.
 
-=============  ==============  ==========  ==========================================
-Region         Size (um)       Area (um2)  Contents
-=============  ==============  ==========  ==========================================
-west           23.9 x 86.4     2,068       queues 0 to 2, bitmap return, ring node
-centre         46.2 x 39.6     1,829       queues 3 and 4, hit ingress, delete relay
-age channel    14.0 x 46.8     655         age unit, sweep and merged registers
-east           24.0 x 86.4     2,074       queues 5 to 7, learn queue, expiry and
-                                           delete registers
-strips         between banks   461         spill of the neighbouring regions
-=============  ==============  ==========  ==========================================
+=============  ======================================  ==================
+Region         Contents                                Density placed
+=============  ======================================  ==================
+west           queues 0 to 2                           59.3%
+centre         queues 3 and 4, hit ingress, bitmap     56.1%
+               return, delete relay
+age channel    age unit                                59.9%
+east           queues 5 to 7                           55.0%
+=============  ======================================  ==================
 
-The pipe pins (85) sit on the outer edge over the centre region. The spine
-pins (304) sit on the inner edge in front of the region that serves them:
-ring, scan and bitmap pins before the west region, sweep, clock and merged
-pins before the age channel, and expiry, learn, delete and the other scan
-pins before the east region. All are on M5, whose vertical tracks have a
-48 nm pitch. The densest stretch is the age channel's, with 81 pins on 12 um,
-one pin every three tracks.
+The pipe pins (85) sit on the outer edge over the centre channel. The spine
+pins (304) sit on the inner edge on M5, whose vertical tracks have a 48 nm
+pitch, from west to east in three groups: ring, scan chains 8 and 0 to 3,
+merged and learn pins before the west region, sweep, clock, main reset and
+bitmap pins at the mouth of the age channel, and expiry, delete, scan chains
+4 to 7, scan_en and test_mode before the east region. The middle group holds
+81 pins on about 24 um, one pin every six tracks, and 146 pins, one every
+three tracks, once the merged pins join it (section 11.3).
 
 9.2 Top
 -------
@@ -501,17 +521,30 @@ one pin every three tracks.
 The top holds two rows of four partitions with the spine between them. The
 north row P0 to P3 is placed R0 from west to east. The south row P4 to P7 is
 placed MX, so that P(k) and P(k+4) share a column and both spine edges face
-the spine. Columns start every 152.064 um, a multiple of 1.728 um that keeps
-the partitions' pins on the top's tracks, which leaves plain channels of
-6.9 um. With a spine of 30.24 um and margins of about 4 um, the die is
-611.7 x 217.6 um.
+the spine. Partitions stand on multiples of 1.728 um in x, the common
+multiple of the site and of the M3, M5 and M7 pitches, so that their pins stay
+on the top's tracks. Columns start every 160.704 um, which leaves plain
+channels of 6.9 um that hold no rows. The spine is 30.24 um (112 rows) tall,
+and with margins of about 4 um the die is 646.272 x 225.72 um.
 
-The column nodes sit in the spine under their columns. The sequencer, merge,
-delete queue, learn filter and delete broadcast register sit at the middle
-of the spine. The learn FIFO, the notify register, the top's ring node and
-the reset synchronizers sit at its west end, beside the west pins. Each pipe
-port stands on the die edge straight above or below the partition pin that
-it feeds, and gets a port buffer in a band along the edge.
+The spine's height is set by routing. At its busiest cut, between column 1
+and the middle, about 550 signals cross: two column words toward the merge,
+the merged word back, the expiry masks of the four western partitions, about
+60 command, delete and credit wires and about 40 wires of the west ports.
+The spine offers about 1,000 tracks on M4 and M6 after the M6 straps, so the
+cut is about half full. After the first placement the top's own logic is
+18,762 cells, of which about 7,000 are repair buffers and 772 port buffers,
+and fills 10.6% of the spine's rows.
+
+The column nodes sit in the spine in 30 um boxes under the bitmap pins of
+their columns. The sequencer, merge, delete queue, learn filter, notify
+register and delete broadcast register sit in a 100 um box at the middle of
+the spine, because the notify register and the filter load from the delete
+queue in the same cycle. Their west ports have budgets of 445 ps, which
+cover the 320 um to the middle. The top's ring node and the reset
+synchronizers sit at the west end. Each pipe port stands on the die
+edge straight above or below the partition pin that it feeds, and gets a
+port buffer in a band of 2.97 um along the edge.
 
 The pins of the top are counted below.
 
@@ -561,18 +594,22 @@ per um. A strong buffer (BUFx12f) every 150 to 200 um gives about 51 ps per
 take 55 ps per 100 um.
 
 The spine paths are listed below with their longest wire, taken from the
-column positions of section 9.2 and the pin regions of section 9.1. Each
-runs from a register at one level to a register at the other.
+column positions of section 9.2 and the pin groups of section 9.1. The die's
+middle lies at x = 323 um, and a partition's west pin group, age channel
+mouth and east pin group lie about 20, 77 and 135 um from its west edge. Each
+path runs from a register at one level to a register at the other.
 
-======================================  =========  =============================================
-Path                                    Wire (um)  Route
-======================================  =========  =============================================
-sweep commands                          250        spine middle to the age channel pins of P0
-learn commands, expiry mask, credit     300        spine middle to the east pins of P3
-bitmap word                             90         west pins to the column node
-merged word                             480        column node 0 to the middle and on to P3
-delete broadcast                        300        spine middle to the east pins of P3
-======================================  =========  =============================================
+==========================  =========  ===================================================
+Path                        Wire (um)  Route
+==========================  =========  ===================================================
+sweep commands              260        middle to the age channel mouth of P0
+learn commands, credits     315        middle to and from the west group of P0
+expiry masks                320        east group of P3 to the middle
+delete broadcast            320        middle to the east group of P3
+bitmap word                 35         age channel mouth to its column node
+merged word                 560        column node 3 to the middle, then to the west
+                                       group of P0
+==========================  =========  ===================================================
 
 11.3 Partition port budgets
 ---------------------------
@@ -588,25 +625,28 @@ Ports                               Dir   Outside (ps)  Budget (ps)  Share
 ==================================  ====  ============  ===========  ============
 hit_valid, hit_index                in    pipe          320          36%
 del_valid, del_index                out   pipe          355          40%
-sweep_* inputs                      in    243           355          40%
-learn_* inputs                      in    270           355          40%
-merged_valid, merged_data           in    409           444          50%
-delete_valid, delete_index          in    270           444          50%
-bitmap_valid, bitmap_data           out   105           355          40%
-expiry_*, learn_credit              out   220           355          40%
+sweep_* inputs                      in    248           355          40%
+learn_* inputs                      in    278           355          40%
+delete_valid, delete_index          in    281           355          40%
+merged_valid, merged_data           in    420           444          50%
+bitmap_valid, bitmap_data           out   74            355          40%
+expiry_*, learn_credit              out   231           355          40%
 ring_*, scan chain 8                both  ring          2,000        40% of 5 ns
 scan chains 0 to 7                  both  idle          355          40%
 ==================================  ====  ============  ===========  ============
 
+The merged word crosses from the eastern column to the western partition and
+is the only spine path that needs half the period. Its budget holds only if
+the merged pins sit at the mouth of the age channel, where the age unit takes
+them, which makes the longest wire 500 um and the outside time 420 ps. In
+the west pin group they add 60 um and need 453 ps, which is over the budget,
+so the pins move before they freeze. The partition keeps at least 390 ps for
+its own side of the merged path and more for every other one, which holds a
+register at the pin and its wire.
+
 The pipe ports keep the specification's budgets, because they pass straight
 through the top. The top's port buffers take 15 to 25 ps of them, which the
-partition keeps as slack. The partition keeps at least 390 ps for its own
-side of every spine path, which holds a register at the pin and its wire.
-The delete broadcast register sits at the middle, although its load is the
-notify handshake from the west pins. That path takes 445 ps of port budget
-and about 300 um of wire, 640 ps of the 815 ps. The delete inputs keep 444
-ps, so that the register can also sit at the west end, 580 um from P3, where
-the outside time is 424 ps.
+partition keeps as slack.
 
 12. Final RTL drop
 ==================
