@@ -34,6 +34,7 @@ module age_partition_tb;
     end
     partition = seed % 8;
     verbose   = $test$plusargs("verbose");
+    bitmap.verbose = verbose;
     void'($value$plusargs("partition=%d", partition));
   end
 
@@ -203,7 +204,8 @@ module age_partition_tb;
     HITS_OFF,
     HITS_SAFE,
     HITS_WILD,
-    HITS_BURST
+    HITS_BURST,
+    HITS_HOT
   } hit_mode_t;
 
   hit_mode_t hit_mode      = HITS_OFF;
@@ -549,6 +551,22 @@ module age_partition_tb;
       HITS_WILD: begin
         for (int j = 0; j < 4; j++) begin
           valid[j] = chance(hit_percent);
+        end
+      end
+      // Four lanes a cycle on three rows of one bank that are read soon, so
+      // that a queue which fails to merge hits to a queued row overflows
+      HITS_HOT: begin
+        int base;
+        base = next_word + 8;
+        base = base + ((burst_bank - base) % 8 + 8) % 8;
+        for (int j = 0; j < 4; j++) begin
+          int word;
+          word = (base + 8 * below(3)) % WORDS;
+          index[16*j +: 16] = {word[9:0], index[16*j +: 6]};
+          valid[j] = 1'b1;
+          if (bitmap.rows_after(burst_bank, valid, index) > DEPTH_MIN) begin
+            valid[j] = 1'b0;
+          end
         end
       end
       HITS_BURST: begin
@@ -1243,10 +1261,24 @@ module age_partition_tb;
     read_counters();
   endtask
 
+  // Starts from banks with no queued row, so that every hot lane is one
+  // that the queue must keep
+  task automatic hot_rows();
+    for (int round = 0; round < 16; round++) begin
+      burst_bank = round % 8;
+      hit_mode   = HITS_HOT;
+      wait_cycles(40);
+      hit_mode   = HITS_OFF;
+      wait_cycles(24);
+    end
+  endtask
+
   task automatic run_reread();
     start(6, 5, 9);
     reread_percent = 30;
     stall_percent  = 10;
+    traffic(0);
+    hot_rows();
     aim_percent    = 50;
     traffic(50);
     set_full_age(2);
@@ -1280,6 +1312,9 @@ module age_partition_tb;
     wait_cycles(800);
     hit_mode    = HITS_OFF;
     wait_cycles(2200);
+    hot_rows();
+    hit_mode    = HITS_OFF;
+    wait_cycles(200);
     quiet(200);
     read_counters();
   endtask

@@ -78,6 +78,7 @@ package partition_model_pkg;
     int          young_seen;
     int          ingress_seen;
     bit          failed;
+    bit          verbose;
     string       message;
 
     function new();
@@ -344,6 +345,10 @@ package partition_model_pkg;
       if (ones) begin
         reads_with_ones++;
         ones_reads[word]++;
+        if (verbose) begin
+          $display("word %0d code %0d read at edge %0d returned all ones, flag %b, flag possible %b",
+                   word, code, t, flag_in, flag_may_in);
+        end
       end
       if (!ok) begin
         failed = 1;
