@@ -30,26 +30,26 @@ DR-2   The 13 um queue channels give four          high      Queues moved into t
        queues 874 um2 against 840 um2 of their               banks' pins, halos counted in the width,    density after placement
        flops alone and 239 um2 of merge logic.               age macros side by side about an age
        The macro row fills 140.94 of 141 um.                 channel (Plan, section 9.1).
-DR-3   A delete waits for the notify port while    high      Every delete is checked against every       message model, test=notify_race
+DR-3   A delete waits for the notify port while    high      Every delete is checked against every       message model, test=notify_learn
        a learn of the same entry waits in the                accepted learn, the FIFO included, until
        learn FIFO. The filter looks only at the              it is loaded into the notify register. A
        delete queue, so a live entry is deleted              loaded delete is never withdrawn, and a
        in every pipe.                                        later learn is ordered after it.
 DR-4   The macros are never initialized. After     high      Every macro is cleared after a main reset   four-state reset simulation,
-       a reset about 61,000 unlearned entries                while learn_ready is low and hits are       test=random_start, partition
-       expire over 15 passes, and the first                  ignored. The pipes and the learn engine     test=random_start
-       expiry masks are unknown.                             are flushed with the reset.
-DR-5   Full age is written so that the toggle      high      The ring answers errors while the main      test=reset_main, test=reset_ring,
-       returns to 0. After a lone main reset                 domain is busy, and the configuration is    test=reset_both, partition
-       the main copy holds 15 while the ring                 copied to the main domain continuously,     test=resets
-       reads 6, and a ring access during the                 so both copies match after either reset
+       a reset about 61,000 unlearned entries                while learn_ready is low and hits are       test=sparse and test=main_reset
+       expire over 15 passes, and the first                  ignored. The pipes and the learn engine     from random contents, partition
+       expiry masks are unknown.                             are flushed with the reset.                 test=main_reset
+DR-5   Full age is written so that the toggle      high      The ring answers errors while the main      test=main_reset, test=ring_reset,
+       returns to 0. After a lone main reset                 domain is busy, and the configuration is    test=both_resets, test=ring,
+       the main copy holds 15 while the ring                 copied to the main domain continuously,     partition test=main_reset,
+       reads 6, and a ring access during the                 so both copies match after either reset     test=ring_reset, test=both_reset
        reset reads a stale snapshot.                         (Plan, section 7).
-DR-6   Four hits a cycle to new rows of one bank   high      A drop is counted and sets an overflow      test=bank_overload, partition
+DR-6   Four hits a cycle to new rows of one bank   high      A drop is counted and sets an overflow      test=overload, partition
        overflow a queue of depth 8 in 3 cycles.              flag, and the next clearing read of the     test=overflow
        An entry at age 1 whose hits were all                 flagged row returns all ones.
        dropped is deleted while in use.
-DR-7   Empty expiry masks take delete-queue        medium    Only non-zero masks enter the queue, and    test=workload (pass_cycles)
-       entries. With two expiries in every                   an entry is freed in the cycle of its
+DR-7   Empty expiry masks take delete-queue        medium    Only non-zero masks enter the queue, and    test=sparse (pass_cycles),
+       entries. With two expiries in every                   an entry is freed in the cycle of its       test=workload
        fourth word the reservation binds and a               last delete.
        pass takes about 1,280 cycles.
 DR-8   The drop's waiting masks, held in the       medium    The owners hold the masks, the top keeps    drop testbench runs, not yet
@@ -65,7 +65,7 @@ R2-1   The age macros were turned R90 and R270,    high      Macros only R0, R18
        which a FinFET process does not allow.                floorplan is redrawn with the age macros    floorplan run
                                                              side by side.
 R2-2   One overloaded row sets its bank's flag,    high      One flag per bank row, 1,024 in each        partition test=overflow,
-       and a bank under steady overload keeps                partition.                                  test=bank_overload (other rows of
+       and a bank under steady overload keeps                partition.                                  test=overload (other rows of
        all its 128 words alive and never ages.                                                           the bank still expire)
 R2-3   A read without clear misses hits still      high      Code 2 ORs the row's flag, its queued       partition test=reread
        queued or in the ingress register, so                 masks and its hits in the ingress
@@ -82,7 +82,7 @@ R2-6   A partition cannot tell which words and     high      A sweep_owner port,
        learns it owns, because it has no                     only to their owner.                        test=learn_sweep
        identity input.
 M-1    A learn accepted at the edge that loads     high      A learn accepted at or before the load      message model, cases N1 to N6,
-       the same entry's delete into the notify               edge cancels the delete. At the load edge   test=notify_race
+       the same entry's delete into the notify               edge cancels the delete. At the load edge   test=notify_learn
        register is not matched. The learn                    the load is suppressed by a compare of
        engine sent the learn before it could                 the learn port's inputs with the delete
        see the delete, takes the delete as the               (Plan, section 5.3).
