@@ -146,9 +146,9 @@ of 21.6 um or less. That pitch is to be confirmed by the top's IR analysis.
 8. Scan
 =======
 
-The top has 10 scan chains. Chains 0 to 7 run on ``clk`` through chain k of
-every partition and then through some of the top's own flops. Chain 8 runs on
+The top has 10 scan chains. Chain k, for k from 0 to 7, runs on ``clk``
+through chain k of every partition, about 4,700 flops. Chain 8 runs on
 ``clk_ring`` through the ring flops of every partition and of the top, and
-chain 9 holds the rest of the top's ``clk`` flops. Shift with test_mode and
+chain 9 holds the top's own ``clk`` flops. Shift with test_mode and
 scan_en high and both clocks at 10 ns. test_mode holds the synchronized
 resets inactive, so the resets do not disturb the shift.

@@ -428,17 +428,18 @@ Level      Chain   Clock     Contents
 partition  0 to 7  clk       the partition's main-domain flops, in eight chains
                              of equal length
 partition  8       clk_ring  the ring node and its registers
-top        k, 0-7  clk       chain k of P0 to P7 in turn, then a share of the
-                             top's own clk flops
-top        8       clk_ring  chain 8 of every partition, then the top's ring
+top        k, 0-7  clk       chain k of P0 to P7 in turn
+top        8       clk_ring  chain 8 of every partition, then the top's 126 ring
                              flops
-top        9       clk       the rest of the top's own clk flops
+top        9       clk       the top's own 2,208 clk flops
 =========  ======  ========  ====================================================
 
 At depth 4 a partition holds 4,722 flops, of which the bank queues take
 2,304 (8 banks, 4 entries, 72 bits) and the overflow flags 1,024. A main
 chain then holds about 580 flops, and a top chain of eight partition chains
-about 4,700, which shifts in 47 us at 100 MHz.
+about 4,700, which shifts in 47 us at 100 MHz. The top's own clk flops are
+shorter than that as one chain, so they form chain 9 and leave chains 0 to 7
+to the partitions.
 
 9. Floorplan
 ============
