@@ -181,9 +181,9 @@ while CONTROL.sweep_enable is 1 and the number of free entries of the
 16-entry delete queue is at least the number of words in flight plus one. A
 word is in flight from its issue at E0 until the sequencer registers its
 expiry mask at E8. Only a non-zero mask takes an entry of the delete
-queue. An entry is freed in the cycle in which its last
-delete is loaded into the notify register. When the sequencer stalls it keeps
-the next word number, so no word is skipped.
+queue, and an entry is freed in the cycle in which its last delete leaves it
+for the notify register. When the sequencer stalls it keeps the next word
+number, so no word is skipped.
 
 A pass lasts from the issue of word 0 to the next issue of word 0. It is
 exactly 1,024 cycles when the sequencer never stalls. This length is read
@@ -306,11 +306,13 @@ learn_index[15:10]. The ordering of a learn against a sweep of the same row
 is given in section 6.1.
 
 Commands wait in a learn queue of 4 entries. An entry leaves the queue when
-its command is written to the age macro or is merged into a sweep's update.
-learn_credit is a registered output that is high for one cycle for every
-entry that leaves, and low during reset and initialization. Up to four entries can leave in one cycle, and their
-pulses then follow one per cycle. Every command's credit is returned within 24
-cycles of the edge at which it was sampled. The sender must never have more
+its read of the age macro starts or when it is merged into a sweep's update.
+A command that an open sweep takes at the edge where it is sampled never
+occupies an entry. learn_credit is a registered output that is high for one
+cycle for every command that leaves or never enters the queue, and low
+during reset and initialization. Up to four credits can fall due in one
+cycle, and their pulses then follow one per cycle. Every command's credit is
+returned within 24 cycles of the edge at which it was sampled. The sender must never have more
 than 4 commands outstanding after a main reset.
 
 3.5 Age updates outside the sweep
