@@ -95,6 +95,7 @@ module age_partition #(
 
   logic       command_valid;
   logic       command_owned;
+  logic       command_clear;
   logic [9:0] command_word;
   logic       read_valid;
   logic       read_clear;
@@ -110,6 +111,7 @@ module age_partition #(
     .sweep_owner   (sweep_owner),
     .command_valid (command_valid),
     .command_owned (command_owned),
+    .command_clear (command_clear),
     .command_word  (command_word),
     .read_valid    (read_valid),
     .read_clear    (read_clear),
@@ -160,8 +162,6 @@ module age_partition #(
     logic [3:0]  bank_hit_valid;
     logic [3:0]  bank_leader;
     logic        bank_read;
-    logic        bank_swept;
-    logic        bank_clear;
     logic        write_enable;
     logic [6:0]  write_address;
     logic [63:0] write_mask;
@@ -174,9 +174,7 @@ module age_partition #(
       end
     end
 
-    assign bank_read  = command_valid && (command_word[2:0] == 3'(b));
-    assign bank_swept = read_valid && (read_word[2:0] == 3'(b));
-    assign bank_clear = bank_swept && read_clear;
+    assign bank_read = command_valid && (command_word[2:0] == 3'(b));
 
     bank_queue #(
       .DEPTH (HIT_QUEUE_DEPTH)
@@ -190,9 +188,8 @@ module age_partition #(
       .group_bits    (group_bits),
       .hit_same_row  (lane_same_word),
       .read_valid    (bank_read),
-      .swept_valid   (bank_swept),
-      .clear_valid   (bank_clear),
-      .swept_row     (read_word[9:3]),
+      .read_clear    (command_clear),
+      .read_row      (command_word[9:3]),
       .row_mask      (queued_mask[b]),
       .init_active   (busy),
       .init_row      (init_row),

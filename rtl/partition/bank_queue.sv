@@ -19,9 +19,8 @@ module bank_queue #(
 
   // Sweep read and clear
   input  logic        read_valid,
-  input  logic        swept_valid,
-  input  logic        clear_valid,
-  input  logic [6:0]  swept_row,
+  input  logic        read_clear,
+  input  logic [6:0]  read_row,
   output logic [63:0] row_mask,
 
   // Initialization
@@ -114,6 +113,40 @@ module bank_queue #(
         end
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Swept row register (E2)
+  // --------------------------------------------------------------------------
+
+  logic       swept_valid;
+  logic       clear_valid;
+  logic       swept_clk;
+  logic [6:0] swept_row;
+
+  // Each bank keeps its own copy of the swept row, loaded with its read
+  // address, so the row compare starts beside the entries, not at the spine
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      swept_valid <= 1'b0;
+    end else begin
+      swept_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_valid <= read_valid && read_clear;
+  end
+
+  clock_gate u_swept_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (swept_clk)
+  );
+
+  always_ff @(posedge swept_clk) begin
+    swept_row <= read_row;
   end
 
   // --------------------------------------------------------------------------

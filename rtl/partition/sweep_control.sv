@@ -13,6 +13,7 @@ module sweep_control (
   input  logic       sweep_owner,
   output logic       command_valid,
   output logic       command_owned,
+  output logic       command_clear,
   output logic [9:0] command_word,
   output logic       read_valid,
   output logic       read_clear,
@@ -24,7 +25,6 @@ module sweep_control (
   // --------------------------------------------------------------------------
 
   logic command_accepted;
-  logic command_clear;
   logic owner_flag;
 
   // Code 3, and any command during reset or initialization, is ignored
