@@ -58,7 +58,11 @@ module age_partition_tb;
   // The ring clock starts at a phase taken from the seed, so that runs see
   // different alignments of the two asynchronous clocks.
   initial begin
-    #(0.37 + (seed % 17) * 0.13);
+    int phase;
+    if (!$value$plusargs("seed=%d", phase)) begin
+      phase = 1;
+    end
+    #(0.37 + ((phase % 17 + 17) % 17) * 0.13);
     forever begin
       #(RING_NS / 2.0);
       clk_ring = ~clk_ring;
@@ -213,6 +217,7 @@ module age_partition_tb;
   int        aim_percent   = 15;
   int        burst_bank    = 0;
   int        burst_left    = 0;
+  int        burst_row     = 0;
   bit        sweeps_on     = 1'b0;
   int        stall_percent = 5;
   int        reread_percent = 0;
@@ -275,6 +280,7 @@ module age_partition_tb;
   int learns_sent      = 0;
   int deletes_sent     = 0;
   int passes           = 0;
+  int expiry_most      = 0;
   int last_word0       = -1;
   int pass_cycles      = 0;
 
@@ -429,6 +435,9 @@ module age_partition_tb;
       ages.set_expiry(cycle - 6, expiry_mask);
       if (!$isunknown(expiry_mask)) begin
         expired_count += $countones(expiry_mask);
+        if ($countones(expiry_mask) > expiry_most) begin
+          expiry_most = $countones(expiry_mask);
+        end
       end
     end
 
@@ -573,7 +582,8 @@ module age_partition_tb;
         if (burst_left > 0) begin
           for (int j = 0; j < 4; j++) begin
             int word;
-            word = (below(128) * 8) + burst_bank;
+            burst_row = (burst_row + 1 + (chance(20) ? below(4) : 0)) % 128;
+            word = burst_row * 8 + burst_bank;
             index[16*j +: 16] = {word[9:0], index[16*j +: 6]};
             valid[j] = 1'b1;
           end
@@ -657,8 +667,8 @@ module age_partition_tb;
         offset_count[d + 8]++;
       end
     end
-    field = below(64);
-    if (chance(40)) begin
+    field = learn_dense ? (owned_word % 2) * 32 + below(32) : below(64);
+    if (!learn_dense && chance(40)) begin
       for (int k = 0; k < 8; k++) begin
         int probe;
         probe = below(64);
@@ -1253,10 +1263,11 @@ module age_partition_tb;
     set_full_age(1);
     learn_window  = 0;
     learn_dense   = 1;
-    learn_percent = 80;
+    learn_percent = 90;
+    stall_percent = 75;
     others_percent = 1;
     traffic(15);
-    wait_cycles(1200);
+    wait_cycles(2400);
     quiet(200);
     read_counters();
   endtask
@@ -1287,20 +1298,23 @@ module age_partition_tb;
     read_counters();
   endtask
 
-  // Each burst is followed by two passes, so that every flagged row is read
-  // once with all bits set and once more after its flag was cleared.
+  // Bursts of four new rows a cycle flood every bank, so that nearly every
+  // row is dropped once. Two passes follow: the first reads each flagged row
+  // with all bits set, the second finds every flag cleared.
   task automatic run_overflow();
     start(6, 5, 9);
     set_full_age(2);
     traffic(30);
     wait_cycles(1200);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       quiet(40);
-      burst_bank = below(8);
-      burst_left = 12;
-      hit_mode   = HITS_BURST;
-      wait_cycles(16);
-      hit_mode   = HITS_OFF;
+      hit_mode = HITS_BURST;
+      for (int b = 0; b < 8; b++) begin
+        burst_bank = (round * 3 + b) % 8;
+        burst_left = 36;
+        wait_cycles(36);
+      end
+      hit_mode = HITS_OFF;
       wait_cycles(60);
       read_counters();
       traffic(30);
@@ -1523,8 +1537,8 @@ module age_partition_tb;
       default:      fail({"unknown test ", test_name});
     endcase
     quiet(40);
-    $display("Run %s: %0d cycles, %0d sweeps, %0d rereads, %0d hits, %0d learns, %0d deletes, %0d passes",
-             test_name, cycle, sweeps_sent, rereads_sent, hits_sent, learns_sent, deletes_sent, passes);
+    $display("Run %s: %0d cycles, %0d sweeps, %0d rereads, %0d hits, %0d learns, %0d deletes, %0d passes, at most %0d expiries in a word",
+             test_name, cycle, sweeps_sent, rereads_sent, hits_sent, learns_sent, deletes_sent, passes, expiry_most);
     $display("Checked: %0d bitmap words (%0d all ones, %0d with hits queued at the read, %0d with hits in ingress), %0d owned sweeps, %0d expiries, %0d open choices, %0d ring responses (%0d refused)",
              bitmap.reads_checked, bitmap.reads_with_ones, bitmap.young_seen, bitmap.ingress_seen,
              ages.sweeps_checked, ages.expiries_checked, ages.open_choices, ring_responses, ring_errors);
