@@ -474,12 +474,17 @@
     for (int i = 0; i < 6; i++) begin
       int id;
       int first;
-      wait_cycles(150);
+      wait_cycles(60);
       configure_full(1 + i % 3);
+      learn_rate = 3;
+      wait_cycles(150);
       if (i == 5) begin
         ring_write(0, 8'h01, 16'h0000);
       end
       deletes_before = transfers;
+
+      // Learns pause while FULL_AGE changes under the reset
+      learn_rate = 0;
 
       // A frame in flight when the reset starts is lost
       ring_post(8, 0, 8'h01, 0, id);

@@ -41,6 +41,7 @@ package age_ref_pkg;
     int lo;
     int hi;
     bit optional;
+    bit was_live;
   } delete_record_t;
 
   function automatic int max(int a, int b);
@@ -398,6 +399,7 @@ package age_ref_pkg;
         bit        cancel_must;
         bit        expire_may;
         bit        expire_must;
+        bit        was_live;
 
         entry = word * 64 + b;
 
@@ -438,6 +440,7 @@ package age_ref_pkg;
         cancel_must = 1;
         expire_may  = 0;
         expire_must = 1;
+        was_live    = 1;
         for (int split = first_split; split <= last_split; split++) begin
           bit [15:0] ages;
           bit        may;
@@ -447,6 +450,7 @@ package age_ref_pkg;
           for (int i = 0; i < split; i++) begin
             ages = op_apply(ages, commands[i]);
           end
+          was_live &= !ages[0];
           may       = ages[1] && hit != HIT_YES;
           must      = ages == 16'h0002 && hit == HIT_NO;
           ages      = op_sweep(ages, hit, owner);
@@ -490,6 +494,7 @@ package age_ref_pkg;
           record.lo       = lo;
           record.hi       = hi;
           record.optional = !delete_must;
+          record.was_live = was_live;
           expected.push_back(record);
           if (record.optional) begin
             if (verbose) begin
@@ -539,8 +544,32 @@ package age_ref_pkg;
       return 0;
     endfunction
 
+    // An optional delete resolved at the port narrows the entry's ages, unless
+    // a command has touched the entry since its sweep
+    function void resolve(delete_record_t record, bit loaded);
+      int index;
+      if (!record.optional) begin
+        return;
+      end
+      index = last_learn[record.entry];
+      while (index >= 0 && learns[index].accept >= record.lo - 4 * CREDIT_RETURN) begin
+        if (learns[index].dispatch_hi >= record.lo) begin
+          return;
+        end
+        index = learns[index].previous;
+      end
+      if (loaded) begin
+        ageset[record.entry] = 16'h0001;
+      end else if (record.was_live && (ageset[record.entry] & 16'hFFFE) != 0) begin
+        ageset[record.entry] &= 16'hFFFE;
+      end
+    endfunction
+
     // Drop one expected delete that the design did not give
     function void skip(delete_record_t record, int load_edge);
+      if (!cancel_possible(record, load_edge)) begin
+        resolve(record, 0);
+      end
       if (cancel_certain(record, load_edge) && !record.optional) begin
         cancel_min++;
       end
@@ -594,6 +623,7 @@ package age_ref_pkg;
       end
 
       record = expected.pop_front();
+      resolve(record, 1);
       if (cancel_certain(record, load_edge)) begin
         messages.push_back($sformatf("delete of 0x%04x loaded at edge %0d after a learn that cancels it",
                                      entry, load_edge));
