@@ -98,10 +98,8 @@ $(TOP_DIR)/2_taps.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/taps.tcl
 $(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_taps.odb $(TOP_SCRIPTS)/grid.tcl
 	$(call top_stage,$(TOP_SCRIPTS)/grid.tcl)
 
-$(TOP_DIR)/3_scan.odb: export SCAN_SWAP_FROM = 3_grid.odb
-$(TOP_DIR)/3_scan.odb: export SCAN_SWAP_TO   = 3_scan.odb
-$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_grid.odb flow/common/scan_swap.tcl
-	$(call top_stage,flow/common/scan_swap.tcl)
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/scan_swap.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/scan_swap.tcl)
 
 $(TOP_DIR)/4_1_place.odb: $(TOP_DIR)/3_scan.odb $(TOP_SCRIPTS)/place_first.tcl
 	$(call top_stage,$(TOP_SCRIPTS)/place_first.tcl)
