@@ -11,3 +11,4 @@ partition_place_4,age_partition,global placement,25.3,0.0,-9.1,,,4432,partition_
 partition_place_5,age_partition,global placement,-79.9,-1135.1,-11.0,,,4487,partition_place_1.rst
 partition_place_6,age_partition,global placement,-53.2,-150.6,-9.7,0,,4452,partition_place_1.rst
 top_place_6,age_engine,global placement,13.7,0.0,27.2,,,2337,top_place_1.rst
+top_place_7,age_engine,global placement,10.9,0.0,27.3,,,,top_place_1.rst

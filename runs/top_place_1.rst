@@ -59,6 +59,7 @@ run     change                                          GP WNS    placed WNS  pl
 4       learn filter in the middle, repair after DP     -68 ps    -16.5 ps    -26.7 ps
 5       newer partition views                           -85 ps    +28.7 ps    0 ps
 6       scan flops swapped and stitched                 -98 ps    +13.7 ps    0 ps
+7       run 6 rebuilt from a clean checkout, newer RTL  -105 ps   +10.9 ps    0 ps
 ======  ==============================================  ========  ==========  =========
 
 Run 5 has a die of 646.3 x 225.7 um and about 2,090 um2 of the top's own
