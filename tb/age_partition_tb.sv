@@ -680,7 +680,7 @@ module age_partition_tb;
     refresh     = chance(refresh_percent);
     learn_valid = 1'b1;
     learn_kind  = refresh ? 2'd1 : 2'd0;
-    learn_index = {7'(owned_word), 3'(partition), 6'(field)};
+    learn_index = {7'(owned_word), 3'(chance(25) ? below(8) : partition), 6'(field)};
     credits--;
     learns_sent++;
     learns_sampled++;
@@ -787,6 +787,8 @@ module age_partition_tb;
   bit          ring_traffic    = 1'b0;
   bit          ring_gapless    = 1'b0;
   bit          ring_full_writes = 1'b0;
+  bit          ring_reset_words = 1'b0;
+  int          ring_reset_last  = 0;
   int          ring_percent    = 20;
   int          ring_responses  = 0;
   int          ring_errors     = 0;
@@ -1085,6 +1087,16 @@ module age_partition_tb;
       word.data    = frames[word.frame].header;
       ring_sending = word.frame;
     end
+    // Whole frames sent while the node is certainly in reset must vanish.
+    if (ring_in_reset && ring_reset_words && ring_sending < 0 && ring_edge >= ring_fall + 3
+        && ring_edge + 1 < ring_reset_last && chance(50)) begin
+      word.valid   = 1;
+      word.header  = 1;
+      word.frame   = ring_frame(request(below(2), below(3), below(6)), 16'(random32()));
+      void'(ring_queue.pop_back());
+      word.data    = frames[word.frame].header;
+      ring_sending = word.frame;
+    end
     if (ring_in_reset && word.valid) begin
       word.dropped = 1;
       frames[word.frame].lost = 1;
@@ -1143,6 +1155,7 @@ module age_partition_tb;
         frames[i].lost = 1;
       end
     end
+    ring_reset_last = ring_fall + length;
     repeat (length) @(posedge clk_ring);
     @(negedge clk_ring);
     #0.4;
@@ -1409,8 +1422,9 @@ module age_partition_tb;
   task automatic run_ring_reset();
     int index;
     start(6, 5, 9);
-    ring_traffic = 1;
-    ring_percent = 40;
+    ring_traffic     = 1;
+    ring_percent     = 40;
+    ring_reset_words = 1;
     traffic(30);
     set_full_age(2);
     wait_cycles(400);
