@@ -548,6 +548,7 @@ module age_engine (
   // Learn filter, delete queue and notify
   // ==========================================================================
 
+  logic        accepting_valid;
   logic        accepted_valid;
   logic [15:0] accepted_index;
   logic [9:0]  expiry_word;
@@ -559,25 +560,26 @@ module age_engine (
   logic        candidate_last;
   logic [6:0]  queue_cancels;
   logic        notify_transfer;
-  logic        notify_cancel;
+  logic [1:0]  notify_cancels;
 
   learn_filter #(
     .HISTORY (ROUND_TRIP)
   ) u_learn_filter (
-    .clk            (clk),
-    .reset_n        (main_reset_n),
-    .scan_en        (scan_en),
-    .learn_accept   (learn_accept),
-    .learn_refresh  (learn_refresh),
-    .learn_index    (learn_index),
-    .accepted_valid (accepted_valid),
-    .accepted_index (accepted_index),
-    .fifo_learn     (fifo_learn),
-    .fifo_index     (fifo_index),
-    .command_learn  ((|command_valid) && (command_kind == 2'd0)),
-    .command_index  (command_index),
-    .expiry_word    (expiry_word),
-    .cancel_mask    (cancel_mask)
+    .clk             (clk),
+    .reset_n         (main_reset_n),
+    .scan_en         (scan_en),
+    .learn_accept    (learn_accept),
+    .learn_refresh   (learn_refresh),
+    .learn_index     (learn_index),
+    .accepting_valid (accepting_valid),
+    .accepted_valid  (accepted_valid),
+    .accepted_index  (accepted_index),
+    .fifo_learn      (fifo_learn),
+    .fifo_index      (fifo_index),
+    .command_learn   ((|command_valid) && (command_kind == 2'd0)),
+    .command_index   (command_index),
+    .expiry_word     (expiry_word),
+    .cancel_mask     (cancel_mask)
   );
 
   delete_queue u_delete_queue (
@@ -609,11 +611,13 @@ module age_engine (
     .release_count   (release_count),
     .accepted_valid  (accepted_valid),
     .accepted_index  (accepted_index),
+    .accepting_valid (accepting_valid),
+    .accepting_index (learn_index),
     .notify_valid    (notify_valid),
     .notify_index    (notify_index),
     .notify_ready    (notify_ready),
     .notify_transfer (notify_transfer),
-    .learn_hit       (notify_cancel)
+    .cancel_count    (notify_cancels)
   );
 
   delete_broadcast u_broadcast (
@@ -640,7 +644,7 @@ module age_engine (
     .pass_end        (pass_end),
     .notify_transfer (notify_transfer),
     .queue_cancels   (queue_cancels),
-    .notify_cancel   (notify_cancel),
+    .notify_cancels  (notify_cancels),
     .learn_accept    (learn_accept),
     .passes          (passes),
     .deletes         (deletes),

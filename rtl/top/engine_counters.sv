@@ -9,7 +9,7 @@ module engine_counters (
   input  logic        pass_end,
   input  logic        notify_transfer,
   input  logic [6:0]  queue_cancels,
-  input  logic        notify_cancel,
+  input  logic [1:0]  notify_cancels,
   input  logic        learn_accept,
   output logic [15:0] passes,
   output logic [15:0] deletes,
@@ -44,7 +44,7 @@ module engine_counters (
     end else begin
       passes  <= passes  + 16'(pass_event);
       deletes <= deletes + 16'(delete_event);
-      cancels <= cancels + 16'(queue_cancels) + 16'(notify_cancel);
+      cancels <= cancels + 16'(queue_cancels) + 16'(notify_cancels);
       learns  <= learns  + 16'(learn_event);
     end
   end

@@ -13,6 +13,7 @@ module learn_filter #(
   input  logic        learn_accept,
   input  logic        learn_refresh,
   input  logic [15:0] learn_index,
+  output logic        accepting_valid,
   output logic        accepted_valid,
   output logic [15:0] accepted_index,
 
@@ -30,13 +31,16 @@ module learn_filter #(
   // ==========================================================================
 
   // Deletes already past the arrival stage are cleared by this register one
-  // edge after the learn is accepted. A delete loaded into the notify
-  // register at the accepting edge itself is not cancelled.
+  // edge after the learn is accepted. The delete that the accepting edge
+  // itself loads into the notify register is caught by the notify interface,
+  // which compares it with the unregistered learn.
+  assign accepting_valid = learn_accept && !learn_refresh;
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       accepted_valid <= 1'b0;
     else
-      accepted_valid <= learn_accept && !learn_refresh;
+      accepted_valid <= accepting_valid;
   end
 
   always_ff @(posedge clk) begin

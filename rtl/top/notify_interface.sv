@@ -15,12 +15,14 @@ module notify_interface (
 
   input  logic        accepted_valid,
   input  logic [15:0] accepted_index,
+  input  logic        accepting_valid,
+  input  logic [15:0] accepting_index,
 
   output logic        notify_valid,
   output logic [15:0] notify_index,
   input  logic        notify_ready,
   output logic        notify_transfer,
-  output logic        learn_hit
+  output logic [1:0]  cancel_count
 );
 
   // ==========================================================================
@@ -123,6 +125,14 @@ module notify_interface (
   logic        next_last  [2];
   logic [15:0] next_index [2];
 
+  // A learn accepted at this edge cancels the delete that the edge would
+  // load. Its index arrives late in the cycle, so it is compared only with the
+  // delete chosen for the load, and a match clears just the new notify_valid.
+  // That delete leaves staging as if it had been loaded.
+  logic load_cancel;
+
+  assign load_cancel = accepting_valid && (step_load.load_index == accepting_index);
+
   assign load_valid    = step.load_valid;
   assign load_last     = step.load_last;
   assign load_index    = step.load_index;
@@ -156,9 +166,11 @@ module notify_interface (
     if (!reset_n)
       notify_valid <= 1'b0;
     else if (load)
-      notify_valid <= load_valid;
+      notify_valid <= load_valid && !load_cancel;
   end
 
+  // The index register also takes a cancelled delete, behind a low
+  // notify_valid, to keep the learn compare off its enable.
   always_ff @(posedge clk) begin
     if (load_valid)
       notify_index <= load_index;
@@ -171,6 +183,7 @@ module notify_interface (
   // ==========================================================================
 
   logic [1:0] cancelled_last;
+  logic       stage_cancel;
 
   always_comb begin
     cancelled_last = '0;
@@ -178,13 +191,18 @@ module notify_interface (
       cancelled_last = cancelled_last + 2'(stage_valid[s] && !stage_live[s] && stage_last[s]);
   end
 
+  // A delete dropped at the load edge frees its entry as a loaded one would.
   assign release_count = cancelled_last + 2'(load_valid && load_last);
+
+  // A staged delete cancelled by the previous edge's learn and a load
+  // cancelled by this edge's learn can fall on the same edge.
+  assign stage_cancel = (stage_valid[0] && !stage_live[0]) || (stage_valid[1] && !stage_live[1]);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      learn_hit <= 1'b0;
+      cancel_count <= '0;
     else
-      learn_hit <= (stage_valid[0] && !stage_live[0]) || (stage_valid[1] && !stage_live[1]);
+      cancel_count <= 2'(stage_cancel) + 2'(load_valid && load_cancel);
   end
 
   // ==========================================================================
@@ -202,5 +220,10 @@ module notify_interface (
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     load || !(&item_valid))
     else $error("notify staging overflow");
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(notify_valid && !$past(notify_valid && !notify_ready)
+      && $past(accepting_valid) && (notify_index == $past(accepting_index))))
+    else $error("delete of 0x%04x loaded at the edge that accepted its learn", notify_index);
 
 endmodule
