@@ -792,7 +792,6 @@ module age_partition_tb;
   int          ring_percent    = 20;
   int          ring_responses  = 0;
   int          ring_errors     = 0;
-  int          ring_counter_reads = 0;
 
   // Response of the hop 0 request whose header just left
   typedef enum int {
@@ -804,7 +803,6 @@ module age_partition_tb;
   bit          exec_pending    = 1'b0;
   answer_t     exec_answer;
   logic [15:0] exec_data;
-  bit          exec_may_busy;
   int          exec_frame;
 
   always @(posedge clk_ring) begin
@@ -952,7 +950,6 @@ module age_partition_tb;
     end
     exec_pending  = 1;
     exec_frame    = index;
-    exec_may_busy = !idle;
     exec_answer = ANSWER_VALUE;
     if (out_header[13]) begin
       ring_errors++;
@@ -970,7 +967,6 @@ module age_partition_tb;
       end
       default: begin
         exec_answer = ANSWER_COUNTER;
-        ring_counter_reads++;
       end
     endcase
   endfunction

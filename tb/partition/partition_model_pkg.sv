@@ -72,7 +72,6 @@ package partition_model_pkg;
     int          drops_high;
     int          flags_set;
     int          flags_may;
-    int          ones_reads[WORDS];
     int          reads_checked;
     int          reads_with_ones;
     int          young_seen;
@@ -82,6 +81,11 @@ package partition_model_pkg;
     string       message;
 
     function new();
+      reads_checked   = 0;
+      reads_with_ones = 0;
+      young_seen      = 0;
+      ingress_seen    = 0;
+      verbose         = 0;
       clear();
     endfunction
 
@@ -96,7 +100,6 @@ package partition_model_pkg;
         flag_may[w]  = 0;
         last_edge[w] = -100;
         queued[w]    = 0;
-        ones_reads[w] = 0;
       end
       for (int b = 0; b < 8; b++) begin
         queued_rows[b] = 0;
@@ -344,7 +347,6 @@ package partition_model_pkg;
       reads_checked++;
       if (ones) begin
         reads_with_ones++;
-        ones_reads[word]++;
         if (verbose) begin
           $display("word %0d code %0d read at edge %0d returned all ones, flag %b, flag possible %b",
                    word, code, t, flag_in, flag_may_in);
@@ -396,7 +398,6 @@ package partition_model_pkg;
     logic [15:0] ages[OWNED][64];
     logic [15:0] full_history[HISTORY];
     op_t         ops[$];
-    int          expired;
     int          sweeps_checked;
     int          expiries_checked;
     int          open_choices;
@@ -404,6 +405,9 @@ package partition_model_pkg;
     string       message;
 
     function new();
+      sweeps_checked   = 0;
+      expiries_checked = 0;
+      open_choices     = 0;
       clear();
       for (int c = 0; c < HISTORY; c++) begin
         full_history[c] = 16'h8000;
@@ -541,16 +545,6 @@ package partition_model_pkg;
           default:    sweep(op, full);
         endcase
       end
-    endfunction
-
-    // Number of fields of one word that can be at a given age
-    function int fields_at(int owned, int age);
-      int count;
-      count = 0;
-      for (int i = 0; i < 64; i++) begin
-        count += ages[owned][i][age] ? 1 : 0;
-      end
-      return count;
     endfunction
 
   endclass
