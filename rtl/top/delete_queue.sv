@@ -335,6 +335,14 @@ module delete_queue (
   // Assertions
   // ==========================================================================
 
+  // Checks start once a reset has been seen, because a random power-up state
+  // can hold reset_n high before the synchronizer has passed the pin's level.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
   logic [4:0] stored;
 
   always_comb begin
@@ -343,15 +351,15 @@ module delete_queue (
       stored = stored + 5'(entry_valid[i]);
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !queue_write || !(|(entry_valid & write_select)))
     else $error("delete queue overflow");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     (stored <= entry_count) && (occupancy <= 5'd16))
     else $error("delete queue holds %0d entries against a count of %0d", stored, entry_count);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     head_valid || queue_empty)
     else $error("delete queue holds entries behind an empty head");
 

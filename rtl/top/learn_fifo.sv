@@ -100,11 +100,19 @@ module learn_fifo (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Checks start once a reset has been seen, because a random power-up state
+  // can hold reset_n high before the synchronizer has passed the pin's level.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !pop || head_valid)
     else $error("learn FIFO popped while empty");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !learn_accept || !entry_valid[write_pointer])
     else $error("learn FIFO written while full");
 

@@ -209,19 +209,27 @@ module notify_interface (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Checks start once a reset has been seen, because a random power-up state
+  // can hold reset_n high before the synchronizer has passed the pin's level.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !$past(notify_valid && !notify_ready) || (notify_valid && (notify_index == $past(notify_index))))
     else $error("notify withdrawn or changed before its transfer");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !candidate_valid || stage_room)
     else $error("delete handed on while notify staging is full");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     load || !(&item_valid))
     else $error("notify staging overflow");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !(notify_valid && !$past(notify_valid && !notify_ready)
       && $past(accepting_valid) && (notify_index == $past(accepting_index))))
     else $error("delete of 0x%04x loaded at the edge that accepted its learn", notify_index);

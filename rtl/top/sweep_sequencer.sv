@@ -153,23 +153,31 @@ module sweep_sequencer #(
   // Assertions
   // ==========================================================================
 
+  // Checks start once a reset has been seen, because a random power-up state
+  // can hold reset_n high before the synchronizer has passed the pin's level.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      checks_armed <= 1'b1;
+
   // Every issued word returns its expiry mask a fixed number of edges later,
   // which the learn filter's history depth relies on.
-  assert property (@(posedge clk) disable iff (busy !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || busy !== 1'b0)
     expiry_arrival == $past(issue, ROUND_TRIP))
     else $error("expiry mask not returned %0d edges after its word", ROUND_TRIP);
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     in_flight <= 5'd12)
     else $error("sweep round trip above 12 edges");
 
   generate
     for (genvar p = 0; p < 8; p++) begin : g_credit_check
-      assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
         credit[p] <= FULL_CREDIT)
         else $error("partition %0d returned more credits than it was given", p);
 
-      assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
         !learn_valid[p] || ($past(credit[p]) != 3'd0))
         else $error("learn command to partition %0d without a credit", p);
     end
