@@ -1483,7 +1483,9 @@ module age_partition_tb;
   endtask
 
   task automatic run_workload();
-    int first;
+    int          first;
+    logic [15:0] header;
+    logic [15:0] data;
     start(6, 5, 9);
     set_full_age(3);
     ring_traffic  = 1;
@@ -1500,6 +1502,8 @@ module age_partition_tb;
     ring_traffic = 0;
     quiet(200);
     read_counters();
+    ring_access(0, 2, '0, header, data);
+    $display("FIGURE hit_drops %0d", data);
   endtask
 
   // ==========================================================================
