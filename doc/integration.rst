@@ -24,7 +24,7 @@ their behaviour are specified in the Odiham-AGE Interface Specification.
 The views listed below are delivered for the partition and for the top, in
 the base revision and in the revision with delete confirmation. Both
 revisions share one outline and one pin plan. The top-level make builds
-every view from a clean checkout.
+each view from a clean checkout.
 
 =========  ==================================================================
 View       Contents
@@ -39,17 +39,17 @@ SPEF       parasitics at each corner
 SDC        constraints of the modes func and shift
 =========  ==================================================================
 
-Every figure that rests on the SRAMs' typical-only views is an estimate,
+Each figure that rests on the SRAMs' typical-only views is an estimate,
 including the slow and fast Liberty of any level that contains them.
 
 3. Reset and flush
 ==================
 
-A main reset (rst_n) empties the aging table. After it, every age is 0, every
+A main reset (rst_n) empties the aging table. After it, all ages are 0, every
 bitmap is clear and no learn from before the reset is kept. The pipes' own
 MAC tables and the learn engine's table must therefore be flushed with
-every main reset, or the pipes would hold entries that the engine never
-ages or deletes. rst_n must stay low for at least 4 cycles of ``clk``, and
+each main reset, or the pipes would hold entries that the engine does not
+age or delete. rst_n must stay low for at least 4 cycles of ``clk``, and
 rst_ring_n for at least 4 cycles of ``clk_ring``, with both clocks running.
 
 The engine is ready when learn_ready first rises, 136 cycles after its
@@ -77,14 +77,14 @@ scan_in, scan_out                  own       4,000        4,000         shift mo
 =================================  ========  ===========  ============  =================
 
 Inputs are taken as driven by a BUFx4_ASAP7_75t_R. The pipe outputs drive
-4 fF and the west outputs 10 fF. Every pipe port has its own buffer at the
+4 fF and the west outputs 10 fF. Each pipe port has its own buffer at the
 die edge. ``clk`` has a period of 888.8 ps (1.125 GHz), ``clk_ring`` 5.0 ns,
 and the two are asynchronous. In shift mode both run at 10 ns.
 
 5. Deletes
 ==========
 
-A delete is offered once on the notify port and reaches every pipe two
+A delete is offered once on the notify port and reaches each pipe two
 cycles after its transfer. The latencies that the chip sees are listed
 below.
 
@@ -147,8 +147,8 @@ of 21.6 um or less. That pitch is to be confirmed by the top's IR analysis.
 =======
 
 The top has 10 scan chains. Chain k, for k from 0 to 7, runs on ``clk``
-through chain k of every partition, about 4,700 flops. Chain 8 runs on
-``clk_ring`` through the ring flops of every partition and of the top, and
+through chain k of each partition, about 4,700 flops. Chain 8 runs on
+``clk_ring`` through the ring flops of each partition and of the top, and
 chain 9 holds the top's own ``clk`` flops. Shift with test_mode and
 scan_en high and both clocks at 10 ns. test_mode holds the synchronized
 resets inactive, so the resets do not disturb the shift.

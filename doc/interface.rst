@@ -15,10 +15,10 @@ Odiham-AGE ages the MAC table of an eight-pipe switch. The top level
 ``u_partition0`` to ``u_partition7`` of the module ``age_partition``. Partition
 p keeps the hit bitmap of pipe p for all 65,536 entries and the 4-bit age of
 the 8,192 entries that it owns. The sequencer reads one 64-entry word from all
-eight partitions every cycle, ORs the eight bitmap words, and sends the result
+eight partitions each cycle, ORs the eight bitmap words, and sends the result
 to the owner, which updates the ages and returns the entries that expired. The
 top turns expiries into deletes, which are offered to the learn engine on the
-notify port and broadcast to every pipe. Learns and refreshes from the learn
+notify port and broadcast to all pipes. Learns and refreshes from the learn
 engine are applied in order with the sweep.
 
 This document gives what is seen at the ports and registers of both levels.
@@ -31,11 +31,11 @@ the Odiham-AGE Plan.
 Edge En is the rising edge of ``clk`` that starts cycle Cn. A signal
 registered at En is loaded by its flop at En and holds its value during Cn. A
 signal sampled at En is the value that a flop captures at En, which is the
-value driven during C(n-1). Every latency in this document is counted in
+value driven during C(n-1). All latencies in this document are counted in
 ``clk`` cycles, except on the ring, where it is counted in ``clk_ring`` cycles.
 
 The sweep of a word is described by the edges E0 to E8. The sequencer
-registers the word at E0 and drives it during C0, so every partition samples
+registers the word at E0 and drives it during C0, so all partitions sample
 it at E1.
 
 1.2 Entry index
@@ -56,7 +56,7 @@ age macro     e[9]       age macro of the owner
 age row       e[15:10]   row of that age macro
 ============  =========  =================================================
 
-Word w therefore lies in bank w[2:0] at bitmap row w[9:3] of every partition,
+Word w therefore lies in bank w[2:0] at bitmap row w[9:3] of each partition,
 and its ages lie in partition w[2:0], age macro w[3], age row w[9:4]. One age
 row holds exactly one word.
 
@@ -80,8 +80,8 @@ An entry counts as hit in a sweep when the OR of the eight partitions'
 bitmap words has its bit set. A hit on an entry of age 0 changes nothing,
 although its bitmap bit is set until the next clearing read of its row.
 
-Every word is swept once per pass, in the order 0, 1, 2 up to 1023, after
-which the order wraps to 0. Every expiry that the learn filter does not
+Each word is swept once per pass, in the order 0, 1, 2 up to 1023, after
+which the order wraps to 0. Each expiry that the learn filter does not
 cancel (section 6.2) becomes exactly one delete. A delete is offered on the
 notify port and broadcast to all eight pipes when the notify port transfers
 it.
@@ -92,7 +92,7 @@ it.
 2.1 Ports
 ---------
 
-The ports of ``age_engine`` are listed below. Pipe k is 0 to 7. Every port
+The ports of ``age_engine`` are listed below. Pipe k is 0 to 7. Each port
 is sampled or driven on the clock named in the table. The port timing budgets
 are given in the Odiham-AGE Integration Notes.
 
@@ -141,14 +141,14 @@ A command is accepted at an edge where learn_valid and learn_ready are both
 high. The index and the kind are sampled at that edge. learn_ready is high
 when the top's learn FIFO (4 entries) is not full and the engine is neither
 in reset nor initializing (section 5.1). It depends only on registered state,
-so it never depends on learn_valid in the same cycle.
+so it does not depend on learn_valid in the same cycle.
 
 Accepted commands are applied in the order in which they were accepted. A
 command accepted at edge A into an empty FIFO, whose owner partition e[8:6]
 holds a credit, is driven to that partition during C(A+1) and sampled by it
 at A+2. Each partition grants the top 4 credits after a main reset, so up to
 four commands can be outstanding at one partition. A command whose partition
-has no credit waits at the head of the FIFO and holds back every command
+has no credit waits at the head of the FIFO and holds back all commands
 behind it.
 
 2.3 Notify port
@@ -186,7 +186,7 @@ for the notify register. When the sequencer stalls it keeps the next word
 number, so no word is skipped.
 
 A pass lasts from the issue of word 0 to the next issue of word 0. It is
-exactly 1,024 cycles when the sequencer never stalls. This length is read
+1,024 cycles when the sequencer does not stall. This length is read
 from the LAST_PASS register (section 4.3).
 
 3. Partition ``age_partition``
@@ -196,7 +196,7 @@ from the LAST_PASS register (section 4.3).
 ---------
 
 The ports of ``age_partition`` are listed below. The outer edge faces the
-pipe and the inner edge faces the spine. Every input and output is registered
+pipe and the inner edge faces the spine. Each input and output is registered
 inside the partition.
 
 ==============  ====  =====  =====  ========  ==========================================
@@ -238,15 +238,15 @@ scan_out        out   9      inner            0 in the RTL, stitched after place
 ==============  ====  =====  =====  ========  ==========================================
 
 The parameter HIT_QUEUE_DEPTH sets the number of entries of each bank queue
-(4 to 12). It is 4, the value set after the first synthesis, and the top
-never overrides it. No other parameter changes the ports or the
+(4 to 12). It is 4, the value set after the first synthesis, and the top does
+not override it. No other parameter changes the ports or the
 function.
 
 3.2 Sweep command
 -----------------
 
 A sweep command is sampled at E1 when sweep_valid is high and sweep_code is 1
-or 2. A command with sweep_code 0 does nothing. Every partition reads row w[9:3]
+or 2. A command with sweep_code 0 does nothing. Each partition reads row w[9:3]
 of bank w[2:0], and the partition with sweep_owner high also updates the
 ages of w. The port events of one command are listed below.
 
@@ -261,13 +261,13 @@ E5     merged_valid, merged_data    OR word sampled by the owner (the top drives
 E7     expiry_valid, expiry_mask    expiry mask registered by the owner
 =====  ===========================  ==============================================
 
-bitmap_valid is high during C3 for every command of code 1 or 2. For code 1
+bitmap_valid is high during C3 for each command of code 1 or 2. For code 1
 the bitmap word is the word as stored in the bank, with all 64 bits set if
 the row's overflow flag was set (section 6.5). The row is then cleared
 without losing a hit (section 6.3). Code 2 is a read without clear, whose
 result is given in section 6.6.
 
-The top drives merged_valid high to the owner only, during C4 of every owned
+The top drives merged_valid high to the owner only, during C4 of each owned
 command of code 1 or 2. For code 1 the owner updates the 64 ages of w by the
 sweep operation of section 1.3, with hit taken from merged_data, and drives
 expiry_valid high during C7 with the expiry mask, even when the mask is 0.
@@ -306,14 +306,14 @@ learn_index[15:10]. The ordering of a learn against a sweep of the same row
 is given in section 6.1.
 
 Commands wait in a learn queue of 4 entries. An entry leaves the queue when
-its read of the age macro starts or when it is merged into a sweep's update.
-A command that an open sweep takes at the edge where it is sampled never
-occupies an entry. learn_credit is a registered output that is high for one
-cycle for every command that leaves or never enters the queue, and low
-during reset and initialization. Up to four credits can fall due in one
-cycle, and their pulses then follow one per cycle. Every command's credit is
-returned within 24 cycles of the edge at which it was sampled. The sender must never have more
-than 4 commands outstanding after a main reset.
+its read of the age macro starts or when it is merged into a sweep's update. A
+command that an open sweep takes at the edge where it is sampled does not
+occupy an entry. learn_credit is a registered output that is high for one
+cycle for each command that leaves the queue or does not enter it, and low
+during reset and initialization. Up to four credits can fall due in one cycle,
+and their pulses then follow one per cycle. Each command's credit is returned
+within 24 cycles of the edge at which it was sampled. The sender must not have
+more than 4 commands outstanding after a main reset.
 
 3.5 Age updates outside the sweep
 ---------------------------------
@@ -370,7 +370,7 @@ a response holds the register's value after the access, which is the read
 value or the value now held after a write. The data word of an error
 response is 0. A request for the node whose data word does not follow in the next
 cycle is answered with the error bit set, and nothing is executed.
-Responses pass every node unchanged.
+Responses pass each node unchanged.
 
 An access fails, and changes nothing, when the address is unknown, when it
 writes a read-only register, when it writes 0 to FULL_AGE, or when the node's
@@ -413,7 +413,7 @@ Address  Name       Type  Reset    Contents
 PASSES counts each issue of word 0 after the first one since the main reset,
 and LAST_PASS is loaded at the same edge with the number of cycles since the
 previous issue of word 0. LAST_PASS holds 0xFFFF when the pass took 65,535 cycles or more.
-CANCELS counts one for every entry whose delete is cancelled.
+CANCELS counts one for each entry whose delete is cancelled.
 
 4.4 Partition registers
 -----------------------
@@ -432,7 +432,7 @@ Address  Name       Type  Reset    Contents
 0x04     LEARNS     ro    0        learns and refreshes applied
 =======  =========  ====  =======  ==============================================
 
-HIT_DROPS counts one for every dropped hit lane, so it can grow by up to 4 in
+HIT_DROPS counts one for each dropped hit lane, so it can grow by up to 4 in
 a cycle. Hits ignored during reset and initialization are not counted.
 LEARNS counts a command when it leaves the learn queue. Summed
 over the partitions, EXPIRED equals DELETES plus CANCELS of the top once no
@@ -442,7 +442,7 @@ delete is left in the top.
 -------------------------------
 
 CONTROL and FULL_AGE are held in the ring domain and copied to the main
-domain in every ``clk_ring`` cycle, whether or not they changed. The main
+domain in each ``clk_ring`` cycle, whether or not they changed. The main
 domain uses a new value no later than two ``clk_ring`` cycles after the edge
 that executed the write. A sweep update formed in that time can use either
 value, so a test changes FULL_AGE only when no sweep is
@@ -459,7 +459,7 @@ cycles before the read was executed.
 Both resets are asserted asynchronously and synchronized in each level by two
 flops in their own clock domain. All logic resets synchronously from the
 synchronizer's output, so a reset acts only while its clock runs. The minimum
-lengths below cover the synchronizer and the edge at which every register
+lengths below cover the synchronizer and the edge at which each register
 takes its reset value. Their derivation is given in the Odiham-AGE Plan.
 
 ==========  ===================  =================
@@ -478,11 +478,11 @@ runs normally from the cycle CR.
 5.1 Main reset
 --------------
 
-A main reset returns every register of the main domain of both levels to its
-reset value. It empties the learn FIFO, the learn queues, the bank queues,
+A main reset returns all registers of the main domain of both levels to their
+reset values. It empties the learn FIFO, the learn queues, the bank queues,
 the delete queue and the notify register. The overflow flags are cleared and
 the credits return to 4 per partition. After R each partition clears every
-row of every bank and both age macros at the edges R+1 to R+128, and its
+row of each bank and both age macros at the edges R+1 to R+128, and its
 initialization then ends. The top's initialization ends at R+136
 (INIT_CYCLES). Each node's main domain is busy from the reset until its own
 initialization ends, and its STATUS bit 0 shows this through a synchronizer
@@ -510,8 +510,8 @@ ends, so the first word is swept with the configured values.
 5.2 Ring reset
 --------------
 
-A ring reset returns every ring register (CONTROL and FULL_AGE included) to
-its reset value and empties each node's word registers. Words sampled from
+A ring reset returns all ring registers (CONTROL and FULL_AGE included) to
+their reset values and empties each node's word registers. Words sampled from
 the reset until the edge R of the ring domain are dropped, and the first word
 sampled at R+1 is taken as a header. ring_out_valid is low during the reset.
 Within three ``clk_ring`` cycles after R the main domain holds the reset
@@ -551,8 +551,8 @@ stitched after placement, and the chain plan is given in the Odiham-AGE Plan.
 A learn or refresh of an entry of word w is ordered before the sweep of w when the owner
 samples it before E1 of that sweep, and after the sweep when it is sampled at
 E1 or later, E1 included. The age that the sweep writes back at E7 is the
-result of applying, to the stored age, first every command ordered before
-the sweep that was not yet written, then the sweep, then every command
+result of applying, to the stored age, first all commands ordered before
+the sweep that were not yet written, then the sweep, then all commands
 sampled at E1 to E6. A command sampled at E7 or later is applied to the value
 written at E7. None of these commands is lost, none is applied twice, and no
 earlier value is written over a later one.
@@ -640,7 +640,7 @@ A code 2 command of word w sampled at E1 returns at E3 the OR of these:
 * the masks that the bank queue holds for the row during C2,
 * the hits of the row in the ingress register during C2.
 
-It therefore includes every hit to the row sampled at the ingress at or
+It therefore includes all hits to the row sampled at the ingress at or
 before E2 since the row's last clear, and no hit sampled later. It writes
 nothing into the bank, changes no queue entry and leaves the flag as it is.
 
@@ -669,20 +669,20 @@ sweep.
 =============
 
 The partition carries assertion checkers on its ports. The rules listed
-below hold for every input. A broken rule fires an assertion, so the top
+below hold for each input. A broken rule fires an assertion, so the top
 never breaks one and a testbench must not.
 
 ============  ============================================================
 Input         Rule
 ============  ============================================================
 sweep_valid   low during reset and initialization
-sweep_code    never 3 while sweep_valid is high
+sweep_code    not 3 while sweep_valid is high
 sweep_word    commands for one bank at least 8 cycles apart
-learn_valid   low during reset and initialization, and never high while
+learn_valid   low during reset and initialization, and not high while
               the learn queue holds 4 commands
-learn_kind    never 2 (spare) or 3 while learn_valid is high
+learn_kind    not 2 (spare) or 3 while learn_valid is high
 merged_valid  sampled high only at E5 of an owned command of code 1 or 2
-all valids    never X after reset
+all valids    not X after reset
 ============  ============================================================
 
 A command that breaks one of these rules is ignored. A learn of kind 2 or 3

@@ -14,7 +14,7 @@ Odiham-AGE is the MAC-table aging engine of an eight-pipe switch ASIC, built
 in ASAP7 for 1.125 GHz as two hardened levels. Each pipe reports hits on
 16-bit entry indices. A sweeper visits every 64-entry word of the 64K-entry
 table once a pass, sets hit entries back to full age, decrements the others
-and turns entries that reach zero into deletes. The deletes go to every pipe
+and turns entries that reach zero into deletes. The deletes go to all pipes
 and to the learn engine, whose learns and refreshes are applied in order with
 the sweep. A pass takes 1,024 cycles when deletes do not back up.
 
@@ -30,7 +30,7 @@ partition      age_partition  8, ``u_partition0`` to                23,000      
 top            age_engine     1                                   13,000 own     the 8 partitions
 =============  =============  ==================================  =============  =========================================
 
-The ports, registers, latencies and the outcome of every collision are
+The ports, registers, latencies and the outcome of each collision are
 specified in the Odiham-AGE Interface Specification, which this plan does
 not repeat. This plan gives the design behind them, the floorplan, the
 clocking and the budgets.
@@ -45,7 +45,7 @@ the ages of the 8,192 entries whose bank field is p, as 64 fields of 4 bits
 in each row of two 64 x 256 macros. One bitmap row and one age row each hold
 exactly one sweep word.
 
-Because the sweeper issues words in order, bank b of every partition is read
+Because the sweeper issues words in order, bank b of each partition is read
 once every 8 cycles, each partition owns one word in 8, and each age macro is
 read and written once every 16 cycles. These rates set the access schedule
 of section 6.
@@ -162,7 +162,7 @@ E10    first delete loaded into the notify
 
 The round trip from issue at E0 to the expiry mask at E8 is 8 cycles and may
 not exceed 12. A spine register may be added on a path that placed timing
-cannot close, up to that bound. Every such register moves the merged word and
+cannot close, up to that bound. Each such register moves the merged word and
 the expiry mask by one edge at the partition's ports, so the Interface
 Specification and the learn filter's window (section 5.3) move with it.
 
@@ -173,7 +173,7 @@ The sequencer issues a word only while the delete queue's free entries are
 at least the words in flight plus one. At most 8 words are in flight, and
 each can need one entry, so the queue never overflows. Only non-zero masks
 take an entry, and an entry is freed in the cycle of its last delete, so a
-pass with sparse expiries is not slowed. When every fourth word holds two
+pass with sparse expiries is not slowed. When one word in four holds two
 expiries, the queue's head spends two cycles on each of those words, which
 the 16 entries absorb, and the pass stays at 1,024 cycles.
 
@@ -184,9 +184,9 @@ the 16 entries absorb, and the pass stays at 1,024 cycles.
 ------------------
 
 Sweep words and learns are ordered at the sequencer. A learn or refresh
-dispatched in the same cycle as a word is ordered after it. Every partition
+dispatched in the same cycle as a word is ordered after it. Each partition
 receives the stream with the same latency and keeps its order. The rules
-below hold in every partition and at the top, and their outcomes at the
+below hold in each partition and at the top, and their outcomes at the
 ports are given in section 6 of the Interface Specification.
 
 1. The owner keeps at most one read-modify-write open on an age row. From the
@@ -210,7 +210,7 @@ ports are given in section 6 of the Interface Specification.
 Learn and refresh commute, so any sequence of them on one field reduces to
 nothing, a refresh or a learn. The pre-ops, the post-ops and the E6 bypass
 therefore each hold two flags per field, 128 per age word. Rule 3's guard
-never acts, because a learn of the swept row that is queued at E1 becomes a
+does not act, because a learn of the swept row that is queued at E1 becomes a
 pre-op and one registered at E1 to E6 a post-op, so it stands as an
 assertion rather than as logic. A learn whose read starts at E1 is decided
 from registered state and cannot see the sweep, so its read is wasted and it
@@ -244,7 +244,7 @@ four places:
    FIFO,
 2. it is masked with the learns dispatched in the last 8 cycles, which
    reach from the issue of w to the arrival of its mask,
-3. every accepted learn clears its bit in every delete-queue entry and every
+3. each accepted learn clears its bit in each delete-queue entry and every
    stage up to the notify register, including the entry that the arriving
    mask is written to at the same edge,
 4. a learn accepted at the edge that would load its entry's delete into the
@@ -272,7 +272,7 @@ A refresh cancels nothing, because it finds an age of 0.
 A word is in flight from its issue until its expiry mask is written into the
 delete queue, so an arrival register in front of the queue counts as in
 flight. The reservation of section 4.3 needs its extra entry, because
-without it the queue overflows when every word in flight returns a mask. A
+without it the queue overflows when all words in flight return a mask. A
 queue entry that the filter has emptied keeps its place until it reaches the
 head, where it is dropped in one cycle without a load.
 
@@ -294,7 +294,7 @@ fakeram7_64x256     1 read or write         sweep read at E2 and write at E7, on
 ==================  ======================  =============================================
 
 A bank's write port drains one queue entry per cycle except at the clear
-edge E3, and never drains the row that the read takes at the same edge. A
+edge E3, and does not drain the row that the read takes at the same edge. A
 bank thus drains up to 7 entries in 8 cycles, while four hits a cycle spread
 over eight banks bring half a hit per bank per cycle before merging. Four
 hits a cycle to new rows of one bank fill a queue of depth 4 in one or two
@@ -308,17 +308,17 @@ keep a burst within the queue.
 6.2 Initialization
 ------------------
 
-After a main reset each partition writes 0 to row 0 to 127 of every bank and
+After a main reset each partition writes 0 to row 0 to 127 of each bank and
 to row 0 to 63 of both age macros, all macros in parallel, in 128 cycles. The
 age macros are done after 64 of them. Hits are ignored until the clearing
 ends, so the table is empty and no expiry can come from an old value, and
-the X contents of the models never reach an output.
+the X contents of the models do not reach an output.
 
 6.3 Timing views
 ----------------
 
 Both macros have only typical timing views. Their cells take a 10% derate,
-twice that of the standard cells, and every figure that rests on them is
+twice that of the standard cells, and each figure that rests on them is
 marked as an estimate.
 
 7. Clocks, resets and modes
@@ -345,7 +345,7 @@ than the three main cycles that the toggle takes to cross. Counters cross
 the other way as snapshots taken on a synchronized request and acknowledged
 by a synchronized toggle, one loop after another without pause. The main
 domain's busy state crosses into the ring domain through a ``sync_cell``.
-Every crossing is bounded in the constraints to one main clock period.
+Each crossing is bounded in the constraints to one main clock period.
 
 7.2 Resets
 ----------
@@ -355,7 +355,7 @@ ASAP7's scan flops have no asynchronous reset, so all logic resets
 synchronously from the synchronizer's output, and a reset acts only while
 its clock runs. In shift mode the synchronized resets are held inactive.
 
-A main reset clears every register of the main domain and starts the
+A main reset clears all registers of the main domain and starts the
 clearing of the macros. The ring registers keep their values, and the main
 domain's copy of the configuration is taken again from the ring within three
 ring cycles. A ring reset returns the ring registers to their defaults and
@@ -368,8 +368,8 @@ the behaviour at the ports.
 7.3 Minimum reset lengths
 -------------------------
 
-A reset must be seen by every register at two edges in a row. At the first
-edge the asserted reset opens every clock gate, whose latch passes the enable
+A reset must be seen by each register at two edges in a row. At the first
+edge the asserted reset opens each clock gate, whose latch passes the enable
 in the low phase before the next edge. At the second edge the registers
 behind the gates take their reset values. The synchronizer's output pulse
 has the length of the input pulse, less one edge at each end where the input
@@ -386,7 +386,7 @@ minimum low time                  4 cycles     4 cycles
                                   (3.6 ns)     (20 ns)
 ================================  ===========  ==================
 
-The pipelines need no extra time, because every pipeline register resets at
+The pipelines need no extra time, because each pipeline register resets at
 once and none has to drain. No handshake between the clocks needs the other
 clock during the reset, so neither reset has to last for cycles of the other
 clock.
@@ -416,7 +416,7 @@ shift  1        1          both at 10 ns
 8. Scan
 =======
 
-Every flop is a scan flop, and every clock gate is a ``clock_gate`` whose
+Each flop is a scan flop, and each clock gate is a ``clock_gate`` whose
 test enable is scan_en. Each chain stays in one clock domain, and none ends
 on the first stage of a synchronizer. Chains are stitched by location after
 the first global placement, so scan_out is 0 in the RTL. The chains of each
@@ -458,7 +458,7 @@ fakeram7_64x256     2      33.25 x 46.8     3,112       left edge, M4
 total                                       5,359
 ==================  =====  ===============  ==========  =================
 
-The process is FinFET, so every macro is placed R0, R180, MX or MY, and none
+The process is FinFET, so each macro is placed R0, R180, MX or MY, and none
 is turned. A macro whose pins must face east is placed MY.
 
 The outline is sized from the placed netlist at depth 4. The area arithmetic
@@ -473,8 +473,8 @@ taps and end caps                                       71
 buffers added by placement and repair                   605
 placed cells and taps, as measured                      4,452
 macros                                                  5,359
-core needed at 52%: 5,359 + 4,452 / 0.52                13,921
-core chosen: 152.928 x 90.45 (2,832 sites, 335 rows)    13,832
+core needed at 52% (5,359 + 4,452 / 0.52)               13,921
+core chosen, 152.928 x 90.45 (2,832 sites, 335 rows)    13,832
 ======================================================  ==========
 
 The core is 1.69:1, and the placed design fills 52.5% of it. The macros take
@@ -490,10 +490,10 @@ at the middle of the inner edge, the west one MY and the east one R0, so that
 their pins face an age channel of 26 um, which holds the age unit. Banks 2 to
 5 form a row along the outer edge above them, with banks 3 (MY) and 4 (R0)
 facing a centre channel of 58 um. Banks 0 and 1 are stacked at the west end
-(MY) and banks 6 and 7 at the east end (R0). Every bank's pins face the
+(MY) and banks 6 and 7 at the east end (R0). Each bank's pins face the
 region that holds its queue, and a street of about 8 um between the age
-macros and the bank row joins all regions. Every macro has a halo of 1 um,
-and every origin lies on the site grid in x and on a 2.16 um grid in y, where
+macros and the bank row joins all regions. Each macro has a halo of 1 um,
+and each origin lies on the site grid in x and on a 2.16 um grid in y, where
 the rows meet the M4 tracks of the macro pins. The regions and their density
 after the first placement are listed below.
 
@@ -562,14 +562,14 @@ west   clocks, resets, learn, notify, ring, scan        97
 
 Partitions route on M1 to M6, with supply straps on M5 and M6 and supply pins
 on M6. A grid of M5 straps over the macros' horizontal M4 supply stripes
-joins every macro. The top routes on M1 to M7 and joins every partition from
+joins each macro. The top routes on M1 to M7 and joins each partition from
 M7 straps. The chip's M8 grid drops onto the top's M7 straps at the feed
 points given in the Odiham-AGE Integration Notes.
 
 The IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. A partition may drop 1.0% from its M6 pins to its cells, and the
 top 2.0% from its feed points to the partitions' pins. For the analysis every
-fakeregfile_128x64 draws 1.5 mW and every fakeram7_64x256 2.5 mW, which is
+fakeregfile_128x64 draws 1.5 mW and each fakeram7_64x256 2.5 mW, which is
 17 mW of macros in each partition. The standard cells' power comes from the
 workload run's activity. At the top each partition counts with the power of
 its own run.
@@ -712,7 +712,7 @@ overflows and that the protocol cannot deadlock while notify_ready stalls.
 The pipeline model follows the owner cycle by cycle with the single-port
 macro, the learn queue, the credits and only the stalls and bypasses of
 section 5.1. It checks that at most one read-modify-write is open on a row,
-that no two accesses meet on the port, and that every row ends with the ages
+that no two accesses meet on the port, and that each row ends with the ages
 that the stream order gives. The runs are listed below.
 
 =============  ======  =========  ========
@@ -722,7 +722,7 @@ message order  pass    313,831    70 s
 age pipeline   pass    977,832    32 s
 =============  ======  =========  ========
 
-Each model was also run with a fault seeded on purpose, and every fault was
+Each model was also run with a fault seeded on purpose, and all faults were
 caught. The message model caught a filter without its first or second place,
 a window one edge short or long, a learn at the arrival edge left unmatched,
 a reservation without its extra entry, a filter that also cleared the notify
@@ -760,8 +760,8 @@ macro. A credit falls due when a command leaves the learn queue.
 
 The message model runs with a round trip and window of 3 edges instead of 8,
 a delete queue of 2 entries instead of 16, a learn FIFO and owner credits of
-2 instead of 4, FULL_AGE of 1 and one tracked word of 2 entries. Every other
-word carries an empty mask or one untracked delete. Larger runs also passed
+2 instead of 4, FULL_AGE of 1 and one tracked word of 2 entries. All other
+words carry an empty mask or one untracked delete. Larger runs also passed
 but take longer than five minutes and are not part of ``make model``:
 FULL_AGE 2 (473,523 states, 117 s), round trip and window 4 (1,336,856
 states, 346 s), and learn FIFO and credits 3 (1,244,433 states, 327 s). The
