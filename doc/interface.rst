@@ -306,7 +306,7 @@ learn_index[15:10]. The ordering of a learn against a sweep of the same row
 is given in section 6.1.
 
 Commands wait in a learn queue of 4 entries. An entry leaves the queue when
-its read of the age macro starts or when it is merged into a sweep's update. A
+its read of the age macro starts or when it is merged into a sweep update. A
 command that an open sweep takes at the edge where it is sampled does not
 occupy an entry. learn_credit is a registered output that is high for one
 cycle for each command that leaves the queue or does not enter it, and low

@@ -67,7 +67,7 @@ bank queue (x8)    HIT_QUEUE_DEPTH (4) entries of a 7-bit row and a 64-bit mask,
                    merging hits to a queued row, with a drop counter and
                    128 overflow flags, one per row
 bitmap bank (x8)   ``bitmap_ram`` around fakeregfile_128x64, with masked set
-                   writes from the queue and the sweep's read and clear
+                   writes from the queue and the sweep read and clear
 bitmap return      bank select, overflow and queue merge for the two read
                    codes, and the output register toward the spine
 age unit           two ``age_ram`` around fakeram7_64x256, the sweep's
@@ -85,7 +85,7 @@ once, after the first synthesis, to bring the partition nearest 23,000 cells.
 The first synthesis gave 46,093 cells at depth 8 and 32,186 at depth 4, each
 step of depth costing about 3,500 cells, so the depth is 4. The partition is
 still about 40% above its planned size, so its outline is sized from the
-netlist at depth 4 rather than from the plan's estimate. The workload's drop
+netlist at depth 4 rather than from the estimate of the plan. The workload's drop
 count at that depth is recorded with the synthesis run.
 
 3.2 Top
@@ -164,17 +164,17 @@ The round trip from issue at E0 to the expiry mask at E8 is 8 cycles and may
 not exceed 12. A spine register may be added on a path that placed timing
 cannot close, up to that bound. Each such register moves the merged word and
 the expiry mask by one edge at the partition's ports, so the Interface
-Specification and the learn filter's window (section 5.3) move with it.
+Specification and the window of the learn filter (section 5.3) move with it.
 
 4.3 Issue and delete back-pressure
 ----------------------------------
 
-The sequencer issues a word only while the delete queue's free entries are
+The sequencer issues a word only while the free entries of the delete queue are
 at least the words in flight plus one. At most 8 words are in flight, and
 each can need one entry, so the queue never overflows. Only non-zero masks
 take an entry, and an entry is freed in the cycle of its last delete, so a
 pass with sparse expiries is not slowed. When one word in four holds two
-expiries, the queue's head spends two cycles on each of those words, which
+expiries, the head of the queue spends two cycles on each of those words, which
 the 16 entries absorb, and the pass stays at 1,024 cycles.
 
 5. Ordering
@@ -293,7 +293,7 @@ fakeram7_64x256     1 read or write         sweep read at E2 and write at E7, on
                                             16 cycles, learns on the other edges
 ==================  ======================  =============================================
 
-A bank's write port drains one queue entry per cycle except at the clear
+The write port of a bank drains one queue entry per cycle except at the clear
 edge E3, and does not drain the row that the read takes at the same edge. A
 bank thus drains up to 7 entries in 8 cycles, while four hits a cycle spread
 over eight banks bring half a hit per bank per cycle before merging. Four
@@ -352,7 +352,7 @@ Each crossing is bounded in the constraints to one main clock period.
 
 Each level has one ``sync_cell`` per reset, in the reset's own clock domain.
 ASAP7's scan flops have no asynchronous reset, so all logic resets
-synchronously from the synchronizer's output, and a reset acts only while
+synchronously from the output of the synchronizer, and a reset acts only while
 its clock runs. In shift mode the synchronized resets are held inactive.
 
 A main reset clears all registers of the main domain and starts the
@@ -371,7 +371,7 @@ the behaviour at the ports.
 A reset must be seen by each register at two edges in a row. At the first
 edge the asserted reset opens each clock gate, whose latch passes the enable
 in the low phase before the next edge. At the second edge the registers
-behind the gates take their reset values. The synchronizer's output pulse
+behind the gates take their reset values. The output pulse of the synchronizer
 has the length of the input pulse, less one edge at each end where the input
 changes inside the first stage's setup or hold window. The arithmetic for
 both resets is shown below.
@@ -528,14 +528,14 @@ on the top's tracks. Columns start every 160.704 um, which leaves plain
 channels of 6.9 um that hold no rows. The spine is 30.24 um (112 rows) tall,
 and with margins of about 4 um the die is 646.272 x 225.72 um.
 
-The spine's height is set by routing. At its busiest cut, between column 1
+The height of the spine is set by routing. At its busiest cut, between column 1
 and the middle, about 550 signals cross: two column words toward the merge,
 the merged word back, the expiry masks of the four western partitions, about
 60 command, delete and credit wires and about 40 wires of the west ports.
 The spine offers about 1,000 tracks on M4 and M6 after the M6 straps, so the
 cut is about half full. After the first placement the top's own logic is
 18,762 cells, of which about 7,000 are repair buffers and 772 port buffers,
-and fills 10.6% of the spine's rows.
+and fills 10.6% of the rows of the spine.
 
 The column nodes sit in the spine in 30 um boxes under the bitmap pins of
 their columns. The sequencer, merge, delete queue, learn filter, notify
@@ -588,7 +588,7 @@ first full pass of the flow.
 11.2 Spine wires
 ----------------
 
-Wire delay is estimated from the kit's extraction settings and the slow
+Wire delay is estimated from the extraction settings of the kit and the slow
 Liberty. M5 has 19.3 ohm and 0.172 fF per um, and M6 11.9 ohm and 0.176 fF
 per um. A strong buffer (BUFx12f) every 150 to 200 um gives about 51 ps per
 100 um on M5 and 45 ps on M6. With the 5% derate and some detour, the budgets
@@ -652,7 +652,7 @@ partition keeps as slack.
 12. Final RTL drop
 ==================
 
-The drop adds delete confirmation and is rebuilt inside the base's frozen
+The drop adds delete confirmation and is rebuilt inside the frozen
 outline, pins, macro placements and power grid, against the same targets.
 An expired entry is then deleted only if no pipe has hit it within a window
 set on the ring (64 cycles at reset, 64 at most). The base reserves the
@@ -738,7 +738,7 @@ The first wording of the filter cancelled a delete only for a learn accepted
 before the load edge. The message model found the learn accepted at the load
 edge itself, which the learn engine takes as earlier than the delete, and
 the fourth place of section 5.3 was added for it. The models also fixed the
-window of the second place to the round trip, the filter's reach to the
+window of the second place to the round trip, the reach of the filter to the
 arriving mask, the count of the arrival register as in flight, the owed
 credit counter of section 5.2 and the two flags per field of section 5.1.
 They showed that rule 3's guard and the E6 bypass are not needed for
@@ -751,7 +751,7 @@ expiry is masked by the first two places as it arrives, and a fully
 cancelled queue entry is dropped at the head in one cycle. The learn engine
 treats a learn as making its entry live, and a notify transfer as removing
 it unless a learn of that entry was accepted while notify presented it. The
-owner's port gives the sweep's E2 read and E7 write first place, then a due
+owner's port gives the sweep read at E2 and write at E7 first place, then a due
 learn write, then a new learn read, with one learn read-modify-write open per
 macro. A credit falls due when a command leaves the learn queue.
 
