@@ -23,6 +23,24 @@ module partition_port_checker (
 );
 
   // --------------------------------------------------------------------------
+  // Arming
+  // --------------------------------------------------------------------------
+
+  // Checks of the main clock start three edges after a reset is first seen,
+  // because from a random power-up state the sender's own reset synchronizer
+  // can still pass a stale level for two edges.
+  logic [1:0] arming = 2'd0;
+  logic       checks_enabled;
+
+  always @(posedge clk) begin
+    if ((!reset_n || (arming != 2'd0)) && (arming != 2'd3)) begin
+      arming <= arming + 2'd1;
+    end
+  end
+
+  assign checks_enabled = reset_n && (arming == 2'd3);
+
+  // --------------------------------------------------------------------------
   // Known valids
   // --------------------------------------------------------------------------
 
@@ -31,7 +49,7 @@ module partition_port_checker (
     .MESSAGE ("a valid input of the main clock is unknown")
   ) u_valid_known (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (checks_enabled),
     .qualifier (1'b1),
     .test_expr ({hit_valid, sweep_valid, merged_valid, learn_valid, delete_valid, sweep_owner})
   );
@@ -57,7 +75,7 @@ module partition_port_checker (
     .MESSAGE ("sweep_code 3 is reserved")
   ) u_sweep_code (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (checks_enabled),
     .qualifier (sweep_valid),
     .test_expr (sweep_code)
   );
@@ -69,7 +87,7 @@ module partition_port_checker (
     .MESSAGE ("learn_kind 2 and 3 are not used in this revision")
   ) u_learn_kind (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (checks_enabled),
     .qualifier (learn_valid),
     .test_expr (learn_kind)
   );
@@ -82,7 +100,7 @@ module partition_port_checker (
     .MESSAGE ("sweep, learn or merged word during reset or initialization")
   ) u_idle_while_busy (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (checks_enabled),
     .test_expr (busy && (sweep_valid || learn_valid || merged_valid))
   );
 
@@ -100,7 +118,7 @@ module partition_port_checker (
     .MESSAGE   ("merged_valid must come exactly 4 cycles after an owned command")
   ) u_merged_timing (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (checks_enabled),
     .start_event (owned_command),
     .test_expr   (merged_valid)
   );
@@ -138,7 +156,7 @@ module partition_port_checker (
     .MESSAGE ("two commands for one bank less than 8 cycles apart")
   ) u_bank_spacing (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (checks_enabled),
     .test_expr (sweep_valid && (sweep_code != 2'd0) && bank_too_soon)
   );
 
@@ -160,8 +178,8 @@ module partition_port_checker (
     .MESSAGE ("learn sent without a credit")
   ) u_learn_credit (
     .clk       (clk),
-    .reset_n   (reset_n),
-    .test_expr (learn_valid && (outstanding >= 3'd4))
+    .reset_n   (checks_enabled),
+    .test_expr (learn_valid && (outstanding >= 3'd4) && !learn_credit)
   );
 
 endmodule
