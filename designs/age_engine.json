@@ -87,7 +87,8 @@
       "+test=main_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=ring +seed=10"
+      "+test=ring +seed=10",
+      "+test=hit_paths +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -264,6 +264,7 @@ module age_engine_tb;
   typedef struct {
     int        edge_number;
     int        pipe;
+    int        lane;
     bit [15:0] index;
   } hit_request_t;
 
@@ -282,9 +283,9 @@ module age_engine_tb;
   localparam real BUCKET_CAP  = 3.0;
   real bucket [PIPES][8];
 
-  // Overload of one bank by one pipe
+  // Overload of one bank in each pipe of the mask, bank (pipe + overload_bank) mod 8
   bit overload_on;
-  int overload_pipe;
+  int overload_mask;
   int overload_bank;
   int overload_rows;
   int overload_count;
@@ -527,18 +528,20 @@ module age_engine_tb;
           end
         end
       end
-      if (overload_on && k == overload_pipe) begin
+      if (overload_on && ((overload_mask >> k) & 1)) begin
+        int bank;
+        bank  = (k + overload_bank) % 8;
         valid = 4'hF;
         for (int j = 0; j < 4; j++) begin
           int row;
-          row                 = overload_count % overload_rows;
-          overload_count++;
-          index[16 * j +: 16] = {row[6:0], overload_bank[2:0], 6'($urandom)};
+          row                 = (4 * overload_count + j) % overload_rows;
+          index[16 * j +: 16] = {row[6:0], bank[2:0], 6'($urandom)};
         end
       end
       hit_valid[k] = valid;
       hit_index[k] = index;
     end
+    overload_count++;
 
     // Directed hits replace lanes from lane 3 down
     while (hit_queue.size() > 0 && hit_queue[0].edge_number <= next_edge) begin
@@ -551,6 +554,9 @@ module age_engine_tb;
       lane = 3;
       while (lane > 0 && hit_valid[request.pipe][lane] && hit_index[request.pipe][16 * lane +: 16] != request.index) begin
         lane--;
+      end
+      if (request.lane >= 0) begin
+        lane = request.lane;
       end
       if (!hit_valid[request.pipe][lane]) begin
         bucket[request.pipe][request.index[8:6]] += 1.0;
@@ -626,6 +632,7 @@ module age_engine_tb;
     int        send_cyc;
     real       send_ns;
     int        send_at;
+    bit        gap;
   } frame_t;
 
   frame_t    ring_send     [$];
@@ -689,6 +696,10 @@ module age_engine_tb;
       if (sent_valid[slot]) begin
         ring_flight.push_back(ring_send[0]);
       end
+    end else if (ring_send.size() > 0 && ring_send[0].send_cyc >= 0 && ring_send[0].gap
+                 && ring_cyc == ring_send[0].send_cyc + 1) begin
+      ring_in_valid = 0;
+      ring_in_data  = ring_send[0].data;
     end else if (ring_send.size() > 0 && ring_send[0].send_cyc >= 0) begin
       frame_t frame;
       frame            = ring_send.pop_front();
@@ -785,6 +796,11 @@ module age_engine_tb;
       partition_register(node_partition(hop), write, address, frame.data, exec_lo, exec_hi,
                          error_may, error_must, value, value_any);
     end
+    if (frame.gap) begin
+      error_may        = 1;
+      error_must       = 1;
+      out_data_counter = 0;
+    end
 
     expect_header = {1'b1, write, 1'b0, 5'd0, address};
     if (ring_out_data[13] && !error_may) begin
@@ -805,7 +821,7 @@ module age_engine_tb;
       out_data_any      = value_any;
       ring_apply(hop, write, address, frame.data);
     end
-    if (write && address == 8'h01) begin
+    if (write && address == 8'h01 && !frame.gap) begin
       ring_settle(hop);
     end
   endfunction
@@ -1088,6 +1104,7 @@ module age_engine_tb;
     frame.send_cyc = -1;
     frame.send_ns  = 0.0;
     frame.send_at  = send_at;
+    frame.gap      = 0;
     ring_done[frame.id] = 0;
     if (write) begin
       ring_write_sent(hop, address, data);
@@ -1096,7 +1113,7 @@ module age_engine_tb;
     id = frame.id;
   endtask
 
-  task automatic ring_post_raw(bit [15:0] header, bit [15:0] data, output int id);
+  task automatic ring_post_raw(bit [15:0] header, bit [15:0] data, output int id, input bit gap = 0);
     frame_t frame;
     frame.id       = ring_next_id++;
     frame.header   = header;
@@ -1104,6 +1121,7 @@ module age_engine_tb;
     frame.send_cyc = -1;
     frame.send_ns  = 0.0;
     frame.send_at  = 0;
+    frame.gap      = gap;
     ring_done[frame.id] = 0;
     ring_send.push_back(frame);
     id = frame.id;
@@ -1196,6 +1214,8 @@ module age_engine_tb;
     start_main();
   endtask
 
+  // The main domain holds the configuration again three ring cycles after R,
+  // long before the first word
   task automatic start_main();
     start_edge          = release_edge + INIT_CYCLES + 1;
     busy_certain_end_ns = $realtime + (release_edge - cyc + 128 - 1) * period_ns;
@@ -1203,9 +1223,13 @@ module age_engine_tb;
     started             = 1;
     model.start(start_edge);
     for (int p = 0; p < PIPES; p++) begin
-      full_settle[p] = start_edge + SETTLE_CYCLES;
+      if (full_settle[p] == 1 << 30) begin
+        full_settle[p] = release_edge + SETTLE_CYCLES;
+      end
     end
-    control_settle = start_edge + SETTLE_CYCLES;
+    if (control_settle == 1 << 30) begin
+      control_settle = release_edge + SETTLE_CYCLES;
+    end
   endtask
 
   task automatic ring_reset(int low_cycles, real phase_ns);
@@ -1290,6 +1314,7 @@ module age_engine_tb;
     hit_request_t request;
     request.edge_number = edge_number;
     request.pipe        = pipe;
+    request.lane        = -1;
     request.index       = index;
     hit_queue.push_back(request);
   endtask
@@ -1476,7 +1501,7 @@ module age_engine_tb;
     hit_live_percent  = 0;
     hit_pipe_mask     = 8'hFF;
     overload_on       = 0;
-    overload_pipe     = 0;
+    overload_mask     = 0;
     overload_bank     = 0;
     overload_rows     = 64;
     overload_count    = 0;
@@ -1515,6 +1540,7 @@ module age_engine_tb;
       "ring_reset":   test_ring_reset();
       "both_resets":  test_both_resets();
       "ring":         test_ring();
+      "hit_paths":    test_hit_paths();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -27,10 +27,11 @@
     plan_learns.push_back(request);
   endtask
 
-  task automatic plan_hit(int edge_number, int pipe, bit [15:0] index);
+  task automatic plan_hit(int edge_number, int pipe, bit [15:0] index, int lane = -1);
     hit_request_t request;
     request.edge_number = edge_number;
     request.pipe        = pipe;
+    request.lane        = lane;
     request.index       = index;
     plan_hits.push_back(request);
   endtask
@@ -148,6 +149,13 @@
             plan_hit(issue + offset, i % PIPES, entry_of(word, 7));
           end
         endcase
+      end
+    end
+
+    // Eight learns of one row per partition, beyond its four credits
+    for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        plan_learn(issue_edge(3, 0) + 60 + 24 * p + i, entry_of(640 + 8 * p + p, 3 * i + p), i % 3 == 2);
       end
     end
 
@@ -305,7 +313,7 @@
   endtask
 
   // ==========================================================================
-  // One bank overloaded by one pipe (DR-6)
+  // One bank overloaded in every pipe (DR-6)
   // ==========================================================================
 
   task automatic test_overload();
@@ -315,47 +323,65 @@
     power_up();
     configure_full(1);
 
-    // Live entries in every row of bank 5, expiring in the second pass
-    for (int row = 0; row < 128; row++) begin
-      int word;
-      word = row * 8 + 5;
-      plan_learn(issue_edge(1, word) - 200, entry_of(word, row % 64), 0);
+    // Live entries in both halves of every bank, expiring in the second pass
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int row = 0; row < 128; row += (row < 64) ? 8 : 4) begin
+        int word;
+        word = row * 8 + bank;
+        plan_learn(issue_edge(1, word) - 200, entry_of(word, (row + bank) % 64), 0);
+      end
     end
     plan_commit();
 
-    hit_percent      = 30;
-    hit_pipe_mask    = 8'hFF & ~(8'h1 << 3);
-    ready_mode       = 1;
-    overload_pipe    = 3;
-    overload_bank    = 5;
-    overload_rows    = 64;
-    overload_start   = issue_edge(1, 0) - 100;
-    overload_end     = issue_edge(1, 0) + 450;
+    // Pipe k floods rows 0 to 63 of bank k + 5, the other half stays clean
+    hit_percent    = 0;
+    ready_mode     = 1;
+    overload_mask  = 8'hFF;
+    overload_bank  = 5;
+    overload_rows  = 64;
+    overload_start = issue_edge(1, 0) - 100;
+    overload_end   = issue_edge(1, 0) + 450;
 
     wait_edge(overload_start);
-    model.drop_risk[3][5] = 1;
-    overload_on           = 1;
-    wait_edge(overload_start + 300);
-    ring_read(partition_hop(3), 8'h02, value);
-    if (value == 0) begin
-      fail("HIT_DROPS of partition 3 is 0 under overload");
+    for (int k = 0; k < PIPES; k++) begin
+      model.drop_risk[k][(k + 5) % 8] = 1;
     end
-    expect_register(partition_hop(3), 8'h00, 16'h0002, 16'h0002, "STATUS of partition 3 under overload");
+    overload_on = 1;
+    wait_edge(overload_start + 250);
+    check_overflow_status(1);
     wait_edge(overload_end);
     overload_on = 0;
+    hit_percent = 30;
     wait_cycles(40);
-    model.drop_risk[3][5] = 0;
+    for (int k = 0; k < PIPES; k++) begin
+      model.drop_risk[k] = 0;
+    end
 
     // Every flag is read and cleared within the next pass
     wait_edge(issue_edge(2, 520));
-    expect_register(partition_hop(3), 8'h00, 16'h0002, 16'h0000, "STATUS of partition 3 after the overload");
-    for (int p = 0; p < PIPES; p++) begin
-      if (p != 3) begin
-        expect_register(partition_hop(p), 8'h02, 16'hFFFF, 16'h0000, "HIT_DROPS without overload");
-      end
-    end
+    check_overflow_status(0);
     drain();
     final_registers();
+  endtask
+
+  // HIT_DROPS and STATUS of every partition, read back to back
+  task automatic check_overflow_status(bit overloaded);
+    int drops  [PIPES];
+    int status [PIPES];
+    for (int p = 0; p < PIPES; p++) begin
+      ring_post(partition_hop(p), 0, 8'h02, 0, drops[p]);
+      ring_post(partition_hop(p), 0, 8'h00, 0, status[p]);
+    end
+    ring_wait(status[PIPES - 1]);
+    for (int p = 0; p < PIPES; p++) begin
+      if (overloaded && ring_reply[drops[p]] == 0) begin
+        fail($sformatf("HIT_DROPS of partition %0d is 0 under overload", p));
+      end
+      if (ring_reply[status[p]][1] != overloaded) begin
+        fail($sformatf("STATUS of partition %0d reads 0x%04x %s the overload", p, ring_reply[status[p]],
+                       overloaded ? "during" : "a pass after"));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -368,26 +394,29 @@
     configure_full(1);
     hit_percent = 10;
 
-    // One entry in each of words 450 to 999, expiring in the first pass
-    for (int word = 450; word < 1000; word++) begin
-      plan_learn(issue_edge(0, word) - 90, entry_of(word, word % 64), 0);
+    // Two entries in each of words 300 to 999, expiring in the second pass
+    for (int i = 0; i < 1400; i++) begin
+      int word;
+      word = 300 + i / 2;
+      plan_learn(issue_edge(0, 320) + i, entry_of(word, $urandom % 64), 0);
     end
     plan_commit();
 
     ready_mode = 3;
-    ready_low_from.push_back(issue_edge(0, 450));
-    ready_low_to.push_back(issue_edge(0, 700));
-    ready_low_from.push_back(issue_edge(0, 720));
-    ready_low_to.push_back(issue_edge(0, 970));
+    ready_low_from.push_back(issue_edge(1, 350));
+    ready_low_to.push_back(issue_edge(1, 600));
+    ready_low_from.push_back(issue_edge(1, 620));
+    ready_low_to.push_back(issue_edge(1, 870));
 
-    wait_edge(issue_edge(1, 0) + 600);
+    // Deletes of two entries per word also hold the sweep to half a word a cycle
+    wait_edge(issue_edge(2, 0) + 1200);
     ring_read(0, 8'h06, value);
     if (value <= WORDS) begin
       fail($sformatf("LAST_PASS %0d after a pass with delete back-pressure", value));
     end
     $display("backpressure: stalled pass took %0d cycles", value);
 
-    wait_edge(issue_edge(2, 0) + 600);
+    wait_edge(issue_edge(3, 0) + 1200);
     ring_read(0, 8'h06, value);
     if (value != WORDS) begin
       fail($sformatf("LAST_PASS %0d after recovery", value));
@@ -414,8 +443,12 @@
       bit [15:0] value;
       hop = partition_hop(i % PIPES);
 
+      // Deletes pile up in the notify path before the reset
+      wait_cycles(140);
+      ready_mode = 0;
+      wait_cycles(60);
+
       // Configuration write whose crossing meets the reset
-      wait_cycles(200);
       ring_post(hop, 1, 8'h01, (ring_full[i % PIPES] == 1) ? 16'd2 : 16'd1, id);
       while (ring_send.size() > 0) begin
         @(negedge clk_ring);
@@ -445,6 +478,7 @@
       ring_post(hop, 0, 8'h01, 0, id);
       wait_edge(first + SETTLE_CYCLES);
       background_traffic();
+      learn_rate = 3;
     end
     wait_cycles(300);
     drain();
@@ -592,6 +626,14 @@
     end
     ring_wait(id);
 
+    // A data word that does not follow its header is refused at the node
+    for (int hop = 0; hop <= 8; hop += 4) begin
+      ring_post_raw({1'b0, 1'b1, 1'b0, 5'(hop), 8'h01}, 16'h0002, id, 1);
+      ring_post_raw({1'b0, 1'b0, 1'b0, 5'(hop), 8'h00}, 16'h0000, id, 1);
+    end
+    ring_post_raw({1'b0, 1'b0, 1'b0, 5'd12, 8'h01}, 16'h1234, id, 1);
+    ring_wait(id);
+
     // FULL_AGE values, a refused 0 and ignored upper bits
     for (int p = 0; p < PIPES; p++) begin
       ring_access(partition_hop(p), 1, 8'h01, 16'h0000, header, reply);
@@ -622,6 +664,71 @@
     end
     ring_write(0, 8'h01, 16'h0001);
     wait_cycles(1200);
+    drain();
+    final_registers();
+  endtask
+
+  // ==========================================================================
+  // Every pipe, lane and bank path of a hit
+  // ==========================================================================
+
+  task automatic test_hit_paths();
+    power_up();
+    configure_full(1);
+    hit_percent = 0;
+    ready_mode  = 1;
+
+    // One entry per pipe, lane and bank, hit once before its sweep and once
+    // in the cycle of its clear, so that it lives through two passes
+    for (int c = 0; c < 256; c++) begin
+      int        pipe;
+      int        lane;
+      int        bank;
+      int        word;
+      int        issue;
+      bit [15:0] entry;
+      pipe  = c % 8;
+      lane  = (c / 8) % 4;
+      bank  = (c / 32) % 8;
+      word  = 8 * ((c % 32) * 4 + 1) + bank;
+      issue = issue_edge(1, word);
+      entry = entry_of(word, $urandom % 64);
+      plan_learn(issue - 60, entry, 0);
+      plan_hit(issue - 30, pipe, entry, lane);
+      plan_hit(issue + c % 2, pipe, entry, (lane + 1) % 4);
+    end
+
+    // Four lanes of one pipe in one cycle, a pass later: four new rows of one
+    // bank, four bits of one row, and one entry four times
+    for (int p = 0; p < PIPES; p++) begin
+      int        first;
+      int        row_word;
+      int        same_word;
+      bit [15:0] entry;
+      first = issue_edge(2, 8 * (4 * (4 * p) + 2) + (p + 3) % 8) - 40;
+      for (int j = 0; j < 4; j++) begin
+        int word;
+        word  = 8 * (4 * (4 * p + j) + 2) + (p + 3) % 8;
+        entry = entry_of(word, 10 + j);
+        plan_learn(first - 40 - j, entry, 0);
+        plan_hit(first, p, entry, j);
+      end
+      row_word = 8 * (4 * (p + 8) + 2) + (p + 5) % 8;
+      for (int j = 0; j < 4; j++) begin
+        entry = entry_of(row_word, 20 + 9 * j);
+        plan_learn(issue_edge(2, row_word) - 80 - j, entry, 0);
+        plan_hit(issue_edge(2, row_word) - 40, p, entry, j);
+      end
+      same_word = 8 * (4 * (p + 16) + 2) + (p + 6) % 8;
+      entry     = entry_of(same_word, 63 - p);
+      plan_learn(issue_edge(2, same_word) - 80, entry, 0);
+      for (int j = 0; j < 4; j++) begin
+        plan_hit(issue_edge(2, same_word) - 40, p, entry, j);
+      end
+    end
+    plan_commit();
+
+    wait_edge(issue_edge(4, 0));
     drain();
     final_registers();
   endtask

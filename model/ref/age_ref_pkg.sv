@@ -517,12 +517,12 @@ package age_ref_pkg;
     // Learn filter against one expected delete
     // ------------------------------------------------------------------------
 
-    // Any learn of the entry accepted before the load edge that may be ordered after the sweep
+    // Any learn of the entry accepted at or before the load edge that may be ordered after the sweep
     function bit cancel_possible(delete_record_t record, int load_edge);
       int index;
       index = last_learn[record.entry];
       while (index >= 0 && learns[index].accept >= record.lo - 4 * CREDIT_RETURN) begin
-        if (!learns[index].refresh && learns[index].accept < load_edge
+        if (!learns[index].refresh && learns[index].accept <= load_edge
             && learns[index].dispatch_hi >= record.lo) begin
           return 1;
         end
@@ -535,7 +535,7 @@ package age_ref_pkg;
       int index;
       index = last_learn[record.entry];
       while (index >= 0 && learns[index].accept >= record.lo - 4 * CREDIT_RETURN) begin
-        if (!learns[index].refresh && learns[index].accept < load_edge
+        if (!learns[index].refresh && learns[index].accept <= load_edge
             && learns[index].dispatch_lo >= record.hi) begin
           return 1;
         end
