@@ -14,3 +14,10 @@ SYNTH_RUN = $(SYNTH)
 
 # A layout stage is one script in a fresh session
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Options that only laypnr takes, by step of the layout flow. The tree
+# builder spends skew on timing unless -max_skew bounds it, and copies clock
+# gates down to the leaves with -clone_clock_gates. Hold repair on routed
+# wires pads only ends that miss with -hold_missed_only.
+export CTS_TOOL_ARGS  = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
+export HOLD_TOOL_ARGS = -hold_missed_only
