@@ -9,6 +9,7 @@ BUILD_DIR ?= build
 all: partition-place
 
 include tools/tools.mk
+include flow/common/stamp.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
 include tools/equiv.mk
