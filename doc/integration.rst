@@ -34,9 +34,9 @@ LEF        abstract with pins, supply pins and blockages
 Liberty    timing models at the slow, fast and typical corners, written one
            corner per session from constraints without driving cells on the
            clocks
-netlist    routed Verilog netlist
-SPEF       parasitics at each corner
-SDC        constraints of the modes func and shift
+netlist    routed Verilog netlist, taps and fill removed
+SPEF       extracted parasitics, one set, since the kit has one RC corner
+SDC        constraints of the modes func and shift, without driving cells
 =========  ==================================================================
 
 Each figure that rests on the SRAMs' typical-only views is an estimate,
