@@ -47,8 +47,52 @@ set macros {}
 foreach inst $banks index {0 1 2 3 4 5 6 7} { lappend macros bank$index $inst }
 foreach inst $ages  index {0 1}             { lappend macros age$index  $inst }
 
+# A bank's pins are 24 nm squares at its edge, 24 nm from the ends of its own
+# M4 supply stripes. Where a vertical M3 or M5 track crosses the pin column,
+# the router reached the pins by vias on that track and broke end-of-line
+# spacing to the stripes (320 faults at bank 3, 35 at bank 4), so a bank
+# moves west one site at a time until neither track crosses its pins. The age
+# macros' pins are 36 nm wide, 60 nm from their stripes, and route clean.
+set tracks {}
+foreach layer {M3 M5} {
+    lappend tracks {*}[[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+}
+
+# x extent of the signal pins in the master, all of which share one column
+proc pin_column {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            return [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+proc track_in_pins {master x orient} {
+    lassign [pin_column $master] pin_x0 pin_x1
+    set origin [expr {round($x * $::dbu)}]
+    if {$orient eq "MY"} {
+        set width [$master getWidth]
+        lassign [list [expr {$width - $pin_x1}] [expr {$width - $pin_x0}]] pin_x0 pin_x1
+    }
+    foreach track $::tracks {
+        if {$track >= $origin + $pin_x0 && $track <= $origin + $pin_x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach {name inst} $macros {
     lassign $place($name) x y orient
+    set moved 0
+    while {[string match bank* $name] && [track_in_pins [$inst getMaster] $x $orient]} {
+        set x [expr {$x - $site_width}]
+        incr moved
+    }
+    if {$moved} {
+        puts "$name moves $moved sites west, off the tracks through its pins"
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "%-6s %-40s %9.3f %9.3f %s" $name [$inst getName] $x $y $orient]
