@@ -494,7 +494,10 @@ facing a centre channel of 58 um. Banks 0 and 1 are stacked at the west end
 region that holds its queue, and a street of about 8 um between the age
 macros and the bank row joins all regions. Each macro has a halo of 1 um,
 and each origin lies on the site grid in x and on a 2.16 um grid in y, where
-the rows meet the M4 tracks of the macro pins. The regions and their density
+the rows meet the M4 tracks of the macro pins. A bank whose pin column a
+vertical M3 or M5 track crosses is moved west one site at a time until none
+does, because vias on such a track break the end-of-line spacing to the
+bank's M4 supply stripes. Banks 2 to 5 move by one to four sites. The regions and their density
 after the first placement are listed below.
 
 =============  ======================================  ==================
