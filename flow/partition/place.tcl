@@ -15,6 +15,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly. The clocks get their trees and scan_en its own below.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in both modes, so its tree is built on

@@ -173,8 +173,10 @@ proc output_net {inst name} {
 }
 
 # The tie cell that held a scan output low gives way to a buffer from the
-# chain's last flop.
-proc drive_scan_out {port source} {
+# chain's last flop. Its name holds no brackets, which the extracted
+# parasitics of sign-off failed to match to the netlist.
+proc drive_scan_out {chain source} {
+    set port scan_out\[$chain\]
     set net [[$::block findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -184,7 +186,7 @@ proc drive_scan_out {port source} {
             odb::dbInst_destroy $tie
         }
     }
-    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_L] ${port}_buffer]
+    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
@@ -202,7 +204,7 @@ for {set chain 0} {$chain <= $main_chains} {incr chain} {
         set previous [output_net $inst scan_link_${chain}_$link]
         incr link
     }
-    drive_scan_out scan_out\[$chain\] $previous
+    drive_scan_out $chain $previous
     set clock $domain([lindex $order($chain) 0])
     puts $report [format "%-6d %-9s %6d  %s ... %s" $chain $clock [llength $order($chain)] \
         [[lindex $order($chain) 0] getName] [[lindex $order($chain) end] getName]]
