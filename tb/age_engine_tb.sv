@@ -115,7 +115,7 @@ module age_engine_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR %0t ns cycle %0d: %s", $realtime, cyc, text);
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
     if (errors >= ERROR_LIMIT) begin
       finish_run();
     end
@@ -140,10 +140,9 @@ module age_engine_tb;
   // Clocks
   // ==========================================================================
 
-  int  cyc;
-  int  ring_cyc;
-  real edge_ns      [HISTORY];
-  real ring_edge_ns [64];
+  int  cycle;
+  int  ring_cycle;
+  real edge_ns [HISTORY];
 
   initial begin
     clk = 0;
@@ -166,20 +165,19 @@ module age_engine_tb;
   end
 
   always @(posedge clk) begin
-    cyc                      <= cyc + 1;
-    edge_ns[(cyc + 1) % HISTORY] <= $realtime;
+    cycle                          <= cycle + 1;
+    edge_ns[(cycle + 1) % HISTORY] <= $realtime;
   end
 
   always @(posedge clk_ring) begin
-    ring_cyc                    <= ring_cyc + 1;
-    ring_edge_ns[(ring_cyc + 1) % 64] <= $realtime;
+    ring_cycle <= ring_cycle + 1;
   end
 
   // Last main edge at or before a time
   function automatic int edge_at(real time_ns);
     int edge_number;
-    edge_number = cyc;
-    while (edge_number > 0 && edge_number > cyc - HISTORY + 2 && edge_ns[edge_number % HISTORY] > time_ns) begin
+    edge_number = cycle;
+    while (edge_number > 0 && edge_number > cycle - HISTORY + 2 && edge_ns[edge_number % HISTORY] > time_ns) begin
       edge_number--;
     end
     return edge_number;
@@ -199,18 +197,14 @@ module age_engine_tb;
   real busy_possible_end_ns;
 
   bit  ring_low;
-  int  ring_assert_cyc;
-  int  ring_release_cyc;
+  int  ring_assert_cycle;
+  int  ring_release_cycle;
   real ring_assert_ns;
   real ring_release_ns;
 
   // Main domain reset window, in which outputs may still show old traffic
   function automatic bit main_reset_settling(int edge_number);
     return edge_number >= main_assert_edge && edge_number <= main_assert_edge + 4;
-  endfunction
-
-  function automatic bit main_in_reset(int edge_number);
-    return main_low || (edge_number < start_edge - 1 && edge_number > main_assert_edge + 4);
   endfunction
 
   function automatic bit busy_certain(real time_ns);
@@ -240,12 +234,12 @@ module age_engine_tb;
 
   function automatic void update_configuration();
     for (int p = 0; p < PIPES; p++) begin
-      if (cyc >= full_settle[p]) begin
+      if (cycle >= full_settle[p]) begin
         full_extra[p] = 0;
       end
       model.full_set[p] = (16'h1 << main_full[p]) | full_extra[p];
     end
-    if (cyc >= control_settle) begin
+    if (cycle >= control_settle) begin
       control_extra = 0;
     end
     model.gate_unknown = !main_control || control_extra;
@@ -317,17 +311,15 @@ module age_engine_tb;
   bit [15:0] notify_seen_index;
   bit        ready_driven;
   int        transfers;
-  int        transfers_total;
   int        notify_loads;
   int        pipe_edge  [$];
   bit [15:0] pipe_index [$];
-  int        last_load_edge;
 
   // Counter history for ring reads
-  int hist_deletes [HISTORY];
-  int hist_learns  [HISTORY];
-  int hist_exp_min [HISTORY][PIPES];
-  int hist_exp_max [HISTORY][PIPES];
+  int history_deletes [HISTORY];
+  int history_learns  [HISTORY];
+  int history_expired_min [HISTORY][PIPES];
+  int history_expired_max [HISTORY][PIPES];
 
   always @(negedge clk) begin
     if (!finished && model != null) begin
@@ -338,8 +330,8 @@ module age_engine_tb;
   function automatic void main_step();
     int edge_number;
     int next_edge;
-    edge_number = cyc;
-    next_edge   = cyc + 1;
+    edge_number = cycle;
+    next_edge   = cycle + 1;
 
     update_configuration();
     if (scan_out !== 10'd0 && edge_number > 2) begin
@@ -358,11 +350,11 @@ module age_engine_tb;
     drive_learn(next_edge);
     drive_ready(next_edge);
 
-    hist_deletes[edge_number % HISTORY] = transfers;
-    hist_learns[edge_number % HISTORY]  = model.accepted;
+    history_deletes[edge_number % HISTORY] = transfers;
+    history_learns[edge_number % HISTORY]  = model.accepted;
     for (int p = 0; p < PIPES; p++) begin
-      hist_exp_min[edge_number % HISTORY][p] = model.expired_min[p];
-      hist_exp_max[edge_number % HISTORY][p] = model.expired_max[p];
+      history_expired_min[edge_number % HISTORY][p] = model.expired_min[p];
+      history_expired_max[edge_number % HISTORY][p] = model.expired_max[p];
     end
 
     if (edge_number > WATCHDOG_CYCLES) begin
@@ -423,7 +415,6 @@ module age_engine_tb;
 
     if (transfer) begin
       transfers++;
-      transfers_total++;
       pipe_edge.push_back(edge_number + 2);
       pipe_index.push_back(notify_seen_index);
     end
@@ -441,8 +432,6 @@ module age_engine_tb;
       end
     end else if (notify_valid) begin
       notify_loads++;
-      if (notify_loads < 6 || notify_loads % 100 == 0) $display("load %0d at %0d: 0x%04x transfers %0d", notify_loads, edge_number, notify_index, transfers);
-      last_load_edge = edge_number;
       void'(model.notify_load(edge_number, notify_index));
     end else if (can_load) begin
       model.notify_idle(edge_number);
@@ -629,7 +618,7 @@ module age_engine_tb;
     int        id;
     bit [15:0] header;
     bit [15:0] data;
-    int        send_cyc;
+    int        send_cycle;
     real       send_ns;
     int        send_at;
     bit        gap;
@@ -640,7 +629,7 @@ module age_engine_tb;
   int        ring_next_id;
   bit        ring_done     [int];
   bit [15:0] ring_reply    [int];
-  bit [15:0] ring_reply_hd [int];
+  bit [15:0] ring_reply_header [int];
 
   // Words driven, by ring cycle
   bit        sent_valid  [64];
@@ -664,11 +653,11 @@ module age_engine_tb;
     int  slot;
     int  source;
     bit  quiet;
-    slot   = ring_cyc % 64;
-    source = (ring_cyc - RING_LATENCY + 64) % 64;
+    slot   = ring_cycle % 64;
+    source = (ring_cycle - RING_LATENCY + 64) % 64;
 
     // Output side
-    quiet = ring_low || (ring_cyc >= ring_assert_cyc && ring_cyc <= ring_assert_cyc + 3) || ring_cyc < 8;
+    quiet = ring_low || (ring_cycle >= ring_assert_cycle && ring_cycle <= ring_assert_cycle + 3) || ring_cycle < 8;
     if (!quiet) begin
       if (ring_out_valid !== sent_valid[source]) begin
         fail($sformatf("ring_out_valid %0b, expected %0b", ring_out_valid, sent_valid[source]));
@@ -678,15 +667,15 @@ module age_engine_tb;
       end else if (sent_valid[source]) begin
         ring_data_out();
       end
-    end else if (ring_low && ring_out_valid === 1'b1 && ring_cyc > ring_assert_cyc + 3) begin
+    end else if (ring_low && ring_out_valid === 1'b1 && ring_cycle > ring_assert_cycle + 3) begin
       fail("ring_out_valid high during ring reset");
     end
 
     // Input side
     sent_valid[slot]  = 0;
     sent_header[slot] = 0;
-    if (ring_send.size() > 0 && ring_send[0].send_cyc < 0 && ring_may_start(ring_send[0].send_at)) begin
-      ring_send[0].send_cyc = ring_cyc;
+    if (ring_send.size() > 0 && ring_send[0].send_cycle < 0 && ring_may_start(ring_send[0].send_at)) begin
+      ring_send[0].send_cycle = ring_cycle;
       ring_send[0].send_ns  = $realtime;
       ring_in_valid         = 1;
       ring_in_data          = ring_send[0].header;
@@ -696,11 +685,11 @@ module age_engine_tb;
       if (sent_valid[slot]) begin
         ring_flight.push_back(ring_send[0]);
       end
-    end else if (ring_send.size() > 0 && ring_send[0].send_cyc >= 0 && ring_send[0].gap
-                 && ring_cyc == ring_send[0].send_cyc + 1) begin
+    end else if (ring_send.size() > 0 && ring_send[0].send_cycle >= 0 && ring_send[0].gap
+                 && ring_cycle == ring_send[0].send_cycle + 1) begin
       ring_in_valid = 0;
       ring_in_data  = ring_send[0].data;
-    end else if (ring_send.size() > 0 && ring_send[0].send_cyc >= 0) begin
+    end else if (ring_send.size() > 0 && ring_send[0].send_cycle >= 0) begin
       frame_t frame;
       frame            = ring_send.pop_front();
       ring_in_valid    = 1;
@@ -710,7 +699,7 @@ module age_engine_tb;
       if (!sent_valid[slot]) begin
         ring_done[frame.id]     = 1;
         ring_reply[frame.id]    = 16'hDEAD;
-        ring_reply_hd[frame.id] = 16'hDEAD;
+        ring_reply_header[frame.id] = 16'hDEAD;
       end
     end else begin
       ring_in_valid = 0;
@@ -723,12 +712,12 @@ module age_engine_tb;
     if (send_at == RING_IN_RESET) begin
       return ring_low;
     end
-    return !ring_low && ring_cyc >= ring_release_cyc && ring_cyc >= send_at;
+    return !ring_low && ring_cycle >= ring_release_cycle && ring_cycle >= send_at;
   endfunction
 
   // A word driven now is sampled at the next ring edge
   function automatic bit ring_words_dropped();
-    return ring_low || ring_cyc + 1 <= ring_release_cyc;
+    return ring_low || ring_cycle + 1 <= ring_release_cycle;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -830,7 +819,7 @@ module age_engine_tb;
     if (ring_out_data !== expected) begin
       fail($sformatf("ring header 0x%04x for request 0x%04x, expected 0x%04x", ring_out_data, frame.header, expected));
     end
-    ring_reply_hd[frame.id] = ring_out_data;
+    ring_reply_header[frame.id] = ring_out_data;
   endfunction
 
   function automatic void ring_data_out();
@@ -954,13 +943,13 @@ module age_engine_tb;
 
   // A configuration write has been answered, so the main domain settles soon
   function automatic void ring_settle(int hop);
-    if (main_low || cyc < start_edge) begin
+    if (main_low || cycle < start_edge) begin
       return;
     end
     if (hop == 0) begin
-      control_settle = cyc + SETTLE_CYCLES;
+      control_settle = cycle + SETTLE_CYCLES;
     end else begin
-      full_settle[node_partition(hop)] = cyc + SETTLE_CYCLES;
+      full_settle[node_partition(hop)] = cycle + SETTLE_CYCLES;
     end
   endfunction
 
@@ -990,7 +979,7 @@ module age_engine_tb;
     real exec_ns;
     int  lowest;
     int  highest;
-    if (main_low || cyc < start_edge) begin
+    if (main_low || cycle < start_edge) begin
       return;
     end
     hop       = frame.header[12:8];
@@ -1043,9 +1032,9 @@ module age_engine_tb;
             return;
           end
           for (int e = window_lo - 12; e <= window_hi; e++) begin
-            if (e >= 0 && e > cyc - HISTORY + 2 && e <= cyc) begin
-              lowest  = (hist_exp_min[e % HISTORY][p] < lowest) ? hist_exp_min[e % HISTORY][p] : lowest;
-              highest = (hist_exp_max[e % HISTORY][p] > highest) ? hist_exp_max[e % HISTORY][p] : highest;
+            if (e >= 0 && e > cycle - HISTORY + 2 && e <= cycle) begin
+              lowest  = (history_expired_min[e % HISTORY][p] < lowest) ? history_expired_min[e % HISTORY][p] : lowest;
+              highest = (history_expired_max[e % HISTORY][p] > highest) ? history_expired_max[e % HISTORY][p] : highest;
             end
           end
         end
@@ -1067,9 +1056,9 @@ module age_engine_tb;
   function automatic void history_range(bit learns, int window_lo, int window_hi,
                                         inout int lowest, inout int highest);
     for (int e = window_lo; e <= window_hi; e++) begin
-      if (e >= 0 && e > cyc - HISTORY + 2 && e <= cyc) begin
+      if (e >= 0 && e > cycle - HISTORY + 2 && e <= cycle) begin
         int count;
-        count   = learns ? hist_learns[e % HISTORY] : hist_deletes[e % HISTORY];
+        count   = learns ? history_learns[e % HISTORY] : history_deletes[e % HISTORY];
         lowest  = (count < lowest) ? count : lowest;
         highest = (count > highest) ? count : highest;
       end
@@ -1101,7 +1090,7 @@ module age_engine_tb;
     frame.id       = ring_next_id++;
     frame.header   = {1'b0, write, 1'b0, 5'(hop), address};
     frame.data     = data;
-    frame.send_cyc = -1;
+    frame.send_cycle = -1;
     frame.send_ns  = 0.0;
     frame.send_at  = send_at;
     frame.gap      = 0;
@@ -1118,7 +1107,7 @@ module age_engine_tb;
     frame.id       = ring_next_id++;
     frame.header   = header;
     frame.data     = data;
-    frame.send_cyc = -1;
+    frame.send_cycle = -1;
     frame.send_ns  = 0.0;
     frame.send_at  = 0;
     frame.gap      = gap;
@@ -1144,7 +1133,7 @@ module age_engine_tb;
     int id;
     ring_post(hop, write, address, data, id);
     ring_wait(id);
-    header = ring_reply_hd.exists(id) ? ring_reply_hd[id] : 16'hDEAD;
+    header = ring_reply_header.exists(id) ? ring_reply_header[id] : 16'hDEAD;
     reply  = ring_reply.exists(id) ? ring_reply[id] : 16'hDEAD;
   endtask
 
@@ -1165,10 +1154,10 @@ module age_engine_tb;
   endfunction
 
   // FULL_AGE of every partition, then wait until the main domain uses it
-  task automatic configure_full(int value);
+  task automatic configure_full(int value, int value_high = 0);
     int ids [PIPES];
     for (int p = 0; p < PIPES; p++) begin
-      ring_post(partition_hop(p), 1, 8'h01, 16'(value), ids[p]);
+      ring_post(partition_hop(p), 1, 8'h01, 16'((p >= 4 && value_high != 0) ? value_high : value), ids[p]);
     end
     for (int p = 0; p < PIPES; p++) begin
       ring_wait(ids[p]);
@@ -1185,7 +1174,7 @@ module age_engine_tb;
     #(phase_ns);
     rst_n               = 0;
     main_low            = 1;
-    main_assert_edge    = cyc;
+    main_assert_edge    = cycle;
     main_assert_ns      = $realtime;
     busy_certain_end_ns  = NEVER_NS;
     busy_possible_end_ns = NEVER_NS;
@@ -1210,7 +1199,7 @@ module age_engine_tb;
     #(period_ns / 4.0);
     rst_n    = 1;
     main_low = 0;
-    release_edge = cyc + 2;
+    release_edge = cycle + 2;
     start_main();
   endtask
 
@@ -1218,8 +1207,8 @@ module age_engine_tb;
   // long before the first word
   task automatic start_main();
     start_edge          = release_edge + INIT_CYCLES + 1;
-    busy_certain_end_ns = $realtime + (release_edge - cyc + 128 - 1) * period_ns;
-    busy_possible_end_ns = $realtime + (release_edge - cyc + INIT_CYCLES + 1) * period_ns + 4 * ring_period_ns;
+    busy_certain_end_ns = $realtime + (release_edge - cycle + 128 - 1) * period_ns;
+    busy_possible_end_ns = $realtime + (release_edge - cycle + INIT_CYCLES + 1) * period_ns + 4 * ring_period_ns;
     started             = 1;
     model.start(start_edge);
     for (int p = 0; p < PIPES; p++) begin
@@ -1236,9 +1225,9 @@ module age_engine_tb;
     #(phase_ns);
     rst_ring_n      = 0;
     ring_low        = 1;
-    ring_assert_cyc = ring_cyc;
+    ring_assert_cycle = ring_cycle;
     ring_assert_ns  = $realtime;
-    ring_release_cyc = 1 << 30;
+    ring_release_cycle = 1 << 30;
     ring_release_ns  = NEVER_NS;
     ring_flight.delete();
     out_data_due = 0;
@@ -1249,7 +1238,7 @@ module age_engine_tb;
       if (!ring_done[id]) begin
         ring_done[id]     = 1;
         ring_reply[id]    = 16'hDEAD;
-        ring_reply_hd[id] = 16'hDEAD;
+        ring_reply_header[id] = 16'hDEAD;
       end
     end
     ring_control = 1;
@@ -1271,15 +1260,15 @@ module age_engine_tb;
     #(ring_period_ns / 4.0);
     rst_ring_n       = 1;
     ring_low         = 0;
-    ring_release_cyc = ring_cyc + 2;
+    ring_release_cycle = ring_cycle + 2;
     ring_release_ns  = $realtime + 2 * ring_period_ns;
     for (int p = 0; p < PIPES; p++) begin
       if (full_settle[p] == 1 << 30 && !main_low) begin
-        full_settle[p] = cyc + SETTLE_CYCLES + 12;
+        full_settle[p] = cycle + SETTLE_CYCLES + 12;
       end
     end
     if (control_settle == 1 << 30 && !main_low) begin
-      control_settle = cyc + SETTLE_CYCLES + 12;
+      control_settle = cycle + SETTLE_CYCLES + 12;
     end
   endtask
 
@@ -1292,7 +1281,7 @@ module age_engine_tb;
   endtask
 
   task automatic wait_edge(int edge_number);
-    while (cyc < edge_number) begin
+    while (cycle < edge_number) begin
       @(negedge clk);
     end
   endtask
@@ -1327,19 +1316,19 @@ module age_engine_tb;
     ring_low     = 1;
     main_assert_edge = 0;
     main_assert_ns   = 0.0;
-    ring_assert_cyc  = 0;
+    ring_assert_cycle  = 0;
     ring_assert_ns   = 0.0;
     repeat (5) @(posedge clk_ring);
     #(ring_period_ns / 4.0);
     rst_ring_n       = 1;
     ring_low         = 0;
-    ring_release_cyc = ring_cyc + 2;
+    ring_release_cycle = ring_cycle + 2;
     ring_release_ns  = $realtime + 2 * ring_period_ns;
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n        = 1;
     main_low     = 0;
-    release_edge = cyc + 2;
+    release_edge = cycle + 2;
     start_main();
     wait_edge(start_edge + 8 * 6);
   endtask
@@ -1376,8 +1365,8 @@ module age_engine_tb;
       @(negedge clk);
       quiet = notify_valid ? 0 : quiet + 1;
     end
-    if (model.mandatory_left(cyc) > 0 && model.slip == 0) begin
-      fail($sformatf("%0d expected deletes never came out", model.mandatory_left(cyc)));
+    if (model.mandatory_left(cycle) > 0 && model.slip == 0) begin
+      fail($sformatf("%0d expected deletes never came out", model.mandatory_left(cycle)));
     end
 
     counter_quiet = 1;
@@ -1433,8 +1422,8 @@ module age_engine_tb;
   initial begin
     errors        = 0;
     finished      = 0;
-    cyc           = 0;
-    ring_cyc      = 0;
+    cycle           = 0;
+    ring_cycle      = 0;
     rst_n         = 0;
     rst_ring_n    = 0;
     learn_valid   = 0;
@@ -1460,11 +1449,11 @@ module age_engine_tb;
     end
     for (int e = 0; e < HISTORY; e++) begin
       edge_ns[e]      = 0.0;
-      hist_deletes[e] = 0;
-      hist_learns[e]  = 0;
+      history_deletes[e] = 0;
+      history_learns[e]  = 0;
       for (int p = 0; p < PIPES; p++) begin
-        hist_exp_min[e][p] = 0;
-        hist_exp_max[e][p] = 0;
+        history_expired_min[e][p] = 0;
+        history_expired_max[e][p] = 0;
       end
     end
     for (int p = 0; p < PIPES; p++) begin
@@ -1483,8 +1472,8 @@ module age_engine_tb;
     start_edge        = 1 << 30;
     release_edge      = 1 << 30;
     main_assert_edge  = 0;
-    ring_assert_cyc   = 0;
-    ring_release_cyc  = 1 << 30;
+    ring_assert_cycle   = 0;
+    ring_release_cycle  = 1 << 30;
     main_assert_ns    = 0.0;
     ring_assert_ns    = 0.0;
     ring_release_ns   = NEVER_NS;
@@ -1494,9 +1483,7 @@ module age_engine_tb;
     notify_seen_index = 0;
     ready_driven      = 0;
     transfers         = 0;
-    transfers_total   = 0;
     notify_loads      = 0;
-    last_load_edge    = 0;
     hit_percent       = 0;
     hit_live_percent  = 0;
     hit_pipe_mask     = 8'hFF;

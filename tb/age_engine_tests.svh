@@ -74,10 +74,7 @@
   task automatic test_workload();
     bit [15:0] value;
     power_up();
-    for (int p = 0; p < PIPES; p++) begin
-      ring_write(partition_hop(p), 8'h01, (p < 4) ? 16'd1 : 16'd2);
-    end
-    wait_cycles(SETTLE_CYCLES + 2);
+    configure_full(1, 2);
 
     hit_percent      = 100;
     hit_live_percent = 1;
@@ -98,7 +95,7 @@
     $display("FIGURE pass_cycles %0d", value);
 
     wait_edge(issue_edge(3, 0));
-    $display("FIGURE cycles %0d", cyc - start_edge);
+    $display("FIGURE cycles %0d", cycle - start_edge);
     drain();
     final_registers();
   endtask
@@ -109,24 +106,21 @@
 
   task automatic test_learn_sweep();
     power_up();
-    for (int p = 0; p < PIPES; p++) begin
-      ring_write(partition_hop(p), 8'h01, (p < 4) ? 16'd1 : 16'd2);
-    end
-    wait_cycles(SETTLE_CYCLES + 2);
+    configure_full(1, 2);
 
-    hit_percent      = 20;
-    hit_live_percent = 0;
+    hit_percent      = 0;
     ready_mode       = 1;
 
-    // One word every 41 cycles, each at its own offset from -12 to +12
+    // Every partition at every offset from -12 to +12 once a pass, one word
+    // every five cycles
     for (int pass_number = 1; pass_number <= 3; pass_number++) begin
-      for (int i = 0; i < 25; i++) begin
+      for (int i = 0; i < 200; i++) begin
         int word;
         int issue;
         int offset;
-        word   = 24 + 41 * i;
+        word   = 12 + 5 * i;
         issue  = issue_edge(pass_number, word);
-        offset = i - 12;
+        offset = i / 8 - 12;
         case (pass_number)
           1: begin
             plan_learn(issue + offset - 1, entry_of(word, 6), 0);
@@ -137,15 +131,13 @@
           2: begin
             plan_learn(issue + offset,     entry_of(word, 5), 0);
             plan_learn(issue + offset + 1, entry_of(word, 6), 1);
-            plan_learn(issue - 40,         entry_of(word, 8), 0);
-            plan_hit(issue + offset, (i + 3) % PIPES, entry_of(word, 8));
+            plan_hit(issue + offset, (i + 3) % PIPES, entry_of(word, 7));
             plan_hit(issue + offset, (i + 5) % PIPES, entry_of(word, 5));
           end
           default: begin
             plan_learn(issue + offset,     entry_of(word, 5), 1);
             plan_learn(issue + offset + 1, entry_of(word, 6), 0);
             plan_learn(issue + offset - 1, entry_of(word, 9), 0);
-            plan_learn(issue + offset + 2, entry_of(word, 9), 0);
             plan_hit(issue + offset, i % PIPES, entry_of(word, 7));
           end
         endcase
@@ -465,7 +457,7 @@
       ring_post(0, 0, 8'h00, 0, id);
       ring_post(hop, 0, 8'h00, 0, id);
       ring_wait(id);
-      if (ring_reply[first] != 0 || !ring_reply_hd[first][13]) begin
+      if (ring_reply[first] != 0 || !ring_reply_header[first][13]) begin
         fail("EXPIRED read during initialization not refused");
       end
 
@@ -536,7 +528,7 @@
       join
 
       // The first header sampled after the reset is served
-      first = ring_release_cyc;
+      first = ring_release_cycle;
       ring_post(partition_hop(i % PIPES), 0, 8'h01, 0, id, first);
       ring_wait(id);
       if (ring_reply[id] != 15) begin
@@ -648,7 +640,7 @@
 
     // Sweep disabled: no new delete once the queue has drained
     for (int word = 0; word < 256; word++) begin
-      plan_learn(cyc + 40 + word, entry_of((cyc + 400 + word - start_edge) % WORDS, word % 64), 0);
+      plan_learn(cycle + 40 + word, entry_of((cycle + 400 + word - start_edge) % WORDS, word % 64), 0);
     end
     plan_commit();
     wait_cycles(120);
