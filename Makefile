@@ -12,4 +12,5 @@ include tools/tools.mk
 include flow/common/stamp.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
+include flow/common/gate.mk
 include tools/equiv.mk

@@ -211,4 +211,7 @@ for {set chain 0} {$chain <= $main_chains} {incr chain} {
 }
 close $report
 
+# Scan-out buffers need their rails
+global_connect
+
 save_stage 6_2_stitch.odb
