@@ -21,3 +21,10 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # wires pads only ends that miss with -hold_missed_only.
 export CTS_TOOL_ARGS  = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 export HOLD_TOOL_ARGS = -hold_missed_only
+
+# The four tools must be on the path before any stage starts
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
