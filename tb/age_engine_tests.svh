@@ -718,6 +718,20 @@
         plan_hit(issue_edge(2, same_word) - 40, p, entry, j);
       end
     end
+
+    // Four new rows of one bank in one cycle fill a queue of four exactly,
+    // for every pipe and bank, so that no hit may be dropped
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        int first_row;
+        first_row = $urandom % 128;
+        for (int j = 0; j < 4; j++) begin
+          int row;
+          row = (first_row + 32 * j) % 128;
+          plan_hit(issue_edge(3, 0) + 100 + 16 * slot, p, entry_of(8 * row + (p + slot) % 8, $urandom % 64), j);
+        end
+      end
+    end
     plan_commit();
 
     wait_edge(issue_edge(4, 0));
