@@ -369,7 +369,8 @@ of the request, hop count 0, and the error bit as executed. The data word of
 a response holds the register's value after the access, which is the read
 value or the value now held after a write. The data word of an error
 response is 0. A request for the node whose data word does not follow in the next
-cycle is answered with the error bit set, and nothing is executed.
+cycle is answered with the error bit set, and nothing is executed. Its data
+word, whenever it arrives, leaves as 0 like that of any error response.
 Responses pass each node unchanged.
 
 An access fails, and changes nothing, when the address is unknown, when it
