@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # partition.mk
-# Layout stages of age_partition through global placement
+# Layout stages and hand-off views of age_partition
 # ----------------------------------------------------------------------------
 
 PARTITION_DIR     = $(BUILD_DIR)/age_partition
@@ -24,10 +24,18 @@ $(PARTITION_TARGETS): export ADDITIONAL_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_SL_1x
                                                $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                                                $(ASAP7)/lef/fakeregfile_128x64.lef \
                                                $(ASAP7)/lef/fakeram7_64x256.lef
-$(PARTITION_TARGETS): export LIB_FILES       = $(foreach vt,LVT SLVT RVT,$(wildcard \
-                                                 $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
-                                               $(ASAP7_LIB)/fakeregfile_128x64.lib \
-                                               $(ASAP7_LIB)/fakeram7_64x256.lib
+# Liberty of one corner (SS, TT or FF), all three flavours and the SRAMs.
+# The SRAMs have one view, which every corner takes.
+ASAP7_CELL_LIBS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+                  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+asap7_corner = $(foreach vt,LVT SLVT RVT,$(foreach lib,$(ASAP7_CELL_LIBS), \
+                   $(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(lib)))) \
+               $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeram7_64x256.lib
+
+$(PARTITION_TARGETS): export LIB_FILES       = $(call asap7_corner,SS)
+$(PARTITION_TARGETS): export SLOW_LIB_FILES  = $(call asap7_corner,SS)
+$(PARTITION_TARGETS): export FAST_LIB_FILES  = $(call asap7_corner,FF)
+$(PARTITION_TARGETS): export TYPICAL_LIB_FILES = $(call asap7_corner,TT)
 $(PARTITION_TARGETS): export PLACE_SITE      = asap7sc7p5t
 $(PARTITION_TARGETS): export MAKE_TRACKS     = $(ASAP7)/openRoad/make_tracks.tcl
 $(PARTITION_TARGETS): export SDC_FILE        = constraints/age_partition/func.sdc
@@ -78,8 +86,80 @@ $(PARTITION_TARGETS): export SCAN_CHAINS_MAIN = 8
 $(PARTITION_TARGETS): export PLACE_DENSITY   = 0.62
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# From the tree on, setup is repaired at the slow corner and hold at the fast
+# one, both loaded in one session.
+PARTITION_REPAIR_STAGES = $(addprefix $(PARTITION_DIR)/,7_cts.odb 8_groute.odb \
+                              10_final.odb 10_final.def 10_final.v 10_final.spef) \
+                          $(addprefix $(PARTITION_DIR)/stamps/,cts.sha256 global_route.sha256 final.sha256)
+$(PARTITION_REPAIR_STAGES): export CORNERS = slow fast
+
+# BUFx12 trunks and BUFx4 to BUFx12 leaves, in LVT like the flops. The skew
+# limit leaves the port registers inside the 30 ps that sign-off allows
+# around the mean, with room for routing.
+$(PARTITION_TARGETS): export CTS_WIRE_LAYER   = M5
+$(PARTITION_TARGETS): export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+$(PARTITION_TARGETS): export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+$(PARTITION_TARGETS): export CTS_MAX_SKEW     = 20
+
+# Each SRAM takes one BUFx16f for its two clock pins (50 fF), which keeps
+# their slew under 60 ps. The taps aim 40 ps ahead of the registers and land
+# 20 to 30 ps ahead, which leaves no SRAM input short of its 50 ps hold.
+$(PARTITION_TARGETS): export CTS_SRAM_BUFFER       = BUFx16f_ASAP7_75t_L
+$(PARTITION_TARGETS): export CTS_SRAM_BUFFER_DELAY = 40
+$(PARTITION_TARGETS): export CTS_SRAM_LEAD         = 40
+$(PARTITION_TARGETS): export CTS_SRAM_REACH        = 60
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+$(PARTITION_TARGETS): export SETUP_SLACK_MARGIN = 10
+$(PARTITION_TARGETS): export HOLD_SLACK_MARGIN  = 10
+$(PARTITION_TARGETS): export HOLD_DELAY_CELLS   = HB*
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+$(PARTITION_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 0
+$(PARTITION_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+$(PARTITION_TARGETS): export DETAILED_ROUTE_END_ITERATION = 64
+$(PARTITION_TARGETS): export DETAILED_ROUTE_SEED          = 0
+# Rows take the implant of their neighbours, so every flavour's fill is given
+$(PARTITION_TARGETS): export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAMs have no layout and stay empty cells
+PARTITION_GDS_CELLS = $(foreach vt,L SL R,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS_EMPTY = fakeregfile_.*|fakeram7_.*
+GDS_RUN ?= klayout -zz
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+PARTITION_VIEWS = $(PARTITION_DIR)/views
+$(PARTITION_TARGETS): export VIEWS_DIR = $(PARTITION_VIEWS)
+$(PARTITION_TARGETS): export VIEWS_SDC = $(PARTITION_VIEWS)/views.sdc
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+
+# Each stage waits on a content stamp of its inputs and settings, so only a
+# change of content redoes it.
+PARTITION_STAMPS = $(PARTITION_DIR)/stamps
 
 define partition_stage
 	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
@@ -89,38 +169,119 @@ endef
 # The RTL's own HIT_QUEUE_DEPTH stands unless a depth is given here
 PARTITION_SYNTH_WORDS ?=
 
-$(PARTITION_DIR)/synth.v: $(wildcard rtl/common/*.sv rtl/common/checkers/*.sv rtl/partition/*.sv) \
-                          tools/synth_age_partition.tcl constraints/age_partition/func.sdc
+PARTITION_RTL = $(sort $(wildcard rtl/common/*.sv rtl/common/checkers/*.sv rtl/partition/*.sv))
+PARTITION_SDC = constraints/age_partition/func.sdc
+
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/synth.sha256, \
+    $(PARTITION_RTL) tools/synth_age_partition.tcl $(PARTITION_SDC),PARTITION_SYNTH_WORDS))
+$(PARTITION_DIR)/synth.v: $(PARTITION_STAMPS)/synth.sha256
 	@mkdir -p $(PARTITION_DIR)/logs
 	$(SYNTH_RUN) tools/synth_age_partition.tcl $(PARTITION_DIR) $(PARTITION_SYNTH_WORDS) > $(PARTITION_DIR)/logs/synth.log 2>&1
 
-$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_DIR)/synth.v $(PARTITION_SCRIPTS)/floorplan.tcl $(PARTITION_COMMON) \
-                                  $(PARTITION_SCRIPTS)/partition.mk constraints/age_partition/func.sdc
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/floorplan.sha256, \
+    $(PARTITION_DIR)/synth.v $(PARTITION_SCRIPTS)/floorplan.tcl $(PARTITION_COMMON) $(PARTITION_SDC), \
+    CORE_WIDTH CORE_HEIGHT CORE_MARGIN_SOUTH CORE_MARGIN_NORTH CORE_MARGIN_SIDE AGE_CHANNEL \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_STAMPS)/floorplan.sha256
 	$(call partition_stage,floorplan)
 
-$(PARTITION_DIR)/2_macros.odb: $(PARTITION_DIR)/1_floorplan.odb $(PARTITION_SCRIPTS)/macros.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/macros.sha256, \
+    $(PARTITION_DIR)/1_floorplan.odb $(PARTITION_SCRIPTS)/macros.tcl $(PARTITION_COMMON),AGE_CHANNEL MACRO_HALO))
+$(PARTITION_DIR)/2_macros.odb: $(PARTITION_STAMPS)/macros.sha256
 	$(call partition_stage,macros)
 
-$(PARTITION_DIR)/3_grid.odb: $(PARTITION_DIR)/2_macros.odb $(PARTITION_SCRIPTS)/grid.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/grid.sha256, \
+    $(PARTITION_DIR)/2_macros.odb $(PARTITION_SCRIPTS)/grid.tcl $(PARTITION_COMMON)))
+$(PARTITION_DIR)/3_grid.odb: $(PARTITION_STAMPS)/grid.sha256
 	$(call partition_stage,grid)
 
-$(PARTITION_DIR)/4_taps.odb: $(PARTITION_DIR)/3_grid.odb $(PARTITION_SCRIPTS)/taps.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/taps.sha256, \
+    $(PARTITION_DIR)/3_grid.odb $(PARTITION_SCRIPTS)/taps.tcl $(PARTITION_COMMON),TAP_CELL_NAME TAP_DISTANCE MACRO_HALO))
+$(PARTITION_DIR)/4_taps.odb: $(PARTITION_STAMPS)/taps.sha256
 	$(call partition_stage,taps)
 
-$(PARTITION_DIR)/5_scan.odb: $(PARTITION_DIR)/4_taps.odb $(PARTITION_SCRIPTS)/scan_swap.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/scan_swap.sha256, \
+    $(PARTITION_DIR)/4_taps.odb $(PARTITION_SCRIPTS)/scan_swap.tcl $(PARTITION_COMMON)))
+$(PARTITION_DIR)/5_scan.odb: $(PARTITION_STAMPS)/scan_swap.sha256
 	$(call partition_stage,scan_swap)
 
-$(PARTITION_DIR)/6_1_place.odb: $(PARTITION_DIR)/5_scan.odb $(PARTITION_SCRIPTS)/place_first.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/place_first.sha256, \
+    $(PARTITION_DIR)/5_scan.odb $(PARTITION_SCRIPTS)/place_first.tcl $(PARTITION_COMMON),PLACE_DENSITY))
+$(PARTITION_DIR)/6_1_place.odb: $(PARTITION_STAMPS)/place_first.sha256
 	$(call partition_stage,place_first)
 
-$(PARTITION_DIR)/6_2_stitch.odb: $(PARTITION_DIR)/6_1_place.odb $(PARTITION_SCRIPTS)/scan_stitch.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/scan_stitch.sha256, \
+    $(PARTITION_DIR)/6_1_place.odb $(PARTITION_SCRIPTS)/scan_stitch.tcl $(PARTITION_COMMON),SCAN_CHAINS_MAIN))
+$(PARTITION_DIR)/6_2_stitch.odb: $(PARTITION_STAMPS)/scan_stitch.sha256
 	$(call partition_stage,scan_stitch)
 
-$(PARTITION_DIR)/6_3_place.odb: $(PARTITION_DIR)/6_2_stitch.odb $(PARTITION_SCRIPTS)/place.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/place.sha256, \
+    $(PARTITION_DIR)/6_2_stitch.odb $(PARTITION_SCRIPTS)/place.tcl $(PARTITION_COMMON),PLACE_DENSITY))
+$(PARTITION_DIR)/6_3_place.odb: $(PARTITION_STAMPS)/place.sha256
 	$(call partition_stage,place)
 
-$(PARTITION_DIR)/6_3_place.v: $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/netlist.tcl
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/netlist.sha256, \
+    $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/netlist.tcl $(PARTITION_COMMON)))
+$(PARTITION_DIR)/6_3_place.v: $(PARTITION_STAMPS)/netlist.sha256
 	$(call partition_stage,netlist)
+
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/cts.sha256, \
+    $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/cts.tcl $(PARTITION_COMMON), \
+    CORNERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TOOL_ARGS CTS_SRAM_BUFFER \
+    CTS_SRAM_BUFFER_DELAY CTS_SRAM_LEAD CTS_SRAM_REACH SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS))
+$(PARTITION_DIR)/7_cts.odb: $(PARTITION_STAMPS)/cts.sha256
+	$(call partition_stage,cts)
+
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/global_route.sha256, \
+    $(PARTITION_DIR)/7_cts.odb $(PARTITION_SCRIPTS)/global_route.tcl $(PARTITION_COMMON), \
+    CORNERS SETUP_SLACK_MARGIN GROUTE_HOLD_SLACK_MARGIN GROUTE_REPAIR_ROUNDS HOLD_DELAY_CELLS HOLD_TOOL_ARGS))
+$(PARTITION_DIR)/8_groute.odb: $(PARTITION_STAMPS)/global_route.sha256
+	$(call partition_stage,global_route)
+
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha256, \
+    $(PARTITION_DIR)/8_groute.odb $(PARTITION_SCRIPTS)/route.tcl $(PARTITION_COMMON), \
+    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED FILL_CELLS))
+$(PARTITION_DIR)/9_route.odb: $(PARTITION_STAMPS)/route.sha256
+	$(call partition_stage,route)
+
+# The final stage writes the database, DEF, netlist and parasitics together
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/final.sha256, \
+    $(PARTITION_DIR)/9_route.odb $(PARTITION_SCRIPTS)/final.tcl $(PARTITION_COMMON),CORNERS))
+$(PARTITION_DIR)/10_final.odb $(PARTITION_DIR)/10_final.def $(PARTITION_DIR)/10_final.v \
+$(PARTITION_DIR)/10_final.spef &: $(PARTITION_STAMPS)/final.sha256
+	$(call partition_stage,final)
+
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/gds.sha256, \
+    $(PARTITION_DIR)/10_final.def flow/common/stream_gds.py $(PARTITION_GDS_CELLS)))
+$(PARTITION_DIR)/10_final.gds: $(PARTITION_STAMPS)/gds.sha256
+	$(GDS_RUN) -r flow/common/stream_gds.py -rd def_file=$(PARTITION_DIR)/10_final.def -rd gds_file=$@ \
+	    -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    -rd cell_gds="$(PARTITION_GDS_CELLS)" -rd empty_cells="$(PARTITION_GDS_EMPTY)" \
+	    > $(PARTITION_DIR)/logs/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model comes from a session with that corner alone,
+# and from the SDC without its driving cells.
+define partition_view
+	LIB_FILES="$($(2)_LIB_FILES)" VIEWS_CORNER=$(1) \
+	    $(PNR_RUN) -log $(PARTITION_DIR)/logs/views_$(1).log $(PARTITION_SCRIPTS)/views.tcl
+endef
+
+PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/age_partition, \
+    .lef _slow.lib _fast.lib _typical.lib .v .spef .sdc)
+
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/views.sha256, \
+    $(PARTITION_DIR)/10_final.odb $(PARTITION_DIR)/10_final.spef $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_COMMON) $(PARTITION_SDC)))
+$(PARTITION_VIEW_FILES) &: $(PARTITION_STAMPS)/views.sha256
+	@mkdir -p $(PARTITION_VIEWS)
+	sed '/^set_driving_cell/d' $(PARTITION_SDC) > $(VIEWS_SDC)
+	$(call partition_view,slow,SLOW)
+	$(call partition_view,fast,FAST)
+	$(call partition_view,typical,TYPICAL)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -147,21 +308,65 @@ partition-check-turned: $(PARTITION_DIR)/6_3_place.odb scripts/check_partition_l
 	    > $(PARTITION_DIR)/reports/layout_check_turned.txt 2>&1
 	grep '^MISS macro_orientation' $(PARTITION_DIR)/reports/layout_check_turned.txt
 
+# Insertion delay and the port registers' offset from their clock's mean on
+# the routed layout, one corner a session. The spread limit is sign-off's
+# 30 ps for ASAP7. The second target runs it with a limit of 1 ps, which the
+# layout must fail.
+PORT_SPREAD_LIMIT_PS ?= 30
+
+define partition_clock_check
+	LIB_FILES="$($(2)_LIB_FILES)" CHECK_CORNER=$(1) CHECK_DEF=$(PARTITION_DIR)/10_final.def \
+	    CHECK_SPEF=$(PARTITION_DIR)/10_final.spef SDC_FILE=$(PARTITION_SDC) PORT_SPREAD_LIMIT_PS=$(3) \
+	    CHECK_STATIC_PORTS="scan_en test_mode" \
+	    CHECK_REPORT=$(PARTITION_DIR)/reports/clock_ports_$(1)$(4).txt \
+	    $(CHECK_RUN) scripts/clock_ports.tcl > $(PARTITION_DIR)/logs/clock_ports_$(1)$(4).log 2>&1
+endef
+
+partition-clock-check: $(PARTITION_DIR)/10_final.def $(PARTITION_DIR)/10_final.spef scripts/clock_ports.tcl
+	$(call partition_clock_check,slow,SLOW,$(PORT_SPREAD_LIMIT_PS)) || (cat $(PARTITION_DIR)/reports/clock_ports_slow.txt; exit 1)
+	$(call partition_clock_check,fast,FAST,$(PORT_SPREAD_LIMIT_PS)) || (cat $(PARTITION_DIR)/reports/clock_ports_fast.txt; exit 1)
+	@cat $(PARTITION_DIR)/reports/clock_ports_slow.txt $(PARTITION_DIR)/reports/clock_ports_fast.txt
+
+partition-clock-check-tight: $(PARTITION_DIR)/10_final.def $(PARTITION_DIR)/10_final.spef scripts/clock_ports.tcl
+	! $(call partition_clock_check,slow,SLOW,1,_tight)
+	grep '^MISS' $(PARTITION_DIR)/reports/clock_ports_slow_tight.txt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
 # Pictures come from OpenROAD's own viewer, without a display
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/6_3_place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(PARTITION_DIR)/6_3_place.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
 
-.PHONY: partition-synth partition-floorplan partition-macros partition-grid partition-taps \
-        partition-scan partition-place partition-netlist partition-picture partition-route-check partition-check partition-check-turned
+$(PARTITION_DIR)/route.png: $(PARTITION_DIR)/10_final.def flow/common/picture.tcl
+	PICTURE_DEF=$(PARTITION_DIR)/10_final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
 
-partition-synth:     $(PARTITION_DIR)/synth.v
-partition-floorplan: $(PARTITION_DIR)/1_floorplan.odb
-partition-macros:    $(PARTITION_DIR)/2_macros.odb
-partition-grid:      $(PARTITION_DIR)/3_grid.odb
-partition-taps:      $(PARTITION_DIR)/4_taps.odb
-partition-scan:      $(PARTITION_DIR)/5_scan.odb
-partition-place:     $(PARTITION_DIR)/6_3_place.odb
-partition-picture:   $(PARTITION_DIR)/place.png
-partition-netlist:   $(PARTITION_DIR)/6_3_place.v
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: partition-synth partition-floorplan partition-macros partition-grid partition-taps \
+        partition-scan partition-place partition-netlist partition-cts partition-groute \
+        partition-route partition-final partition-gds partition-views partition-picture \
+        partition-route-picture partition-route-check partition-check partition-check-turned \
+        partition-clock-check partition-clock-check-tight
+
+partition-synth:         $(PARTITION_DIR)/synth.v
+partition-floorplan:     $(PARTITION_DIR)/1_floorplan.odb
+partition-macros:        $(PARTITION_DIR)/2_macros.odb
+partition-grid:          $(PARTITION_DIR)/3_grid.odb
+partition-taps:          $(PARTITION_DIR)/4_taps.odb
+partition-scan:          $(PARTITION_DIR)/5_scan.odb
+partition-place:         $(PARTITION_DIR)/6_3_place.odb
+partition-netlist:       $(PARTITION_DIR)/6_3_place.v
+partition-cts:           $(PARTITION_DIR)/7_cts.odb
+partition-groute:        $(PARTITION_DIR)/8_groute.odb
+partition-route:         $(PARTITION_DIR)/9_route.odb
+partition-final:         $(PARTITION_DIR)/10_final.odb
+partition-gds:           $(PARTITION_DIR)/10_final.gds
+partition-views:         $(PARTITION_VIEW_FILES)
+partition-picture:       $(PARTITION_DIR)/place.png
+partition-route-picture: $(PARTITION_DIR)/route.png
