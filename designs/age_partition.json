@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/partition/partition.mk",
     "sdc": [
-      "constraints/age_partition/func.sdc",
-      "constraints/age_partition/shift.sdc"
+      "constraints/age_partition/func.sdc"
     ]
   },
   "goal": {
