@@ -12,3 +12,8 @@ partition_place_5,age_partition,global placement,-79.9,-1135.1,-11.0,,,4487,part
 partition_place_6,age_partition,global placement,-53.2,-150.6,-9.7,0,,4452,partition_place_1.rst
 top_place_6,age_engine,global placement,13.7,0.0,27.2,,,2337,top_place_1.rst
 top_place_7,age_engine,global placement,10.9,0.0,27.3,,,,top_place_1.rst
+partition_route_1,age_partition,detailed route,,,,0,348,,partition_route_1.rst
+partition_route_2,age_partition,detailed route,,,,0,1153,,partition_route_1.rst
+partition_route_3,age_partition,detailed route,,,,0,35,,partition_route_1.rst
+partition_route_4,age_partition,sign-off,-8.1,-8.1,5.0,0,0,4549,partition_route_1.rst
+partition_route_5,age_partition,sign-off,29.7,0.0,-1.6,0,0,4576,partition_route_1.rst
