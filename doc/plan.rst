@@ -643,8 +643,10 @@ The merged word crosses from the eastern column to the western partition and
 is the only spine path that needs half the period. Its budget holds only if
 the merged pins sit at the mouth of the age channel, where the age unit takes
 them, which makes the longest wire 500 um and the outside time 420 ps. In
-the west pin group they add 60 um and need 453 ps, which is over the budget,
-so the pins move before they freeze. The partition keeps at least 390 ps for
+the west pin group they add 60 um and need 453 ps, which is over the budget.
+The first layout of the partition still has the merged pins in the west
+group and a budget of 355 ps on them, so the top's timing against the
+partition's views decides whether the pins move and the budget rises. The partition keeps at least 390 ps for
 its own side of the merged path and more for every other one, which holds a
 register at the pin and its wire.
 
