@@ -54,7 +54,9 @@ package age_ref_pkg;
 
   class age_model;
 
-    // Bench settings
+    // A hit sampled 9 or more edges before its word's issue lands in that
+    // sweep. The interface bounds no queue delay, so the bench holds every
+    // bank queue to three rows, which drain well inside this window.
     int hit_window = 8;
     int trace      = -1;
     bit verbose    = 0;
