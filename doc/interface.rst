@@ -293,7 +293,11 @@ samples at the same edge.
 Which sweep sees a hit depends on how long it waits in the queue. A hit
 sampled at H to an entry of word w is seen by the first clearing read of w
 whose command is sampled at E1 at or after H+2, or by the clearing read of w
-that follows it. No hit is lost unless it is dropped (section 6.5).
+that follows it. No hit is lost unless it is dropped (section 6.5). The time
+that a hit waits in its queue has no bound short of that, because each queue
+drains its entries in a fixed order of priority and pauses around each read
+of its bank. A testbench that needs the first of the two reads keeps the
+queue lightly loaded.
 
 3.4 Learns and credits
 ----------------------
