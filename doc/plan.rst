@@ -293,9 +293,10 @@ fakeram7_64x256     1 read or write         sweep read at E2 and write at E7, on
                                             16 cycles, learns on the other edges
 ==================  ======================  =============================================
 
-The write port of a bank drains one queue entry per cycle except at the clear
-edge E3, and does not drain the row that the read takes at the same edge. A
-bank thus drains up to 7 entries in 8 cycles, while four hits a cycle spread
+The write port of a bank drains one queue entry per cycle, lowest entry
+first, except at the read edge E2 and the clear edge E3 of its sweep. The
+pause keeps the row compare off the path to the write pins. A bank thus
+drains up to 6 entries in 8 cycles, while four hits a cycle spread
 over eight banks bring half a hit per bank per cycle before merging. Four
 hits a cycle to new rows of one bank fill a queue of depth 4 in one or two
 cycles, which is the overflow case of section 6.5 of the Interface
