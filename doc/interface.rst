@@ -553,11 +553,11 @@ stitched after placement, and the chain plan is given in the Odiham-AGE Plan.
 6.1 Learn against a sweep of the same age row
 ---------------------------------------------
 
-A learn or refresh of an entry of word w is ordered before the sweep of w when the owner
-samples it before E1 of that sweep, and after the sweep when it is sampled at
-E1 or later, E1 included. The age that the sweep writes back at E7 is the
-result of applying, to the stored age, first all commands ordered before
-the sweep that were not yet written, then the sweep, then all commands
+A learn or refresh of an entry of word w is ordered before the sweep of w when
+the owner samples it before E1 of that sweep, and after the sweep when it is
+sampled at E1 or later, E1 included. The age that the sweep writes back at E7
+is the result of applying, to the stored age, first all commands ordered
+before the sweep that were not yet written, then the sweep, then all commands
 sampled at E1 to E6. A command sampled at E7 or later is applied to the value
 written at E7. None of these commands is lost, none is applied twice, and no
 earlier value is written over a later one.
