@@ -486,20 +486,20 @@ inner edge and 1.08 um on the outer edge, clear of the M5 straps. The die is
 drop's 8% more cells brings the placed design to about 57%, slightly above
 the specification's 56%.
 
-The arrangement follows the data flow. The two age macros sit side by side
-at the middle of the inner edge, the west one MY and the east one R0, so that
+The arrangement follows the data flow. The two age macros sit side by side at
+the middle of the inner edge, the west one MY and the east one R0, so that
 their pins face an age channel of 26 um, which holds the age unit. Banks 2 to
 5 form a row along the outer edge above them, with banks 3 (MY) and 4 (R0)
 facing a centre channel of 58 um. Banks 0 and 1 are stacked at the west end
-(MY) and banks 6 and 7 at the east end (R0). Each bank's pins face the
-region that holds its queue, and a street of about 8 um between the age
-macros and the bank row joins all regions. Each macro has a halo of 1 um,
-and each origin lies on the site grid in x and on a 2.16 um grid in y, where
-the rows meet the M4 tracks of the macro pins. A bank whose pin column a
-vertical M3 or M5 track crosses is moved west one site at a time until none
-does, because vias on such a track break the end-of-line spacing to the
-bank's M4 supply stripes. Banks 2 to 5 move by one to four sites. The regions and their density
-after the first placement are listed below.
+(MY) and banks 6 and 7 at the east end (R0). Each bank's pins face the region
+that holds its queue, and a street of about 8 um between the age macros and
+the bank row joins all regions. Each macro has a halo of 1 um, and each origin
+lies on the site grid in x and on a 2.16 um grid in y, where the rows meet the
+M4 tracks of the macro pins. A bank whose pin column a vertical M3 or M5 track
+crosses is moved west one site at a time until none does, because vias on such
+a track break the end-of-line spacing to the bank's M4 supply stripes. Banks 2
+to 5 move by one to four sites. The regions and their density after the first
+placement are listed below.
 
 =============  ======================================  ==================
 Region         Contents                                Density placed
