@@ -70,6 +70,65 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_main_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "main reset pin, asserted asynchronously and released through its own two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through its own two-stage synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_full_age_crossing.send_toggle"]
+to     = ["u_full_age_crossing.u_toggle_sync.first_stage"]
+reason = "FULL_AGE toggle, changed once per ring cycle, whose edge loads the held configuration on clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_full_age_crossing.send_data"]
+to     = ["u_full_age_crossing.config_main"]
+reason = "FULL_AGE data, held for a whole ring cycle and loaded on clk only at an edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_snapshot.request", "u_snapshot.acknowledge"]
+reason = "counter snapshot request and acknowledge toggles, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot.snapshot"]
+to     = ["u_snapshot.value_ring"]
+reason = "counter snapshot, held on clk until the next request and copied on clk_ring only when the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_init.init_active"]
+to     = ["u_busy_sync.first_stage"]
+reason = "busy flag of the main domain, read by the ring node through a two-stage synchronizer on clk_ring"
+
+# ----------------------------------------------------------------------------
+# RTL comparison
+# ----------------------------------------------------------------------------
+
+# The RTL reader numbers the bits of these one-bit unpacked arrays from the
+# last element, and synthesis by element, so slot_refresh[0] of the netlist
+# is paired with element 3 of the RTL. The equivalence check proves the placed
+# netlist equal to the RTL.
+[[retimed]]
+registers = ["u_age_unit.slot_refresh", "u_age_unit.pre_refresh"]
+reason    = "the one-bit unpacked arrays are named in opposite element order by the RTL reader and by synthesis, so pairing by name crosses their elements; nothing is moved"
+
+# ----------------------------------------------------------------------------
 # Scan and unread inputs
 # ----------------------------------------------------------------------------
 
