@@ -9,15 +9,18 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells are drawn only above a few pixels, so the top needs a wide picture.
-# The display controls exist only in the viewer, which runs the view and closes.
+# Cells are drawn only above a few pixels, so the placement pictures are
+# wide. The display controls exist only in the viewer, which runs the view
+# and closes.
 set view {
     gui::set_display_controls "*"                    visible false
-    gui::set_display_controls "Layers/M7"            visible true
+    foreach layer $::env(PICTURE_LAYERS) {
+        gui::set_display_controls "Layers/$layer"    visible true
+    }
     gui::set_display_controls "Instances/*"          visible true
     gui::set_display_controls "Misc/Instances/*"     visible false
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Shape Types/Pins"     visible true
-    save_image -width 6000 $::env(PICTURE_PNG)
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $view false

@@ -7,12 +7,17 @@ TOP_DIR     = $(BUILD_DIR)/age_engine
 TOP_SCRIPTS = flow/top
 TOP_COMMON  = flow/common/stage.tcl
 
+# Settings reach every top file and every top-* target
+TOP_TARGETS = $(TOP_DIR)/% top-%
+
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
-TOP_PARTITION_LEF ?= $(BUILD_DIR)/age_partition/views/age_partition.lef
-TOP_PARTITION_LIB ?= $(BUILD_DIR)/age_partition/views/age_partition_slow.lib
+TOP_PARTITION_VIEWS ?= $(BUILD_DIR)/age_partition/views
+TOP_PARTITION_LEF    = $(TOP_PARTITION_VIEWS)/age_partition.lef
+TOP_PARTITION_LIB    = $(TOP_PARTITION_VIEWS)/age_partition_slow.lib
+TOP_PARTITION_GDS   ?= $(BUILD_DIR)/age_partition/10_final.gds
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -21,56 +26,117 @@ TOP_PARTITION_LIB ?= $(BUILD_DIR)/age_partition/views/age_partition_slow.lib
 TOP_ASAP7     = $(FLOW_HOME)/platforms/asap7
 TOP_ASAP7_LIB = $(TOP_ASAP7)/lib/NLDM
 
-$(TOP_DIR)/%: export PLATFORM_DIR    = $(TOP_ASAP7)
-$(TOP_DIR)/%: export TECH_LEF        = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef
-$(TOP_DIR)/%: export SC_LEF          = $(TOP_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-$(TOP_DIR)/%: export ADDITIONAL_LEFS = $(TOP_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+$(TOP_TARGETS): export PLATFORM_DIR    = $(TOP_ASAP7)
+$(TOP_TARGETS): export TECH_LEF        = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef
+$(TOP_TARGETS): export SC_LEF          = $(TOP_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+$(TOP_TARGETS): export ADDITIONAL_LEFS = $(TOP_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                                        $(TOP_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                                        $(TOP_PARTITION_LEF)
-$(TOP_DIR)/%: export LIB_FILES       = $(foreach vt,LVT SLVT RVT,$(wildcard \
+$(TOP_TARGETS): export LIB_FILES       = $(foreach vt,LVT SLVT RVT,$(wildcard \
                                          $(TOP_ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                                        $(TOP_PARTITION_LIB)
-$(TOP_DIR)/%: export PLACE_SITE      = asap7sc7p5t
-$(TOP_DIR)/%: export MAKE_TRACKS     = $(TOP_ASAP7)/openRoad/make_tracks.tcl
-$(TOP_DIR)/%: export DESIGN_NAME     = age_engine
-$(TOP_DIR)/%: export SDC_FILE        = constraints/age_engine/func.sdc
-$(TOP_DIR)/%: export RESULTS_DIR     = $(TOP_DIR)
-$(TOP_DIR)/%: export REPORTS_DIR     = $(TOP_DIR)/reports
-$(TOP_DIR)/%: export THREADS         = 4
+$(TOP_TARGETS): export PLACE_SITE      = asap7sc7p5t
+$(TOP_TARGETS): export PARTITION_SLOW_LIB = $(TOP_PARTITION_LIB)
+$(TOP_TARGETS): export MAKE_TRACKS     = $(TOP_ASAP7)/openRoad/make_tracks.tcl
+$(TOP_TARGETS): export DESIGN_NAME     = age_engine
+$(TOP_TARGETS): export SDC_FILE        = constraints/age_engine/func.sdc
+$(TOP_TARGETS): export RESULTS_DIR     = $(TOP_DIR)
+$(TOP_TARGETS): export REPORTS_DIR     = $(TOP_DIR)/reports
+$(TOP_TARGETS): export THREADS         = 4
+
+# Slow and fast corners side by side, for the repair stages from the tree on
+top_corner = $(foreach vt,LVT SLVT RVT,$(foreach lib,AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
+                 OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz, \
+                 $(TOP_ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(lib)))) \
+             $(TOP_PARTITION_VIEWS)/age_partition_$(2).lib
+
+$(TOP_TARGETS): export SLOW_LIB_FILES  = $(call top_corner,SS,slow)
+$(TOP_TARGETS): export FAST_LIB_FILES  = $(call top_corner,FF,fast)
 
 # ----------------------------------------------------------------------------
 # Floorplan (um)
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/%: export SPINE_HEIGHT    = 30
-$(TOP_DIR)/%: export CHANNEL_WIDTH   = 6
-$(TOP_DIR)/%: export WEST_MARGIN     = 4
-$(TOP_DIR)/%: export EDGE_MARGIN     = 4
-$(TOP_DIR)/%: export ROW_HALO        = 1.08
-$(TOP_DIR)/%: export IO_PLACER_H     = M4
-$(TOP_DIR)/%: export IO_PLACER_V     = M5
-$(TOP_DIR)/%: export MIN_ROUTING_LAYER = M2
-$(TOP_DIR)/%: export MAX_ROUTING_LAYER = M7
+$(TOP_TARGETS): export SPINE_HEIGHT    = 31.32
+$(TOP_TARGETS): export CHANNEL_WIDTH   = 6
+$(TOP_TARGETS): export WEST_MARGIN     = 4
+$(TOP_TARGETS): export EDGE_MARGIN     = 4
+$(TOP_TARGETS): export SOUTH_MARGIN    = 2.97
+$(TOP_TARGETS): export ROW_HALO        = 1.08
+$(TOP_TARGETS): export IO_PLACER_H     = M4
+$(TOP_TARGETS): export IO_PLACER_V     = M5
+$(TOP_TARGETS): export MIN_ROUTING_LAYER = M2
+$(TOP_TARGETS): export MAX_ROUTING_LAYER = M7
 
 # ----------------------------------------------------------------------------
 # Taps and power grid
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/%: export TAP_CELL_NAME   = TAPCELL_ASAP7_75t_L
-$(TOP_DIR)/%: export TAP_DISTANCE    = 25
-$(TOP_DIR)/%: export M7_STRAP_PITCH  = 10.8
+$(TOP_TARGETS): export TAP_CELL_NAME   = TAPCELL_ASAP7_75t_L
+$(TOP_TARGETS): export TAP_DISTANCE    = 25
+$(TOP_TARGETS): export M7_STRAP_PITCH  = 10.8
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/%: export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DFFASRHQN* DHL* DLL*
-$(TOP_DIR)/%: export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_R
-$(TOP_DIR)/%: export PLACE_DENSITY         = 0.55
-$(TOP_DIR)/%: export SPINE_MIDDLE_WIDTH    = 100
-$(TOP_DIR)/%: export COLUMN_NODE_WIDTH     = 30
-$(TOP_DIR)/%: export COLUMN_NODE_PATTERN   = g_column*%d*.u_column.*
-$(TOP_DIR)/%: export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.*
+$(TOP_TARGETS): export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DFFASRHQN* DHL* DLL*
+$(TOP_TARGETS): export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_R
+$(TOP_TARGETS): export PLACE_DENSITY         = 0.55
+$(TOP_TARGETS): export SPINE_MIDDLE_WIDTH    = 100
+$(TOP_TARGETS): export COLUMN_NODE_WIDTH     = 30
+$(TOP_TARGETS): export COLUMN_NODE_PATTERN   = g_column*%d*.u_column.*
+$(TOP_TARGETS): export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.*
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+TOP_REPAIR_STAGES = $(addprefix $(TOP_DIR)/,5_cts.odb 6_groute.odb 8_final.odb 8_final.def 8_final.v 8_final.spef)
+$(TOP_REPAIR_STAGES): export CORNERS = slow fast
+
+# Trunk buffers every 80 um along the spine keep the slew at the partition
+# pins near 50 ps at SS. Each register tap drives a tree of the tree
+# builder, and delay buffers balance taps and partitions.
+$(TOP_TARGETS): export CTS_WIRE_LAYER    = M7
+$(TOP_TARGETS): export CTS_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+$(TOP_TARGETS): export CTS_TRUNK_STEP    = 80
+$(TOP_TARGETS): export CTS_TAP_BUFFER    = BUFx12f_ASAP7_75t_L
+$(TOP_TARGETS): export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+$(TOP_TARGETS): export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
+$(TOP_TARGETS): export CTS_MAX_SKEW      = 20
+$(TOP_TARGETS): export CTS_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
+$(TOP_TARGETS): export CTS_GATE_CELL     = ICGx4_ASAP7_75t_L
+$(TOP_TARGETS): export CTS_BALANCE_STEP  = 15
+$(TOP_TARGETS): export CTS_BALANCE_LIMIT = 16
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+$(TOP_TARGETS): export SETUP_SLACK_MARGIN       = 10
+$(TOP_TARGETS): export HOLD_SLACK_MARGIN        = 10
+$(TOP_TARGETS): export HOLD_DELAY_CELLS         = HB*
+$(TOP_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 0
+# Paths through the crowded middle of the spine lost up to 60 ps from
+# global routes to extraction, so repair on global routes aims higher.
+$(TOP_TARGETS): export GROUTE_SETUP_SLACK_MARGIN = 50
+$(TOP_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(TOP_TARGETS): export GROUTE_ADJUSTMENT            = 0.25
+$(TOP_TARGETS): export DETAILED_ROUTE_END_ITERATION = 64
+$(TOP_TARGETS): export DETAILED_ROUTE_SEED          = 0
+# Rows take the implant of their neighbours, so every flavour's fill is given
+$(TOP_TARGETS): export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# The partitions' GDS goes in whole. Its SRAMs have no layout and stay empty.
+# The reader finds files from the DEF's folder, so they are given whole.
+TOP_GDS_CELLS = $(foreach vt,L SL R,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PARTITION_GDS)
+TOP_GDS_EMPTY = fakeregfile_.*|fakeram7_.*
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -110,13 +176,91 @@ $(TOP_DIR)/4_2_stitch.odb: $(TOP_DIR)/4_1_place.odb $(TOP_SCRIPTS)/scan_stitch.t
 $(TOP_DIR)/4_3_place.odb: $(TOP_DIR)/4_2_stitch.odb $(TOP_SCRIPTS)/place.tcl constraints/age_engine/func.sdc
 	$(call top_stage,$(TOP_SCRIPTS)/place.tcl)
 
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_PARTITION_LIB) tools/layout_settings.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/cts.tcl)
+
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/5_cts.odb $(TOP_SCRIPTS)/global_route.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/global_route.tcl)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_groute.odb $(TOP_SCRIPTS)/route.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/route.tcl)
+
+# The final stage writes the database, DEF, netlist and parasitics together
+$(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef &: \
+        $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/final.tcl
+	$(call top_stage,$(TOP_SCRIPTS)/final.tcl)
+
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def flow/common/stream_gds.py $(TOP_PARTITION_GDS)
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TOP_DIR)/8_final.def -rd gds_file=$@ \
+	    -rd tech_file=$(TOP_ASAP7)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
+	    -rd cell_gds="$(abspath $(TOP_GDS_CELLS))" -rd empty_cells="$(TOP_GDS_EMPTY)" \
+	    > $(TOP_DIR)/logs/gds.log 2>&1
+
+$(TOP_DIR)/route.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Flat timing reads the partitions' own netlist and parasitics, so their
+# SRAMs take the kit's views in place of the partitions' timing models.
+top_flat_libs = $(filter-out %/age_partition_$(2).lib,$(call top_corner,$(1),$(2))) \
+                $(TOP_ASAP7_LIB)/fakeregfile_128x64.lib $(TOP_ASAP7_LIB)/fakeram7_64x256.lib
+
+define top_flat_timing
+	LIB_FILES="$(call top_flat_libs,$(1),$(2))" FLAT_CORNER=$(2) FLAT_MODES=$(3) \
+	    TOP_NETLIST=$(TOP_DIR)/8_final.v TOP_SPEF=$(TOP_DIR)/8_final.spef \
+	    PARTITION_NETLIST=$(TOP_PARTITION_VIEWS)/age_partition.v PARTITION_SPEF=$(TOP_PARTITION_VIEWS)/age_partition.spef \
+	    FLAT_REPORT=$(TOP_DIR)/reports/flat_$(2)_$(3).txt \
+	    $(PNR_RUN) -log $(TOP_DIR)/logs/flat_$(2)_$(3).log scripts/flat_timing.tcl
+endef
+
+# Every mode at SS for setup and FF for hold; the reports stand even where
+# one misses, and the target fails after all four have run.
+top-flat-timing: $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef scripts/flat_timing.tcl
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	status=0; \
+	$(call top_flat_timing,SS,slow,func) || status=1; \
+	$(call top_flat_timing,SS,slow,shift) || status=1; \
+	$(call top_flat_timing,FF,fast,func) || status=1; \
+	$(call top_flat_timing,FF,fast,shift) || status=1; \
+	cat $(TOP_DIR)/reports/flat_*.txt; exit $$status
+
+# Insertion delay and the port registers' offset from their clock's mean on
+# the routed layout, one corner a session, against sign-off's 30 ps
+TOP_PORT_SPREAD_LIMIT_PS ?= 30
+
+define top_clock_check
+	LIB_FILES="$(call top_corner,$(1),$(2))" CHECK_CORNER=$(2) CHECK_DEF=$(TOP_DIR)/8_final.def \
+	    CHECK_SPEF=$(TOP_DIR)/8_final.spef SDC_FILE=constraints/age_engine/func.sdc \
+	    PORT_SPREAD_LIMIT_PS=$(TOP_PORT_SPREAD_LIMIT_PS) CHECK_REPORT=$(TOP_DIR)/reports/clock_ports_$(2).txt \
+	    $(CHECK_RUN) scripts/clock_ports.tcl > $(TOP_DIR)/logs/clock_ports_$(2).log 2>&1
+endef
+
+top-clock-check: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef scripts/clock_ports.tcl
+	status=0; \
+	$(call top_clock_check,SS,slow) || status=1; \
+	$(call top_clock_check,FF,fast) || status=1; \
+	cat $(TOP_DIR)/reports/clock_ports_slow.txt $(TOP_DIR)/reports/clock_ports_fast.txt; exit $$status
+
+# The chip's M8 straps set the feed points of the IR analysis. The pitch is
+# the one that the integration notes promise.
+TOP_FEED_PITCH ?= 21.6
+
+$(TOP_DIR)/feed_points.toml: $(TOP_DIR)/3_grid.odb scripts/feed_points.tcl
+	FEED_DEF=$(TOP_DIR)/3_grid.def FEED_PITCH=$(TOP_FEED_PITCH) FEED_OUT=$@ \
+	    $(CHECK_RUN) scripts/feed_points.tcl > $(TOP_DIR)/logs/feed_points.log 2>&1
+
 $(TOP_DIR)/floorplan.png: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/3_grid.def PICTURE_PNG=$@ PICTURE_WIDTH=6000 PICTURE_LAYERS=M7 $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/4_3_place.def PICTURE_PNG=$@ $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/4_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=6000 PICTURE_LAYERS=M7 $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
-.PHONY: top-synth top-floorplan top-taps top-grid top-scan top-place top-pictures
+.PHONY: top-synth top-floorplan top-taps top-grid top-scan top-place top-cts top-groute top-route \
+        top-final top-gds top-pictures top-route-picture top-flat-timing top-clock-check \
+        top-feed-points
 
 top-synth:     $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -124,4 +268,11 @@ top-taps:      $(TOP_DIR)/2_taps.odb
 top-grid:      $(TOP_DIR)/3_grid.odb
 top-scan:      $(TOP_DIR)/3_scan.odb
 top-place:     $(TOP_DIR)/4_3_place.odb
+top-cts:       $(TOP_DIR)/5_cts.odb
+top-groute:    $(TOP_DIR)/6_groute.odb
+top-route:     $(TOP_DIR)/7_route.odb
+top-final:     $(TOP_DIR)/8_final.odb
+top-gds:       $(TOP_DIR)/8_final.gds
+top-route-picture: $(TOP_DIR)/route.png
+top-feed-points: $(TOP_DIR)/feed_points.toml
 top-pictures:  $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
