@@ -233,7 +233,7 @@ TOP_PORT_SPREAD_LIMIT_PS ?= 30
 
 define top_clock_check
 	LIB_FILES="$(call top_corner,$(1),$(2))" CHECK_CORNER=$(2) CHECK_DEF=$(TOP_DIR)/8_final.def \
-	    CHECK_SPEF=$(TOP_DIR)/8_final.spef SDC_FILE=constraints/age_engine/func.sdc \
+	    CHECK_SPEF=$(TOP_DIR)/8_final.spef SDC_FILE=constraints/age_engine/func.sdc CHECK_STATIC_PORTS="scan_en test_mode" \
 	    PORT_SPREAD_LIMIT_PS=$(TOP_PORT_SPREAD_LIMIT_PS) CHECK_REPORT=$(TOP_DIR)/reports/clock_ports_$(2).txt \
 	    $(CHECK_RUN) scripts/clock_ports.tcl > $(TOP_DIR)/logs/clock_ports_$(2).log 2>&1
 endef
