@@ -22,6 +22,10 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 export CTS_TOOL_ARGS  = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 export HOLD_TOOL_ARGS = -hold_missed_only
 
+# Design repair leaves the nets of ports under case analysis with all their
+# loads unless -case_ports is given; scan_en is one of them.
+export REPAIR_TOOL_ARGS = -case_ports
+
 # Settings that only laypnr takes, sourced by the top's stages from the
 # clock tree on
 export LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
