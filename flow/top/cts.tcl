@@ -477,7 +477,7 @@ estimate_parasitics -placement
 
 # Setup is repaired at the slow corner and hold at the fast one, both loaded.
 # The kit's delay cells (HB*) serve hold alone.
-repair_design
+repair_design {*}$::env(REPAIR_TOOL_ARGS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

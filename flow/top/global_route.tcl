@@ -31,7 +31,7 @@ global_route -verbose -congestion_report_file $reports/groute_congestion.rpt
 # stage left its margin everywhere else.
 proc repair_on_routes {round} {
     estimate_parasitics -global_routing
-    repair_design
+    repair_design {*}$::env(REPAIR_TOOL_ARGS)
     repair_timing -setup -setup_margin $::env(GROUTE_SETUP_SLACK_MARGIN)
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(GROUTE_HOLD_SLACK_MARGIN) {*}$::env(HOLD_TOOL_ARGS)

@@ -17,10 +17,11 @@ set view {
     foreach layer $::env(PICTURE_LAYERS) {
         gui::set_display_controls "Layers/$layer"    visible true
     }
+    gui::set_display_controls "Nets/*"               visible true
+    gui::set_display_controls "Shape Types/*"        visible true
     gui::set_display_controls "Instances/*"          visible true
     gui::set_display_controls "Misc/Instances/*"     visible false
     gui::set_display_controls "Misc/Instances/Names" visible true
-    gui::set_display_controls "Shape Types/Pins"     visible true
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $view false

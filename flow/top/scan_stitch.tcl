@@ -159,6 +159,10 @@ foreach chain {8 9} {
     set previous [$port getNet]
     $port disconnect
 
+    # The net keeps the port's name otherwise, and the netlist would then
+    # show two drivers on scan_out.
+    $previous rename scan_chain_${chain}_head
+
     set link 0
     foreach inst $order($chain) {
         [$inst findITerm SI] connect $previous

@@ -117,7 +117,7 @@ $(TOP_TARGETS): export CTS_BALANCE_LIMIT = 16
 $(TOP_TARGETS): export SETUP_SLACK_MARGIN       = 10
 $(TOP_TARGETS): export HOLD_SLACK_MARGIN        = 10
 $(TOP_TARGETS): export HOLD_DELAY_CELLS         = HB*
-$(TOP_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 0
+$(TOP_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 5
 # Paths through the crowded middle of the spine lost up to 60 ps from
 # global routes to extraction, so repair on global routes aims higher.
 $(TOP_TARGETS): export GROUTE_SETUP_SLACK_MARGIN = 50
