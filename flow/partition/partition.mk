@@ -5,7 +5,8 @@
 
 PARTITION_DIR     = $(BUILD_DIR)/age_partition
 PARTITION_SCRIPTS = flow/partition
-PARTITION_COMMON  = flow/common/stage.tcl flow/partition/geometry.tcl
+PARTITION_COMMON  = flow/common/stage.tcl flow/partition/geometry.tcl \
+                    constraints/age_partition/flow.sdc constraints/age_partition/func.sdc
 
 # Settings reach every partition file and every partition-* target
 PARTITION_TARGETS = $(PARTITION_DIR)/% partition-%
@@ -38,7 +39,7 @@ $(PARTITION_TARGETS): export FAST_LIB_FILES  = $(call asap7_corner,FF)
 $(PARTITION_TARGETS): export TYPICAL_LIB_FILES = $(call asap7_corner,TT)
 $(PARTITION_TARGETS): export PLACE_SITE      = asap7sc7p5t
 $(PARTITION_TARGETS): export MAKE_TRACKS     = $(ASAP7)/openRoad/make_tracks.tcl
-$(PARTITION_TARGETS): export SDC_FILE        = constraints/age_partition/func.sdc
+$(PARTITION_TARGETS): export SDC_FILE        = constraints/age_partition/flow.sdc
 $(PARTITION_TARGETS): export RESULTS_DIR     = $(PARTITION_DIR)
 $(PARTITION_TARGETS): export REPORTS_DIR     = $(PARTITION_DIR)/reports
 
@@ -85,6 +86,13 @@ $(PARTITION_TARGETS): export SCAN_CHAINS_MAIN = 8
 
 $(PARTITION_TARGETS): export PLACE_DENSITY   = 0.62
 
+# Port buffers are named rather than left to the step. Every input needs
+# hold padding against the clock tree's latency, so inputs take a delay
+# cell and outputs a plain buffer. A plain buffer at the inputs too took 720
+# more hold buffers, and the router could not close bank 4's pin column.
+$(PARTITION_TARGETS): export INPUT_BUFFER_CELL  = HB1xp67_ASAP7_75t_R
+$(PARTITION_TARGETS): export OUTPUT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -124,7 +132,9 @@ $(PARTITION_TARGETS): export HOLD_DELAY_CELLS   = HB*
 # Global route
 # ----------------------------------------------------------------------------
 
-$(PARTITION_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 0
+# Extraction reads hold up to 2 ps worse than the global-route estimate, so
+# ends that miss 5 ps there are padded.
+$(PARTITION_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 5
 $(PARTITION_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 
 # ----------------------------------------------------------------------------
@@ -133,6 +143,7 @@ $(PARTITION_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 
 $(PARTITION_TARGETS): export DETAILED_ROUTE_END_ITERATION = 64
 $(PARTITION_TARGETS): export DETAILED_ROUTE_SEED          = 0
+$(PARTITION_TARGETS): export DETAILED_ROUTE_CALLS         = 3
 # Rows take the implant of their neighbours, so every flavour's fill is given
 $(PARTITION_TARGETS): export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
@@ -216,7 +227,7 @@ $(PARTITION_DIR)/6_2_stitch.odb: $(PARTITION_STAMPS)/scan_stitch.sha256
 	$(call partition_stage,scan_stitch)
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/place.sha256, \
-    $(PARTITION_DIR)/6_2_stitch.odb $(PARTITION_SCRIPTS)/place.tcl $(PARTITION_COMMON),PLACE_DENSITY))
+    $(PARTITION_DIR)/6_2_stitch.odb $(PARTITION_SCRIPTS)/place.tcl $(PARTITION_COMMON),PLACE_DENSITY INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL))
 $(PARTITION_DIR)/6_3_place.odb: $(PARTITION_STAMPS)/place.sha256
 	$(call partition_stage,place)
 
@@ -240,7 +251,7 @@ $(PARTITION_DIR)/8_groute.odb: $(PARTITION_STAMPS)/global_route.sha256
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha256, \
     $(PARTITION_DIR)/8_groute.odb $(PARTITION_SCRIPTS)/route.tcl $(PARTITION_COMMON), \
-    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED FILL_CELLS))
+    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
 $(PARTITION_DIR)/9_route.odb: $(PARTITION_STAMPS)/route.sha256
 	$(call partition_stage,route)
 

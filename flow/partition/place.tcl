@@ -16,14 +16,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # Every switching port gets a buffer of its own, so that no port meets logic
-# directly. The clocks get their trees and scan_en its own below.
-buffer_ports -inputs -outputs
+# directly. The clocks get their trees later, and scan_en a buffer tree from
+# repair behind its port buffer.
+buffer_ports -inputs  -buffer_cell $::env(INPUT_BUFFER_CELL)
+buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER_CELL)
 
 estimate_parasitics -placement
-
-# scan_en is held by case analysis in both modes, so its tree is built on
-# request rather than left to a single driver.
-repair_design -case_ports
+repair_design
 
 detailed_placement
 check_placement -verbose
