@@ -1022,10 +1022,11 @@ module age_engine_tb;
       p = node_partition(hop);
       case (address)
         2: begin
-          if (!model.drops_possible[p] && value != 0) begin
-            fail($sformatf("HIT_DROPS of partition %0d is %0d without overload", p, value));
+          if (model.drops_possible[p]) begin
+            return;
           end
-          return;
+          lowest  = planned_drops(p, window_lo - 4);
+          highest = planned_drops(p, window_hi);
         end
         3: begin
           if (model.slip > 0) begin
@@ -1052,6 +1053,21 @@ module age_engine_tb;
   endfunction
 
   bit counter_quiet;
+
+  // Bursts that drop one hit in every lane, by their drop sampling edge
+  int drop_burst_edge [$];
+  int drop_burst_pipe [$];
+
+  function automatic int planned_drops(int p, int edge_number);
+    int count;
+    count = 0;
+    foreach (drop_burst_edge[i]) begin
+      if (drop_burst_pipe[i] == p && drop_burst_edge[i] <= edge_number) begin
+        count += 4;
+      end
+    end
+    return count;
+  endfunction
 
   function automatic void history_range(bit learns, int window_lo, int window_hi,
                                         inout int lowest, inout int highest);

@@ -202,6 +202,12 @@
       scenario++;
     end
 
+    // Learn of a delete whose word waits in the delete queue behind another
+    notify_scenario(scenario, 5, 3);
+    scenario++;
+    notify_scenario(scenario, 5, 5);
+    scenario++;
+
     // Learn held in the FIFO behind a partition without credits
     notify_scenario(scenario, 4, 0);
     scenario++;
@@ -254,6 +260,17 @@
       end
       3: begin
         plan_learn(issue + offset, first, 0);
+      end
+      5: begin
+        bit [15:0] behind;
+        behind = entry_of((word + 1) % WORDS, 44);
+        for (int i = 1; i < 4; i++) begin
+          plan_learn(issue - 28 + i, entry_of(word, 40 + i), 0);
+        end
+        plan_learn(issue - 24, behind, 0);
+        ready_low_from.push_back(load - 6);
+        ready_low_to.push_back(load + 19);
+        plan_learn(load + offset, behind, 0);
       end
       default: begin
         int other;
@@ -448,6 +465,13 @@
       #((2 * hop) * ring_period_ns);
       main_reset(4, i * period_ns + 0.1 * i);
 
+      // Hits sampled up to R+128 are ignored, so these entries still expire
+      for (int k = 0; k < PIPES; k++) begin
+        for (int edge_number = release_edge + 121; edge_number <= release_edge + 128; edge_number++) begin
+          hit_at(edge_number, k, entry_of(96 + 9 * k, 17 + i));
+        end
+      end
+
       // Accesses during initialization are refused, STATUS shows busy
       ring_post(hop, 0, 8'h03, 0, id);
       first = id;
@@ -464,6 +488,9 @@
       // Learn and hit in the first cycle after initialization
       first = start_edge;
       learn_at(first, entry_of(40, 9), 0);
+      for (int k = 0; k < PIPES; k++) begin
+        learn_at(first + 1 + k, entry_of(96 + 9 * k, 17 + i), 0);
+      end
       hit_at(first, i % PIPES, entry_of(5, 1));
       wait_edge(first - 6);
       ring_post(0, 0, 8'h01, 0, id);
@@ -732,9 +759,36 @@
         end
       end
     end
+
+    // Every pipe and bank, a pass later: four new rows fill the queue, four
+    // hits merge into those entries, and four more new rows are dropped.
+    // Only the merged hits are live, and each dropped row is flagged. The
+    // dropped rows hold no live entry, since a flag counts as a hit on all.
+    for (int j = 0; j < 4; j++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          int bank;
+          int burst;
+          int merge_word;
+          int drop_word;
+          bank       = (p + slot) % 8;
+          burst      = issue_edge(4, 0) + 16 * slot;
+          merge_word = 8 * (24 + 4 * slot + j) + bank;
+          drop_word  = 8 * (64 + 4 * ((4 * slot + j) / 2) + 3 * ((4 * slot + j) % 2)) + bank;
+          plan_learn(issue_edge(3, 700) + 64 * j + 8 * slot + p, entry_of(merge_word, (5 + 3 * slot + j) % 60), 0);
+          plan_hit(burst, p, entry_of(merge_word, 62), j);
+          plan_hit(burst + 1, p, entry_of(merge_word, (5 + 3 * slot + j) % 60), j);
+          plan_hit(burst + 2, p, entry_of(drop_word, 63), j);
+          if (j == 0) begin
+            drop_burst_edge.push_back(burst + 2);
+            drop_burst_pipe.push_back(p);
+          end
+        end
+      end
+    end
     plan_commit();
 
-    wait_edge(issue_edge(4, 0));
+    wait_edge(issue_edge(5, 0) + 20);
     drain();
     final_registers();
   endtask
