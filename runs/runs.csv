@@ -17,3 +17,15 @@ partition_route_2,age_partition,detailed route,,,,0,1153,,partition_route_1.rst
 partition_route_3,age_partition,detailed route,,,,0,35,,partition_route_1.rst
 partition_route_4,age_partition,sign-off,-8.1,-8.1,5.0,0,0,4549,partition_route_1.rst
 partition_route_5,age_partition,sign-off,29.7,0.0,-1.6,0,0,4576,partition_route_1.rst
+partition_close_1,age_partition,detailed route,,,,0,23,,partition_close_1.rst
+partition_close_2,age_partition,sign-off,59.8,0.0,4.4,0,0,4644,partition_close_1.rst
+top_place_8,age_engine,global placement,36.1,0.0,35.0,,,,top_route_1.rst
+top_route_1,age_engine,global route,-825.0,,-389.9,0,,,top_route_1.rst
+top_route_2,age_engine,detailed route,10.2,0.0,0.8,0,37,,top_route_1.rst
+top_route_3,age_engine,final,-12.8,-72.5,-9.4,0,0,,top_route_1.rst
+top_route_4,age_engine,final,-16.9,-93.5,0.5,0,0,,top_route_1.rst
+top_route_5,age_engine,final,-14.7,-53.7,0.8,0,0,,top_route_1.rst
+top_route_6,age_engine,final,-48.6,-536.3,-1.3,0,0,,top_route_1.rst
+top_route_7,age_engine,final,-869.2,-757728.3,-21.7,0,0,,top_route_1.rst
+top_route_8,age_engine,sign-off,-61.0,-80.4,-2.1,0,0,2308,top_route_1.rst
+top_route_9,age_engine,final,-85.1,-393.1,1.1,0,0,,top_route_1.rst
