@@ -71,9 +71,25 @@ module ring_node (
 
   assign response_data = access_error ? 16'h0000 : access_read_data;
 
+  // A request here whose data word is late has already been answered with
+  // an error, so that data word leaves as 0 when it comes
+  logic late_data;
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      late_data <= 1'b0;
+    end else if (request_here && !ring_in_valid) begin
+      late_data <= 1'b1;
+    end else if (ring_in_valid) begin
+      late_data <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (access_valid) begin
       word_data <= response_data;
+    end else if (late_data) begin
+      word_data <= 16'h0000;
     end else begin
       word_data <= ring_in_data;
     end
