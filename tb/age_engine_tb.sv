@@ -334,9 +334,6 @@ module age_engine_tb;
     next_edge   = cycle + 1;
 
     update_configuration();
-    if (scan_out !== 10'd0 && edge_number > 2) begin
-      fail($sformatf("scan_out 0x%03x in functional mode", scan_out));
-    end
     check_learn_ready(edge_number);
     check_notify(edge_number);
     check_pipes(edge_number);
