@@ -26,26 +26,32 @@ set first(VSS) [expr {$pitch * 3 / 4}]
 set out [open $::env(FEED_OUT) w]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
-    set columns {}
+    set straps {}
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
             if {[$wire getDY] < [$wire getDX]} continue
-            lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
         }
     }
-    set columns [lsort -integer -unique $columns]
-    if {![llength $columns]} {
+    if {![llength $straps]} {
         error "$name has no M7 strap"
     }
 
+    # A point stands only where a strap of the net runs under the M8 strap
     set points {}
+    set columns {}
     for {set y $first($name)} {$y < [$die yMax]} {incr y $pitch} {
-        foreach x $columns {
+        set seen {}
+        foreach strap [lsort -integer -index 0 $straps] {
+            lassign $strap x low high
+            if {$y < $low || $y > $high || [dict exists $seen $x]} continue
+            dict set seen $x 1
+            dict set columns $x 1
             lappend points [format {["M7", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
     }
-    puts "$name: [llength $columns] M7 straps, [llength $points] feed points"
+    puts "$name: [dict size $columns] M7 straps, [llength $points] feed points"
     puts $out "sources.$name = \["
     for {set index 0} {$index < [llength $points]} {incr index 4} {
         puts $out "    [join [lrange $points $index [expr {$index + 3}]] {, }],"
