@@ -182,89 +182,88 @@ sources.VDD = [
     ["M7", 326.056, 113.400], ["M7", 336.856, 113.400], ["M7", 347.656, 113.400], ["M7", 358.456, 113.400],
     ["M7", 369.256, 113.400], ["M7", 380.056, 113.400], ["M7", 390.856, 113.400], ["M7", 401.656, 113.400],
     ["M7", 412.456, 113.400], ["M7", 423.256, 113.400], ["M7", 434.056, 113.400], ["M7", 444.856, 113.400],
-    ["M7", 455.656, 113.400], ["M7", 466.456, 113.400], ["M7", 477.256, 113.400], ["M7", 483.600, 113.400],
-    ["M7", 488.056, 113.400], ["M7", 498.856, 113.400], ["M7", 509.656, 113.400], ["M7", 520.456, 113.400],
-    ["M7", 531.256, 113.400], ["M7", 542.056, 113.400], ["M7", 552.856, 113.400], ["M7", 563.656, 113.400],
-    ["M7", 574.456, 113.400], ["M7", 585.256, 113.400], ["M7", 596.056, 113.400], ["M7", 606.856, 113.400],
-    ["M7", 617.656, 113.400], ["M7", 628.456, 113.400], ["M7", 639.256, 113.400], ["M7", 643.216, 113.400],
-    ["M7", 2.056, 135.000], ["M7", 12.856, 135.000], ["M7", 23.656, 135.000], ["M7", 34.456, 135.000],
-    ["M7", 45.256, 135.000], ["M7", 56.056, 135.000], ["M7", 66.856, 135.000], ["M7", 77.656, 135.000],
-    ["M7", 88.456, 135.000], ["M7", 99.256, 135.000], ["M7", 110.056, 135.000], ["M7", 120.856, 135.000],
-    ["M7", 131.656, 135.000], ["M7", 142.456, 135.000], ["M7", 153.256, 135.000], ["M7", 164.056, 135.000],
-    ["M7", 174.856, 135.000], ["M7", 185.656, 135.000], ["M7", 196.456, 135.000], ["M7", 207.256, 135.000],
-    ["M7", 218.056, 135.000], ["M7", 228.856, 135.000], ["M7", 239.656, 135.000], ["M7", 250.456, 135.000],
-    ["M7", 261.256, 135.000], ["M7", 272.056, 135.000], ["M7", 282.856, 135.000], ["M7", 293.656, 135.000],
-    ["M7", 304.456, 135.000], ["M7", 315.256, 135.000], ["M7", 326.056, 135.000], ["M7", 336.856, 135.000],
-    ["M7", 347.656, 135.000], ["M7", 358.456, 135.000], ["M7", 369.256, 135.000], ["M7", 380.056, 135.000],
-    ["M7", 390.856, 135.000], ["M7", 401.656, 135.000], ["M7", 412.456, 135.000], ["M7", 423.256, 135.000],
-    ["M7", 434.056, 135.000], ["M7", 444.856, 135.000], ["M7", 455.656, 135.000], ["M7", 466.456, 135.000],
-    ["M7", 477.256, 135.000], ["M7", 483.600, 135.000], ["M7", 488.056, 135.000], ["M7", 498.856, 135.000],
-    ["M7", 509.656, 135.000], ["M7", 520.456, 135.000], ["M7", 531.256, 135.000], ["M7", 542.056, 135.000],
-    ["M7", 552.856, 135.000], ["M7", 563.656, 135.000], ["M7", 574.456, 135.000], ["M7", 585.256, 135.000],
-    ["M7", 596.056, 135.000], ["M7", 606.856, 135.000], ["M7", 617.656, 135.000], ["M7", 628.456, 135.000],
-    ["M7", 639.256, 135.000], ["M7", 643.216, 135.000], ["M7", 2.056, 156.600], ["M7", 12.856, 156.600],
-    ["M7", 23.656, 156.600], ["M7", 34.456, 156.600], ["M7", 45.256, 156.600], ["M7", 56.056, 156.600],
-    ["M7", 66.856, 156.600], ["M7", 77.656, 156.600], ["M7", 88.456, 156.600], ["M7", 99.256, 156.600],
-    ["M7", 110.056, 156.600], ["M7", 120.856, 156.600], ["M7", 131.656, 156.600], ["M7", 142.456, 156.600],
-    ["M7", 153.256, 156.600], ["M7", 164.056, 156.600], ["M7", 174.856, 156.600], ["M7", 185.656, 156.600],
-    ["M7", 196.456, 156.600], ["M7", 207.256, 156.600], ["M7", 218.056, 156.600], ["M7", 228.856, 156.600],
-    ["M7", 239.656, 156.600], ["M7", 250.456, 156.600], ["M7", 261.256, 156.600], ["M7", 272.056, 156.600],
-    ["M7", 282.856, 156.600], ["M7", 293.656, 156.600], ["M7", 304.456, 156.600], ["M7", 315.256, 156.600],
-    ["M7", 326.056, 156.600], ["M7", 336.856, 156.600], ["M7", 347.656, 156.600], ["M7", 358.456, 156.600],
-    ["M7", 369.256, 156.600], ["M7", 380.056, 156.600], ["M7", 390.856, 156.600], ["M7", 401.656, 156.600],
-    ["M7", 412.456, 156.600], ["M7", 423.256, 156.600], ["M7", 434.056, 156.600], ["M7", 444.856, 156.600],
-    ["M7", 455.656, 156.600], ["M7", 466.456, 156.600], ["M7", 477.256, 156.600], ["M7", 483.600, 156.600],
-    ["M7", 488.056, 156.600], ["M7", 498.856, 156.600], ["M7", 509.656, 156.600], ["M7", 520.456, 156.600],
-    ["M7", 531.256, 156.600], ["M7", 542.056, 156.600], ["M7", 552.856, 156.600], ["M7", 563.656, 156.600],
-    ["M7", 574.456, 156.600], ["M7", 585.256, 156.600], ["M7", 596.056, 156.600], ["M7", 606.856, 156.600],
-    ["M7", 617.656, 156.600], ["M7", 628.456, 156.600], ["M7", 639.256, 156.600], ["M7", 643.216, 156.600],
-    ["M7", 2.056, 178.200], ["M7", 12.856, 178.200], ["M7", 23.656, 178.200], ["M7", 34.456, 178.200],
-    ["M7", 45.256, 178.200], ["M7", 56.056, 178.200], ["M7", 66.856, 178.200], ["M7", 77.656, 178.200],
-    ["M7", 88.456, 178.200], ["M7", 99.256, 178.200], ["M7", 110.056, 178.200], ["M7", 120.856, 178.200],
-    ["M7", 131.656, 178.200], ["M7", 142.456, 178.200], ["M7", 153.256, 178.200], ["M7", 164.056, 178.200],
-    ["M7", 174.856, 178.200], ["M7", 185.656, 178.200], ["M7", 196.456, 178.200], ["M7", 207.256, 178.200],
-    ["M7", 218.056, 178.200], ["M7", 228.856, 178.200], ["M7", 239.656, 178.200], ["M7", 250.456, 178.200],
-    ["M7", 261.256, 178.200], ["M7", 272.056, 178.200], ["M7", 282.856, 178.200], ["M7", 293.656, 178.200],
-    ["M7", 304.456, 178.200], ["M7", 315.256, 178.200], ["M7", 326.056, 178.200], ["M7", 336.856, 178.200],
-    ["M7", 347.656, 178.200], ["M7", 358.456, 178.200], ["M7", 369.256, 178.200], ["M7", 380.056, 178.200],
-    ["M7", 390.856, 178.200], ["M7", 401.656, 178.200], ["M7", 412.456, 178.200], ["M7", 423.256, 178.200],
-    ["M7", 434.056, 178.200], ["M7", 444.856, 178.200], ["M7", 455.656, 178.200], ["M7", 466.456, 178.200],
-    ["M7", 477.256, 178.200], ["M7", 483.600, 178.200], ["M7", 488.056, 178.200], ["M7", 498.856, 178.200],
-    ["M7", 509.656, 178.200], ["M7", 520.456, 178.200], ["M7", 531.256, 178.200], ["M7", 542.056, 178.200],
-    ["M7", 552.856, 178.200], ["M7", 563.656, 178.200], ["M7", 574.456, 178.200], ["M7", 585.256, 178.200],
-    ["M7", 596.056, 178.200], ["M7", 606.856, 178.200], ["M7", 617.656, 178.200], ["M7", 628.456, 178.200],
-    ["M7", 639.256, 178.200], ["M7", 643.216, 178.200], ["M7", 2.056, 199.800], ["M7", 12.856, 199.800],
-    ["M7", 23.656, 199.800], ["M7", 34.456, 199.800], ["M7", 45.256, 199.800], ["M7", 56.056, 199.800],
-    ["M7", 66.856, 199.800], ["M7", 77.656, 199.800], ["M7", 88.456, 199.800], ["M7", 99.256, 199.800],
-    ["M7", 110.056, 199.800], ["M7", 120.856, 199.800], ["M7", 131.656, 199.800], ["M7", 142.456, 199.800],
-    ["M7", 153.256, 199.800], ["M7", 164.056, 199.800], ["M7", 174.856, 199.800], ["M7", 185.656, 199.800],
-    ["M7", 196.456, 199.800], ["M7", 207.256, 199.800], ["M7", 218.056, 199.800], ["M7", 228.856, 199.800],
-    ["M7", 239.656, 199.800], ["M7", 250.456, 199.800], ["M7", 261.256, 199.800], ["M7", 272.056, 199.800],
-    ["M7", 282.856, 199.800], ["M7", 293.656, 199.800], ["M7", 304.456, 199.800], ["M7", 315.256, 199.800],
-    ["M7", 326.056, 199.800], ["M7", 336.856, 199.800], ["M7", 347.656, 199.800], ["M7", 358.456, 199.800],
-    ["M7", 369.256, 199.800], ["M7", 380.056, 199.800], ["M7", 390.856, 199.800], ["M7", 401.656, 199.800],
-    ["M7", 412.456, 199.800], ["M7", 423.256, 199.800], ["M7", 434.056, 199.800], ["M7", 444.856, 199.800],
-    ["M7", 455.656, 199.800], ["M7", 466.456, 199.800], ["M7", 477.256, 199.800], ["M7", 483.600, 199.800],
-    ["M7", 488.056, 199.800], ["M7", 498.856, 199.800], ["M7", 509.656, 199.800], ["M7", 520.456, 199.800],
-    ["M7", 531.256, 199.800], ["M7", 542.056, 199.800], ["M7", 552.856, 199.800], ["M7", 563.656, 199.800],
-    ["M7", 574.456, 199.800], ["M7", 585.256, 199.800], ["M7", 596.056, 199.800], ["M7", 606.856, 199.800],
-    ["M7", 617.656, 199.800], ["M7", 628.456, 199.800], ["M7", 639.256, 199.800], ["M7", 643.216, 199.800],
-    ["M7", 2.056, 221.400], ["M7", 12.856, 221.400], ["M7", 23.656, 221.400], ["M7", 34.456, 221.400],
-    ["M7", 45.256, 221.400], ["M7", 56.056, 221.400], ["M7", 66.856, 221.400], ["M7", 77.656, 221.400],
-    ["M7", 88.456, 221.400], ["M7", 99.256, 221.400], ["M7", 110.056, 221.400], ["M7", 120.856, 221.400],
-    ["M7", 131.656, 221.400], ["M7", 142.456, 221.400], ["M7", 153.256, 221.400], ["M7", 164.056, 221.400],
-    ["M7", 174.856, 221.400], ["M7", 185.656, 221.400], ["M7", 196.456, 221.400], ["M7", 207.256, 221.400],
-    ["M7", 218.056, 221.400], ["M7", 228.856, 221.400], ["M7", 239.656, 221.400], ["M7", 250.456, 221.400],
-    ["M7", 261.256, 221.400], ["M7", 272.056, 221.400], ["M7", 282.856, 221.400], ["M7", 293.656, 221.400],
-    ["M7", 304.456, 221.400], ["M7", 315.256, 221.400], ["M7", 326.056, 221.400], ["M7", 336.856, 221.400],
-    ["M7", 347.656, 221.400], ["M7", 358.456, 221.400], ["M7", 369.256, 221.400], ["M7", 380.056, 221.400],
-    ["M7", 390.856, 221.400], ["M7", 401.656, 221.400], ["M7", 412.456, 221.400], ["M7", 423.256, 221.400],
-    ["M7", 434.056, 221.400], ["M7", 444.856, 221.400], ["M7", 455.656, 221.400], ["M7", 466.456, 221.400],
-    ["M7", 477.256, 221.400], ["M7", 483.600, 221.400], ["M7", 488.056, 221.400], ["M7", 498.856, 221.400],
-    ["M7", 509.656, 221.400], ["M7", 520.456, 221.400], ["M7", 531.256, 221.400], ["M7", 542.056, 221.400],
-    ["M7", 552.856, 221.400], ["M7", 563.656, 221.400], ["M7", 574.456, 221.400], ["M7", 585.256, 221.400],
-    ["M7", 596.056, 221.400], ["M7", 606.856, 221.400], ["M7", 617.656, 221.400], ["M7", 628.456, 221.400],
-    ["M7", 639.256, 221.400], ["M7", 643.216, 221.400],
+    ["M7", 455.656, 113.400], ["M7", 466.456, 113.400], ["M7", 477.256, 113.400], ["M7", 488.056, 113.400],
+    ["M7", 498.856, 113.400], ["M7", 509.656, 113.400], ["M7", 520.456, 113.400], ["M7", 531.256, 113.400],
+    ["M7", 542.056, 113.400], ["M7", 552.856, 113.400], ["M7", 563.656, 113.400], ["M7", 574.456, 113.400],
+    ["M7", 585.256, 113.400], ["M7", 596.056, 113.400], ["M7", 606.856, 113.400], ["M7", 617.656, 113.400],
+    ["M7", 628.456, 113.400], ["M7", 639.256, 113.400], ["M7", 2.056, 135.000], ["M7", 12.856, 135.000],
+    ["M7", 23.656, 135.000], ["M7", 34.456, 135.000], ["M7", 45.256, 135.000], ["M7", 56.056, 135.000],
+    ["M7", 66.856, 135.000], ["M7", 77.656, 135.000], ["M7", 88.456, 135.000], ["M7", 99.256, 135.000],
+    ["M7", 110.056, 135.000], ["M7", 120.856, 135.000], ["M7", 131.656, 135.000], ["M7", 142.456, 135.000],
+    ["M7", 153.256, 135.000], ["M7", 164.056, 135.000], ["M7", 174.856, 135.000], ["M7", 185.656, 135.000],
+    ["M7", 196.456, 135.000], ["M7", 207.256, 135.000], ["M7", 218.056, 135.000], ["M7", 228.856, 135.000],
+    ["M7", 239.656, 135.000], ["M7", 250.456, 135.000], ["M7", 261.256, 135.000], ["M7", 272.056, 135.000],
+    ["M7", 282.856, 135.000], ["M7", 293.656, 135.000], ["M7", 304.456, 135.000], ["M7", 315.256, 135.000],
+    ["M7", 326.056, 135.000], ["M7", 336.856, 135.000], ["M7", 347.656, 135.000], ["M7", 358.456, 135.000],
+    ["M7", 369.256, 135.000], ["M7", 380.056, 135.000], ["M7", 390.856, 135.000], ["M7", 401.656, 135.000],
+    ["M7", 412.456, 135.000], ["M7", 423.256, 135.000], ["M7", 434.056, 135.000], ["M7", 444.856, 135.000],
+    ["M7", 455.656, 135.000], ["M7", 466.456, 135.000], ["M7", 477.256, 135.000], ["M7", 483.600, 135.000],
+    ["M7", 488.056, 135.000], ["M7", 498.856, 135.000], ["M7", 509.656, 135.000], ["M7", 520.456, 135.000],
+    ["M7", 531.256, 135.000], ["M7", 542.056, 135.000], ["M7", 552.856, 135.000], ["M7", 563.656, 135.000],
+    ["M7", 574.456, 135.000], ["M7", 585.256, 135.000], ["M7", 596.056, 135.000], ["M7", 606.856, 135.000],
+    ["M7", 617.656, 135.000], ["M7", 628.456, 135.000], ["M7", 639.256, 135.000], ["M7", 643.216, 135.000],
+    ["M7", 2.056, 156.600], ["M7", 12.856, 156.600], ["M7", 23.656, 156.600], ["M7", 34.456, 156.600],
+    ["M7", 45.256, 156.600], ["M7", 56.056, 156.600], ["M7", 66.856, 156.600], ["M7", 77.656, 156.600],
+    ["M7", 88.456, 156.600], ["M7", 99.256, 156.600], ["M7", 110.056, 156.600], ["M7", 120.856, 156.600],
+    ["M7", 131.656, 156.600], ["M7", 142.456, 156.600], ["M7", 153.256, 156.600], ["M7", 164.056, 156.600],
+    ["M7", 174.856, 156.600], ["M7", 185.656, 156.600], ["M7", 196.456, 156.600], ["M7", 207.256, 156.600],
+    ["M7", 218.056, 156.600], ["M7", 228.856, 156.600], ["M7", 239.656, 156.600], ["M7", 250.456, 156.600],
+    ["M7", 261.256, 156.600], ["M7", 272.056, 156.600], ["M7", 282.856, 156.600], ["M7", 293.656, 156.600],
+    ["M7", 304.456, 156.600], ["M7", 315.256, 156.600], ["M7", 326.056, 156.600], ["M7", 336.856, 156.600],
+    ["M7", 347.656, 156.600], ["M7", 358.456, 156.600], ["M7", 369.256, 156.600], ["M7", 380.056, 156.600],
+    ["M7", 390.856, 156.600], ["M7", 401.656, 156.600], ["M7", 412.456, 156.600], ["M7", 423.256, 156.600],
+    ["M7", 434.056, 156.600], ["M7", 444.856, 156.600], ["M7", 455.656, 156.600], ["M7", 466.456, 156.600],
+    ["M7", 477.256, 156.600], ["M7", 483.600, 156.600], ["M7", 488.056, 156.600], ["M7", 498.856, 156.600],
+    ["M7", 509.656, 156.600], ["M7", 520.456, 156.600], ["M7", 531.256, 156.600], ["M7", 542.056, 156.600],
+    ["M7", 552.856, 156.600], ["M7", 563.656, 156.600], ["M7", 574.456, 156.600], ["M7", 585.256, 156.600],
+    ["M7", 596.056, 156.600], ["M7", 606.856, 156.600], ["M7", 617.656, 156.600], ["M7", 628.456, 156.600],
+    ["M7", 639.256, 156.600], ["M7", 643.216, 156.600], ["M7", 2.056, 178.200], ["M7", 12.856, 178.200],
+    ["M7", 23.656, 178.200], ["M7", 34.456, 178.200], ["M7", 45.256, 178.200], ["M7", 56.056, 178.200],
+    ["M7", 66.856, 178.200], ["M7", 77.656, 178.200], ["M7", 88.456, 178.200], ["M7", 99.256, 178.200],
+    ["M7", 110.056, 178.200], ["M7", 120.856, 178.200], ["M7", 131.656, 178.200], ["M7", 142.456, 178.200],
+    ["M7", 153.256, 178.200], ["M7", 164.056, 178.200], ["M7", 174.856, 178.200], ["M7", 185.656, 178.200],
+    ["M7", 196.456, 178.200], ["M7", 207.256, 178.200], ["M7", 218.056, 178.200], ["M7", 228.856, 178.200],
+    ["M7", 239.656, 178.200], ["M7", 250.456, 178.200], ["M7", 261.256, 178.200], ["M7", 272.056, 178.200],
+    ["M7", 282.856, 178.200], ["M7", 293.656, 178.200], ["M7", 304.456, 178.200], ["M7", 315.256, 178.200],
+    ["M7", 326.056, 178.200], ["M7", 336.856, 178.200], ["M7", 347.656, 178.200], ["M7", 358.456, 178.200],
+    ["M7", 369.256, 178.200], ["M7", 380.056, 178.200], ["M7", 390.856, 178.200], ["M7", 401.656, 178.200],
+    ["M7", 412.456, 178.200], ["M7", 423.256, 178.200], ["M7", 434.056, 178.200], ["M7", 444.856, 178.200],
+    ["M7", 455.656, 178.200], ["M7", 466.456, 178.200], ["M7", 477.256, 178.200], ["M7", 483.600, 178.200],
+    ["M7", 488.056, 178.200], ["M7", 498.856, 178.200], ["M7", 509.656, 178.200], ["M7", 520.456, 178.200],
+    ["M7", 531.256, 178.200], ["M7", 542.056, 178.200], ["M7", 552.856, 178.200], ["M7", 563.656, 178.200],
+    ["M7", 574.456, 178.200], ["M7", 585.256, 178.200], ["M7", 596.056, 178.200], ["M7", 606.856, 178.200],
+    ["M7", 617.656, 178.200], ["M7", 628.456, 178.200], ["M7", 639.256, 178.200], ["M7", 643.216, 178.200],
+    ["M7", 2.056, 199.800], ["M7", 12.856, 199.800], ["M7", 23.656, 199.800], ["M7", 34.456, 199.800],
+    ["M7", 45.256, 199.800], ["M7", 56.056, 199.800], ["M7", 66.856, 199.800], ["M7", 77.656, 199.800],
+    ["M7", 88.456, 199.800], ["M7", 99.256, 199.800], ["M7", 110.056, 199.800], ["M7", 120.856, 199.800],
+    ["M7", 131.656, 199.800], ["M7", 142.456, 199.800], ["M7", 153.256, 199.800], ["M7", 164.056, 199.800],
+    ["M7", 174.856, 199.800], ["M7", 185.656, 199.800], ["M7", 196.456, 199.800], ["M7", 207.256, 199.800],
+    ["M7", 218.056, 199.800], ["M7", 228.856, 199.800], ["M7", 239.656, 199.800], ["M7", 250.456, 199.800],
+    ["M7", 261.256, 199.800], ["M7", 272.056, 199.800], ["M7", 282.856, 199.800], ["M7", 293.656, 199.800],
+    ["M7", 304.456, 199.800], ["M7", 315.256, 199.800], ["M7", 326.056, 199.800], ["M7", 336.856, 199.800],
+    ["M7", 347.656, 199.800], ["M7", 358.456, 199.800], ["M7", 369.256, 199.800], ["M7", 380.056, 199.800],
+    ["M7", 390.856, 199.800], ["M7", 401.656, 199.800], ["M7", 412.456, 199.800], ["M7", 423.256, 199.800],
+    ["M7", 434.056, 199.800], ["M7", 444.856, 199.800], ["M7", 455.656, 199.800], ["M7", 466.456, 199.800],
+    ["M7", 477.256, 199.800], ["M7", 483.600, 199.800], ["M7", 488.056, 199.800], ["M7", 498.856, 199.800],
+    ["M7", 509.656, 199.800], ["M7", 520.456, 199.800], ["M7", 531.256, 199.800], ["M7", 542.056, 199.800],
+    ["M7", 552.856, 199.800], ["M7", 563.656, 199.800], ["M7", 574.456, 199.800], ["M7", 585.256, 199.800],
+    ["M7", 596.056, 199.800], ["M7", 606.856, 199.800], ["M7", 617.656, 199.800], ["M7", 628.456, 199.800],
+    ["M7", 639.256, 199.800], ["M7", 643.216, 199.800], ["M7", 2.056, 221.400], ["M7", 12.856, 221.400],
+    ["M7", 23.656, 221.400], ["M7", 34.456, 221.400], ["M7", 45.256, 221.400], ["M7", 56.056, 221.400],
+    ["M7", 66.856, 221.400], ["M7", 77.656, 221.400], ["M7", 88.456, 221.400], ["M7", 99.256, 221.400],
+    ["M7", 110.056, 221.400], ["M7", 120.856, 221.400], ["M7", 131.656, 221.400], ["M7", 142.456, 221.400],
+    ["M7", 153.256, 221.400], ["M7", 164.056, 221.400], ["M7", 174.856, 221.400], ["M7", 185.656, 221.400],
+    ["M7", 196.456, 221.400], ["M7", 207.256, 221.400], ["M7", 218.056, 221.400], ["M7", 228.856, 221.400],
+    ["M7", 239.656, 221.400], ["M7", 250.456, 221.400], ["M7", 261.256, 221.400], ["M7", 272.056, 221.400],
+    ["M7", 282.856, 221.400], ["M7", 293.656, 221.400], ["M7", 304.456, 221.400], ["M7", 315.256, 221.400],
+    ["M7", 326.056, 221.400], ["M7", 336.856, 221.400], ["M7", 347.656, 221.400], ["M7", 358.456, 221.400],
+    ["M7", 369.256, 221.400], ["M7", 380.056, 221.400], ["M7", 390.856, 221.400], ["M7", 401.656, 221.400],
+    ["M7", 412.456, 221.400], ["M7", 423.256, 221.400], ["M7", 434.056, 221.400], ["M7", 444.856, 221.400],
+    ["M7", 455.656, 221.400], ["M7", 466.456, 221.400], ["M7", 477.256, 221.400], ["M7", 483.600, 221.400],
+    ["M7", 488.056, 221.400], ["M7", 498.856, 221.400], ["M7", 509.656, 221.400], ["M7", 520.456, 221.400],
+    ["M7", 531.256, 221.400], ["M7", 542.056, 221.400], ["M7", 552.856, 221.400], ["M7", 563.656, 221.400],
+    ["M7", 574.456, 221.400], ["M7", 585.256, 221.400], ["M7", 596.056, 221.400], ["M7", 606.856, 221.400],
+    ["M7", 617.656, 221.400], ["M7", 628.456, 221.400], ["M7", 639.256, 221.400], ["M7", 643.216, 221.400],
 ]
 sources.VSS = [
     ["M7", 1.000, 16.200], ["M7", 11.800, 16.200], ["M7", 22.600, 16.200], ["M7", 33.400, 16.200],
@@ -343,81 +342,80 @@ sources.VSS = [
     ["M7", 519.400, 102.600], ["M7", 530.200, 102.600], ["M7", 541.000, 102.600], ["M7", 551.800, 102.600],
     ["M7", 562.600, 102.600], ["M7", 573.400, 102.600], ["M7", 584.200, 102.600], ["M7", 595.000, 102.600],
     ["M7", 605.800, 102.600], ["M7", 616.600, 102.600], ["M7", 627.400, 102.600], ["M7", 638.200, 102.600],
-    ["M7", 644.304, 102.600], ["M7", 1.000, 124.200], ["M7", 11.800, 124.200], ["M7", 22.600, 124.200],
-    ["M7", 33.400, 124.200], ["M7", 44.200, 124.200], ["M7", 55.000, 124.200], ["M7", 65.800, 124.200],
-    ["M7", 76.600, 124.200], ["M7", 87.400, 124.200], ["M7", 98.200, 124.200], ["M7", 109.000, 124.200],
-    ["M7", 119.800, 124.200], ["M7", 130.600, 124.200], ["M7", 141.400, 124.200], ["M7", 152.200, 124.200],
-    ["M7", 163.000, 124.200], ["M7", 173.800, 124.200], ["M7", 184.600, 124.200], ["M7", 195.400, 124.200],
-    ["M7", 206.200, 124.200], ["M7", 217.000, 124.200], ["M7", 227.800, 124.200], ["M7", 238.600, 124.200],
-    ["M7", 249.400, 124.200], ["M7", 260.200, 124.200], ["M7", 271.000, 124.200], ["M7", 281.800, 124.200],
-    ["M7", 292.600, 124.200], ["M7", 303.400, 124.200], ["M7", 314.200, 124.200], ["M7", 325.000, 124.200],
-    ["M7", 335.800, 124.200], ["M7", 346.600, 124.200], ["M7", 357.400, 124.200], ["M7", 368.200, 124.200],
-    ["M7", 379.000, 124.200], ["M7", 389.800, 124.200], ["M7", 400.600, 124.200], ["M7", 411.400, 124.200],
-    ["M7", 422.200, 124.200], ["M7", 433.000, 124.200], ["M7", 443.800, 124.200], ["M7", 454.600, 124.200],
-    ["M7", 465.400, 124.200], ["M7", 476.200, 124.200], ["M7", 487.000, 124.200], ["M7", 497.800, 124.200],
-    ["M7", 508.600, 124.200], ["M7", 519.400, 124.200], ["M7", 530.200, 124.200], ["M7", 541.000, 124.200],
-    ["M7", 551.800, 124.200], ["M7", 562.600, 124.200], ["M7", 573.400, 124.200], ["M7", 584.200, 124.200],
-    ["M7", 595.000, 124.200], ["M7", 605.800, 124.200], ["M7", 616.600, 124.200], ["M7", 627.400, 124.200],
-    ["M7", 638.200, 124.200], ["M7", 644.304, 124.200], ["M7", 1.000, 145.800], ["M7", 11.800, 145.800],
-    ["M7", 22.600, 145.800], ["M7", 33.400, 145.800], ["M7", 44.200, 145.800], ["M7", 55.000, 145.800],
-    ["M7", 65.800, 145.800], ["M7", 76.600, 145.800], ["M7", 87.400, 145.800], ["M7", 98.200, 145.800],
-    ["M7", 109.000, 145.800], ["M7", 119.800, 145.800], ["M7", 130.600, 145.800], ["M7", 141.400, 145.800],
-    ["M7", 152.200, 145.800], ["M7", 163.000, 145.800], ["M7", 173.800, 145.800], ["M7", 184.600, 145.800],
-    ["M7", 195.400, 145.800], ["M7", 206.200, 145.800], ["M7", 217.000, 145.800], ["M7", 227.800, 145.800],
-    ["M7", 238.600, 145.800], ["M7", 249.400, 145.800], ["M7", 260.200, 145.800], ["M7", 271.000, 145.800],
-    ["M7", 281.800, 145.800], ["M7", 292.600, 145.800], ["M7", 303.400, 145.800], ["M7", 314.200, 145.800],
-    ["M7", 325.000, 145.800], ["M7", 335.800, 145.800], ["M7", 346.600, 145.800], ["M7", 357.400, 145.800],
-    ["M7", 368.200, 145.800], ["M7", 379.000, 145.800], ["M7", 389.800, 145.800], ["M7", 400.600, 145.800],
-    ["M7", 411.400, 145.800], ["M7", 422.200, 145.800], ["M7", 433.000, 145.800], ["M7", 443.800, 145.800],
-    ["M7", 454.600, 145.800], ["M7", 465.400, 145.800], ["M7", 476.200, 145.800], ["M7", 487.000, 145.800],
-    ["M7", 497.800, 145.800], ["M7", 508.600, 145.800], ["M7", 519.400, 145.800], ["M7", 530.200, 145.800],
-    ["M7", 541.000, 145.800], ["M7", 551.800, 145.800], ["M7", 562.600, 145.800], ["M7", 573.400, 145.800],
-    ["M7", 584.200, 145.800], ["M7", 595.000, 145.800], ["M7", 605.800, 145.800], ["M7", 616.600, 145.800],
-    ["M7", 627.400, 145.800], ["M7", 638.200, 145.800], ["M7", 644.304, 145.800], ["M7", 1.000, 167.400],
-    ["M7", 11.800, 167.400], ["M7", 22.600, 167.400], ["M7", 33.400, 167.400], ["M7", 44.200, 167.400],
-    ["M7", 55.000, 167.400], ["M7", 65.800, 167.400], ["M7", 76.600, 167.400], ["M7", 87.400, 167.400],
-    ["M7", 98.200, 167.400], ["M7", 109.000, 167.400], ["M7", 119.800, 167.400], ["M7", 130.600, 167.400],
-    ["M7", 141.400, 167.400], ["M7", 152.200, 167.400], ["M7", 163.000, 167.400], ["M7", 173.800, 167.400],
-    ["M7", 184.600, 167.400], ["M7", 195.400, 167.400], ["M7", 206.200, 167.400], ["M7", 217.000, 167.400],
-    ["M7", 227.800, 167.400], ["M7", 238.600, 167.400], ["M7", 249.400, 167.400], ["M7", 260.200, 167.400],
-    ["M7", 271.000, 167.400], ["M7", 281.800, 167.400], ["M7", 292.600, 167.400], ["M7", 303.400, 167.400],
-    ["M7", 314.200, 167.400], ["M7", 325.000, 167.400], ["M7", 335.800, 167.400], ["M7", 346.600, 167.400],
-    ["M7", 357.400, 167.400], ["M7", 368.200, 167.400], ["M7", 379.000, 167.400], ["M7", 389.800, 167.400],
-    ["M7", 400.600, 167.400], ["M7", 411.400, 167.400], ["M7", 422.200, 167.400], ["M7", 433.000, 167.400],
-    ["M7", 443.800, 167.400], ["M7", 454.600, 167.400], ["M7", 465.400, 167.400], ["M7", 476.200, 167.400],
-    ["M7", 487.000, 167.400], ["M7", 497.800, 167.400], ["M7", 508.600, 167.400], ["M7", 519.400, 167.400],
-    ["M7", 530.200, 167.400], ["M7", 541.000, 167.400], ["M7", 551.800, 167.400], ["M7", 562.600, 167.400],
-    ["M7", 573.400, 167.400], ["M7", 584.200, 167.400], ["M7", 595.000, 167.400], ["M7", 605.800, 167.400],
-    ["M7", 616.600, 167.400], ["M7", 627.400, 167.400], ["M7", 638.200, 167.400], ["M7", 644.304, 167.400],
-    ["M7", 1.000, 189.000], ["M7", 11.800, 189.000], ["M7", 22.600, 189.000], ["M7", 33.400, 189.000],
-    ["M7", 44.200, 189.000], ["M7", 55.000, 189.000], ["M7", 65.800, 189.000], ["M7", 76.600, 189.000],
-    ["M7", 87.400, 189.000], ["M7", 98.200, 189.000], ["M7", 109.000, 189.000], ["M7", 119.800, 189.000],
-    ["M7", 130.600, 189.000], ["M7", 141.400, 189.000], ["M7", 152.200, 189.000], ["M7", 163.000, 189.000],
-    ["M7", 173.800, 189.000], ["M7", 184.600, 189.000], ["M7", 195.400, 189.000], ["M7", 206.200, 189.000],
-    ["M7", 217.000, 189.000], ["M7", 227.800, 189.000], ["M7", 238.600, 189.000], ["M7", 249.400, 189.000],
-    ["M7", 260.200, 189.000], ["M7", 271.000, 189.000], ["M7", 281.800, 189.000], ["M7", 292.600, 189.000],
-    ["M7", 303.400, 189.000], ["M7", 314.200, 189.000], ["M7", 325.000, 189.000], ["M7", 335.800, 189.000],
-    ["M7", 346.600, 189.000], ["M7", 357.400, 189.000], ["M7", 368.200, 189.000], ["M7", 379.000, 189.000],
-    ["M7", 389.800, 189.000], ["M7", 400.600, 189.000], ["M7", 411.400, 189.000], ["M7", 422.200, 189.000],
-    ["M7", 433.000, 189.000], ["M7", 443.800, 189.000], ["M7", 454.600, 189.000], ["M7", 465.400, 189.000],
-    ["M7", 476.200, 189.000], ["M7", 487.000, 189.000], ["M7", 497.800, 189.000], ["M7", 508.600, 189.000],
-    ["M7", 519.400, 189.000], ["M7", 530.200, 189.000], ["M7", 541.000, 189.000], ["M7", 551.800, 189.000],
-    ["M7", 562.600, 189.000], ["M7", 573.400, 189.000], ["M7", 584.200, 189.000], ["M7", 595.000, 189.000],
-    ["M7", 605.800, 189.000], ["M7", 616.600, 189.000], ["M7", 627.400, 189.000], ["M7", 638.200, 189.000],
-    ["M7", 644.304, 189.000], ["M7", 1.000, 210.600], ["M7", 11.800, 210.600], ["M7", 22.600, 210.600],
-    ["M7", 33.400, 210.600], ["M7", 44.200, 210.600], ["M7", 55.000, 210.600], ["M7", 65.800, 210.600],
-    ["M7", 76.600, 210.600], ["M7", 87.400, 210.600], ["M7", 98.200, 210.600], ["M7", 109.000, 210.600],
-    ["M7", 119.800, 210.600], ["M7", 130.600, 210.600], ["M7", 141.400, 210.600], ["M7", 152.200, 210.600],
-    ["M7", 163.000, 210.600], ["M7", 173.800, 210.600], ["M7", 184.600, 210.600], ["M7", 195.400, 210.600],
-    ["M7", 206.200, 210.600], ["M7", 217.000, 210.600], ["M7", 227.800, 210.600], ["M7", 238.600, 210.600],
-    ["M7", 249.400, 210.600], ["M7", 260.200, 210.600], ["M7", 271.000, 210.600], ["M7", 281.800, 210.600],
-    ["M7", 292.600, 210.600], ["M7", 303.400, 210.600], ["M7", 314.200, 210.600], ["M7", 325.000, 210.600],
-    ["M7", 335.800, 210.600], ["M7", 346.600, 210.600], ["M7", 357.400, 210.600], ["M7", 368.200, 210.600],
-    ["M7", 379.000, 210.600], ["M7", 389.800, 210.600], ["M7", 400.600, 210.600], ["M7", 411.400, 210.600],
-    ["M7", 422.200, 210.600], ["M7", 433.000, 210.600], ["M7", 443.800, 210.600], ["M7", 454.600, 210.600],
-    ["M7", 465.400, 210.600], ["M7", 476.200, 210.600], ["M7", 487.000, 210.600], ["M7", 497.800, 210.600],
-    ["M7", 508.600, 210.600], ["M7", 519.400, 210.600], ["M7", 530.200, 210.600], ["M7", 541.000, 210.600],
-    ["M7", 551.800, 210.600], ["M7", 562.600, 210.600], ["M7", 573.400, 210.600], ["M7", 584.200, 210.600],
-    ["M7", 595.000, 210.600], ["M7", 605.800, 210.600], ["M7", 616.600, 210.600], ["M7", 627.400, 210.600],
-    ["M7", 638.200, 210.600], ["M7", 644.304, 210.600],
+    ["M7", 1.000, 124.200], ["M7", 11.800, 124.200], ["M7", 22.600, 124.200], ["M7", 33.400, 124.200],
+    ["M7", 44.200, 124.200], ["M7", 55.000, 124.200], ["M7", 65.800, 124.200], ["M7", 76.600, 124.200],
+    ["M7", 87.400, 124.200], ["M7", 98.200, 124.200], ["M7", 109.000, 124.200], ["M7", 119.800, 124.200],
+    ["M7", 130.600, 124.200], ["M7", 141.400, 124.200], ["M7", 152.200, 124.200], ["M7", 163.000, 124.200],
+    ["M7", 173.800, 124.200], ["M7", 184.600, 124.200], ["M7", 195.400, 124.200], ["M7", 206.200, 124.200],
+    ["M7", 217.000, 124.200], ["M7", 227.800, 124.200], ["M7", 238.600, 124.200], ["M7", 249.400, 124.200],
+    ["M7", 260.200, 124.200], ["M7", 271.000, 124.200], ["M7", 281.800, 124.200], ["M7", 292.600, 124.200],
+    ["M7", 303.400, 124.200], ["M7", 314.200, 124.200], ["M7", 325.000, 124.200], ["M7", 335.800, 124.200],
+    ["M7", 346.600, 124.200], ["M7", 357.400, 124.200], ["M7", 368.200, 124.200], ["M7", 379.000, 124.200],
+    ["M7", 389.800, 124.200], ["M7", 400.600, 124.200], ["M7", 411.400, 124.200], ["M7", 422.200, 124.200],
+    ["M7", 433.000, 124.200], ["M7", 443.800, 124.200], ["M7", 454.600, 124.200], ["M7", 465.400, 124.200],
+    ["M7", 476.200, 124.200], ["M7", 487.000, 124.200], ["M7", 497.800, 124.200], ["M7", 508.600, 124.200],
+    ["M7", 519.400, 124.200], ["M7", 530.200, 124.200], ["M7", 541.000, 124.200], ["M7", 551.800, 124.200],
+    ["M7", 562.600, 124.200], ["M7", 573.400, 124.200], ["M7", 584.200, 124.200], ["M7", 595.000, 124.200],
+    ["M7", 605.800, 124.200], ["M7", 616.600, 124.200], ["M7", 627.400, 124.200], ["M7", 638.200, 124.200],
+    ["M7", 1.000, 145.800], ["M7", 11.800, 145.800], ["M7", 22.600, 145.800], ["M7", 33.400, 145.800],
+    ["M7", 44.200, 145.800], ["M7", 55.000, 145.800], ["M7", 65.800, 145.800], ["M7", 76.600, 145.800],
+    ["M7", 87.400, 145.800], ["M7", 98.200, 145.800], ["M7", 109.000, 145.800], ["M7", 119.800, 145.800],
+    ["M7", 130.600, 145.800], ["M7", 141.400, 145.800], ["M7", 152.200, 145.800], ["M7", 163.000, 145.800],
+    ["M7", 173.800, 145.800], ["M7", 184.600, 145.800], ["M7", 195.400, 145.800], ["M7", 206.200, 145.800],
+    ["M7", 217.000, 145.800], ["M7", 227.800, 145.800], ["M7", 238.600, 145.800], ["M7", 249.400, 145.800],
+    ["M7", 260.200, 145.800], ["M7", 271.000, 145.800], ["M7", 281.800, 145.800], ["M7", 292.600, 145.800],
+    ["M7", 303.400, 145.800], ["M7", 314.200, 145.800], ["M7", 325.000, 145.800], ["M7", 335.800, 145.800],
+    ["M7", 346.600, 145.800], ["M7", 357.400, 145.800], ["M7", 368.200, 145.800], ["M7", 379.000, 145.800],
+    ["M7", 389.800, 145.800], ["M7", 400.600, 145.800], ["M7", 411.400, 145.800], ["M7", 422.200, 145.800],
+    ["M7", 433.000, 145.800], ["M7", 443.800, 145.800], ["M7", 454.600, 145.800], ["M7", 465.400, 145.800],
+    ["M7", 476.200, 145.800], ["M7", 487.000, 145.800], ["M7", 497.800, 145.800], ["M7", 508.600, 145.800],
+    ["M7", 519.400, 145.800], ["M7", 530.200, 145.800], ["M7", 541.000, 145.800], ["M7", 551.800, 145.800],
+    ["M7", 562.600, 145.800], ["M7", 573.400, 145.800], ["M7", 584.200, 145.800], ["M7", 595.000, 145.800],
+    ["M7", 605.800, 145.800], ["M7", 616.600, 145.800], ["M7", 627.400, 145.800], ["M7", 638.200, 145.800],
+    ["M7", 644.304, 145.800], ["M7", 1.000, 167.400], ["M7", 11.800, 167.400], ["M7", 22.600, 167.400],
+    ["M7", 33.400, 167.400], ["M7", 44.200, 167.400], ["M7", 55.000, 167.400], ["M7", 65.800, 167.400],
+    ["M7", 76.600, 167.400], ["M7", 87.400, 167.400], ["M7", 98.200, 167.400], ["M7", 109.000, 167.400],
+    ["M7", 119.800, 167.400], ["M7", 130.600, 167.400], ["M7", 141.400, 167.400], ["M7", 152.200, 167.400],
+    ["M7", 163.000, 167.400], ["M7", 173.800, 167.400], ["M7", 184.600, 167.400], ["M7", 195.400, 167.400],
+    ["M7", 206.200, 167.400], ["M7", 217.000, 167.400], ["M7", 227.800, 167.400], ["M7", 238.600, 167.400],
+    ["M7", 249.400, 167.400], ["M7", 260.200, 167.400], ["M7", 271.000, 167.400], ["M7", 281.800, 167.400],
+    ["M7", 292.600, 167.400], ["M7", 303.400, 167.400], ["M7", 314.200, 167.400], ["M7", 325.000, 167.400],
+    ["M7", 335.800, 167.400], ["M7", 346.600, 167.400], ["M7", 357.400, 167.400], ["M7", 368.200, 167.400],
+    ["M7", 379.000, 167.400], ["M7", 389.800, 167.400], ["M7", 400.600, 167.400], ["M7", 411.400, 167.400],
+    ["M7", 422.200, 167.400], ["M7", 433.000, 167.400], ["M7", 443.800, 167.400], ["M7", 454.600, 167.400],
+    ["M7", 465.400, 167.400], ["M7", 476.200, 167.400], ["M7", 487.000, 167.400], ["M7", 497.800, 167.400],
+    ["M7", 508.600, 167.400], ["M7", 519.400, 167.400], ["M7", 530.200, 167.400], ["M7", 541.000, 167.400],
+    ["M7", 551.800, 167.400], ["M7", 562.600, 167.400], ["M7", 573.400, 167.400], ["M7", 584.200, 167.400],
+    ["M7", 595.000, 167.400], ["M7", 605.800, 167.400], ["M7", 616.600, 167.400], ["M7", 627.400, 167.400],
+    ["M7", 638.200, 167.400], ["M7", 644.304, 167.400], ["M7", 1.000, 189.000], ["M7", 11.800, 189.000],
+    ["M7", 22.600, 189.000], ["M7", 33.400, 189.000], ["M7", 44.200, 189.000], ["M7", 55.000, 189.000],
+    ["M7", 65.800, 189.000], ["M7", 76.600, 189.000], ["M7", 87.400, 189.000], ["M7", 98.200, 189.000],
+    ["M7", 109.000, 189.000], ["M7", 119.800, 189.000], ["M7", 130.600, 189.000], ["M7", 141.400, 189.000],
+    ["M7", 152.200, 189.000], ["M7", 163.000, 189.000], ["M7", 173.800, 189.000], ["M7", 184.600, 189.000],
+    ["M7", 195.400, 189.000], ["M7", 206.200, 189.000], ["M7", 217.000, 189.000], ["M7", 227.800, 189.000],
+    ["M7", 238.600, 189.000], ["M7", 249.400, 189.000], ["M7", 260.200, 189.000], ["M7", 271.000, 189.000],
+    ["M7", 281.800, 189.000], ["M7", 292.600, 189.000], ["M7", 303.400, 189.000], ["M7", 314.200, 189.000],
+    ["M7", 325.000, 189.000], ["M7", 335.800, 189.000], ["M7", 346.600, 189.000], ["M7", 357.400, 189.000],
+    ["M7", 368.200, 189.000], ["M7", 379.000, 189.000], ["M7", 389.800, 189.000], ["M7", 400.600, 189.000],
+    ["M7", 411.400, 189.000], ["M7", 422.200, 189.000], ["M7", 433.000, 189.000], ["M7", 443.800, 189.000],
+    ["M7", 454.600, 189.000], ["M7", 465.400, 189.000], ["M7", 476.200, 189.000], ["M7", 487.000, 189.000],
+    ["M7", 497.800, 189.000], ["M7", 508.600, 189.000], ["M7", 519.400, 189.000], ["M7", 530.200, 189.000],
+    ["M7", 541.000, 189.000], ["M7", 551.800, 189.000], ["M7", 562.600, 189.000], ["M7", 573.400, 189.000],
+    ["M7", 584.200, 189.000], ["M7", 595.000, 189.000], ["M7", 605.800, 189.000], ["M7", 616.600, 189.000],
+    ["M7", 627.400, 189.000], ["M7", 638.200, 189.000], ["M7", 644.304, 189.000], ["M7", 1.000, 210.600],
+    ["M7", 11.800, 210.600], ["M7", 22.600, 210.600], ["M7", 33.400, 210.600], ["M7", 44.200, 210.600],
+    ["M7", 55.000, 210.600], ["M7", 65.800, 210.600], ["M7", 76.600, 210.600], ["M7", 87.400, 210.600],
+    ["M7", 98.200, 210.600], ["M7", 109.000, 210.600], ["M7", 119.800, 210.600], ["M7", 130.600, 210.600],
+    ["M7", 141.400, 210.600], ["M7", 152.200, 210.600], ["M7", 163.000, 210.600], ["M7", 173.800, 210.600],
+    ["M7", 184.600, 210.600], ["M7", 195.400, 210.600], ["M7", 206.200, 210.600], ["M7", 217.000, 210.600],
+    ["M7", 227.800, 210.600], ["M7", 238.600, 210.600], ["M7", 249.400, 210.600], ["M7", 260.200, 210.600],
+    ["M7", 271.000, 210.600], ["M7", 281.800, 210.600], ["M7", 292.600, 210.600], ["M7", 303.400, 210.600],
+    ["M7", 314.200, 210.600], ["M7", 325.000, 210.600], ["M7", 335.800, 210.600], ["M7", 346.600, 210.600],
+    ["M7", 357.400, 210.600], ["M7", 368.200, 210.600], ["M7", 379.000, 210.600], ["M7", 389.800, 210.600],
+    ["M7", 400.600, 210.600], ["M7", 411.400, 210.600], ["M7", 422.200, 210.600], ["M7", 433.000, 210.600],
+    ["M7", 443.800, 210.600], ["M7", 454.600, 210.600], ["M7", 465.400, 210.600], ["M7", 476.200, 210.600],
+    ["M7", 487.000, 210.600], ["M7", 497.800, 210.600], ["M7", 508.600, 210.600], ["M7", 519.400, 210.600],
+    ["M7", 530.200, 210.600], ["M7", 541.000, 210.600], ["M7", 551.800, 210.600], ["M7", 562.600, 210.600],
+    ["M7", 573.400, 210.600], ["M7", 584.200, 210.600], ["M7", 595.000, 210.600], ["M7", 605.800, 210.600],
+    ["M7", 616.600, 210.600], ["M7", 627.400, 210.600], ["M7", 638.200, 210.600], ["M7", 644.304, 210.600],
 ]
