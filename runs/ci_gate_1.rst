@@ -44,6 +44,9 @@ misspelt clock port        FAIL, 1 unmatched query      (bad input, kept out)
 clean checkout, flow SDC   FAIL, 4,843 unconstrained    PASS, func and shift
 =========================  ===========================  ====================
 
-The top's gate has run on the top's placed database only through
-``make top-gate`` by hand; it is not part of continuous integration, which
-places the partition alone.
+On the placed top the gate first failed on two notes of the timer about the
+partitions' timing models (pins that a model cannot show to switch as one),
+which are no constraint gaps. The gate now counts only the timer's own gap
+warnings, and the placed top passes in both modes; the misspelt clock port
+above still fails. The top's gate runs with ``make top-gate`` and is not part
+of continuous integration, which places the partition alone.

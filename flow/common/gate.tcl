@@ -42,8 +42,15 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 set setup_report [file join $::env(REPORTS_DIR) gate_check_setup.rpt]
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $setup_report
 
+# Only the timer's own gap warnings count; notes on block models do not
 set file [open $setup_report]
-set unconstrained [string trim [read $file]]
+set unconstrained {}
+foreach line [split [read $file] \n] {
+    if {[string match "Warning:*" $line] || ($unconstrained ne {} && [string match "  *" $line])} {
+        append unconstrained $line \n
+    }
+}
+set unconstrained [string trim $unconstrained]
 close $file
 
 # ----------------------------------------------------------------------------
