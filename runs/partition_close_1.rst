@@ -113,3 +113,29 @@ not timed inside the top. The two SRAM views are typical only, so their
 paths remain estimates. The hand-off views were written again from this
 layout. Clock skew among the registers rose from 39.5 to 50.2 ps, inside
 the limit, and was not studied.
+
+Rebuild on the mended ring node
+===============================
+
+The ring node's late data word was mended in commit c562967 after the
+passing run, so the partition was rebuilt from synthesis and run whole again
+with ``--record`` (``build/so_part_full4``). Every check passed but slack:
+hold at FF missed by 4.7 ps on five merged_data inputs into
+``u_age_unit.merged``, whose hold budget at the port is zero. Extraction
+read those ends up to 10 ps worse than the estimate at global route, where
+only ends that missed 5 ps were padded. The margin at global route was
+raised to 12 ps and the layout rebuilt from that stage
+(``build/so_part_full5``).
+
+===========  =========  =========  =========  =========
+Run          Setup SS   Hold FF    Hold TT    Verdict
+===========  =========  =========  =========  =========
+81f5031      +59.8 ps   +4.4 ps    +9.3 ps    PASS
+c562967, 5   +71.2 ps   -4.7 ps    -1.0 ps    FAIL
+c562967, 12  +32.2 ps   -3.8 ps    -0.6 ps    FAIL
+===========  =========  =========  =========  =========
+
+The larger margin moved the miss by less than a picosecond, so padding at
+global route does not reach these ends. The remaining two ends are left for
+a hold ECO on the routed database, a scripted stage that is not written yet.
+``runs/signoff.csv`` holds the figures of the last run.

@@ -132,9 +132,9 @@ $(PARTITION_TARGETS): export HOLD_DELAY_CELLS   = HB*
 # Global route
 # ----------------------------------------------------------------------------
 
-# Extraction reads hold up to 2 ps worse than the global-route estimate, so
-# ends that miss 5 ps there are padded.
-$(PARTITION_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 5
+# Extraction read the merged_data inputs' hold up to 10 ps worse than the
+# global-route estimate, so ends that miss 12 ps there are padded.
+$(PARTITION_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 12
 $(PARTITION_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 
 # ----------------------------------------------------------------------------
