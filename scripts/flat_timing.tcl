@@ -3,7 +3,7 @@
 # Flat timing of the top across its partitions
 # ----------------------------------------------------------------------------
 
-# Usage: laypnr or openroad, with LIB_FILES (one corner, SRAMs included),
+# Usage: the layout tool or openroad, with LIB_FILES (one corner, SRAMs included),
 # FLAT_CORNER (slow or fast), TOP_NETLIST, TOP_SPEF, PARTITION_NETLIST,
 # PARTITION_SPEF, FLAT_MODES and FLAT_REPORT in the environment. The slow
 # corner is read for setup, the fast one for hold. Exits 1 when a path that
