@@ -22,6 +22,10 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 export CTS_TOOL_ARGS  = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 export HOLD_TOOL_ARGS = -hold_missed_only
 
+# On a routed database, repair must leave standing cells and the clock tree
+# where they are: -skip_cell_moves and -skip_placing_again.
+export ECO_TOOL_ARGS = -skip_cell_moves -skip_placing_again
+
 # Design repair leaves the nets of ports under case analysis with all their
 # loads unless -case_ports is given; scan_en is one of them.
 export REPAIR_TOOL_ARGS = -case_ports
