@@ -139,3 +139,38 @@ The larger margin moved the miss by less than a picosecond, so padding at
 global route does not reach these ends. The remaining two ends are left for
 a hold ECO on the routed database, a scripted stage that is not written yet.
 ``runs/signoff.csv`` holds the figures of the last run.
+
+Hold ECO on the routed database
+===============================
+
+A new stage (``flow/common/eco.tcl``, ``make partition-eco``) takes the
+routed database, extracts it, reads the parasitics at both corners and pads
+hold to 8 ps on the extracted wires. Standing cells and the clock tree stay
+where they are, new cells go into the space the fill left, and only the nets
+of new cells lose their wires and are routed again. The final stage reads
+the parasitics at each corner too, where it had read them for one.
+
+The repair found 10 ends under the margin in the session's fast view, where
+sign-off, one corner at a time, had found two that missed. It padded them
+with 749 delay cells (0.4% of cell area), and the router closed the 1,496
+nets again without a fault::
+
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 749 hold buffers.
+    eco cells added or changed: 749, removed: 0, nets rerouted: 1496
+    eco detailed route call 1: 0 faults
+
+The whole sign-off run with ``--record`` (``build/so_part_full6``, 6.6
+minutes) ended SIGNOFF PASS with 27 checks passed. The four pending rows
+of hold at TT and FF were removed before it.
+
+==============  =========  =========  =========  =========
+Run             Setup SS   Hold FF    Hold TT    Verdict
+==============  =========  =========  =========  =========
+c562967, 12     +32.2 ps   -3.8 ps    -0.6 ps    FAIL
+ECO, margin 8   +32.2 ps   +11.8 ps   +18.4 ps   PASS
+==============  =========  =========  =========  =========
+
+IR drop was 0.71% and power 83.4 mW. The excerpt is in
+``runs/partition_close_6_signoff.txt``. The mutation check passed with six
+survivors, which are listed in the bench's records.

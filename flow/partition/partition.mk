@@ -99,9 +99,9 @@ $(PARTITION_TARGETS): export OUTPUT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 
 # From the tree on, setup is repaired at the slow corner and hold at the fast
 # one, both loaded in one session.
-PARTITION_REPAIR_STAGES = $(addprefix $(PARTITION_DIR)/,7_cts.odb 8_groute.odb \
+PARTITION_REPAIR_STAGES = $(addprefix $(PARTITION_DIR)/,7_cts.odb 8_groute.odb 9_eco.odb \
                               10_final.odb 10_final.def 10_final.v 10_final.spef) \
-                          $(addprefix $(PARTITION_DIR)/stamps/,cts.sha256 global_route.sha256 final.sha256)
+                          $(addprefix $(PARTITION_DIR)/stamps/,cts.sha256 global_route.sha256 eco.sha256 final.sha256)
 $(PARTITION_REPAIR_STAGES): export CORNERS = slow fast
 
 # BUFx12 trunks and BUFx4 to BUFx12 leaves, in LVT like the flops. The skew
@@ -146,6 +146,18 @@ $(PARTITION_TARGETS): export DETAILED_ROUTE_SEED          = 0
 $(PARTITION_TARGETS): export DETAILED_ROUTE_CALLS         = 3
 # Rows take the implant of their neighbours, so every flavour's fill is given
 $(PARTITION_TARGETS): export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The merged_data inputs have a zero hold budget and read up to 16 ps worse
+# extracted than on global routes. Hold is padded to 8 ps on the extracted
+# wires, which keeps in hand the 4 to 6 ps that a block loses inside the
+# top's flat timing.
+$(PARTITION_TARGETS): export ECO_HOLD_MARGIN   = 8
+$(PARTITION_TARGETS): export ECO_SETUP_MARGIN  = 5
+$(PARTITION_TARGETS): export ECO_DESIGN_REPAIR = 0
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -255,9 +267,19 @@ $(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha256, \
 $(PARTITION_DIR)/9_route.odb: $(PARTITION_STAMPS)/route.sha256
 	$(call partition_stage,route)
 
+# The last misses are repaired on the routed database, from its extracted
+# parasitics
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/eco.sha256, \
+    $(PARTITION_DIR)/9_route.odb flow/common/eco.tcl $(PARTITION_COMMON) tools/layout_settings.tcl, \
+    CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
+    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
+$(PARTITION_DIR)/9_eco.odb: $(PARTITION_STAMPS)/eco.sha256
+	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
+	ECO_FROM=9_route.odb ECO_TO=9_eco.odb $(PNR_RUN) -log $(PARTITION_DIR)/logs/eco.log flow/common/eco.tcl
+
 # The final stage writes the database, DEF, netlist and parasitics together
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/final.sha256, \
-    $(PARTITION_DIR)/9_route.odb $(PARTITION_SCRIPTS)/final.tcl $(PARTITION_COMMON),CORNERS))
+    $(PARTITION_DIR)/9_eco.odb $(PARTITION_SCRIPTS)/final.tcl $(PARTITION_COMMON),CORNERS))
 $(PARTITION_DIR)/10_final.odb $(PARTITION_DIR)/10_final.def $(PARTITION_DIR)/10_final.v \
 $(PARTITION_DIR)/10_final.spef &: $(PARTITION_STAMPS)/final.sha256
 	$(call partition_stage,final)
@@ -361,7 +383,7 @@ $(PARTITION_DIR)/route.png: $(PARTITION_DIR)/10_final.def flow/common/picture.tc
 
 .PHONY: partition-synth partition-floorplan partition-macros partition-grid partition-taps \
         partition-scan partition-place partition-netlist partition-cts partition-groute \
-        partition-route partition-final partition-gds partition-views partition-picture \
+        partition-route partition-eco partition-final partition-gds partition-views partition-picture \
         partition-route-picture partition-route-check partition-check partition-check-turned \
         partition-clock-check partition-clock-check-tight
 
@@ -376,6 +398,7 @@ partition-netlist:       $(PARTITION_DIR)/6_3_place.v
 partition-cts:           $(PARTITION_DIR)/7_cts.odb
 partition-groute:        $(PARTITION_DIR)/8_groute.odb
 partition-route:         $(PARTITION_DIR)/9_route.odb
+partition-eco:           $(PARTITION_DIR)/9_eco.odb
 partition-final:         $(PARTITION_DIR)/10_final.odb
 partition-gds:           $(PARTITION_DIR)/10_final.gds
 partition-views:         $(PARTITION_VIEW_FILES)

@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on a routed database, for either level
+#
+# The routed stage ECO_FROM is extracted and read at every corner, the ends
+# that miss (with ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in hand) are repaired,
+# and only the cells that the repair added or changed move. Their nets lose
+# their wires and are routed again over the rest, and the result is saved as
+# ECO_TO. ECO_DESIGN_REPAIR = 1 also mends slew and load misses first.
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage.tcl]
+
+set ::clock_tree_built 1
+open_stage $::env(ECO_FROM)
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}
+# A level that bars cells from its repairs bars them here too
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block   [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics at every corner
+# ----------------------------------------------------------------------------
+
+# One read of the parasitics would leave the other corner on estimates, and
+# fast-corner hold a few picoseconds off sign-off's.
+proc eco_extract {name} {
+    set spef [file join $::env(RESULTS_DIR) $name.spef]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {label} {
+    puts "eco $label"
+    foreach corner $::env(CORNERS) {
+        puts "corner $corner"
+        report_check_types -max_delay -min_delay -corner $corner -digits 1
+    }
+    report_tns -digits 1
+    report_tns -min -digits 1
+}
+
+eco_extract eco_before
+eco_report "before repair"
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every cell as it stands, to find afterwards what the repair added, resized
+# or moved
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [$::block getInsts] {
+        set location [$inst getLocation]
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}$location]
+    }
+    return $state
+}
+
+remove_fillers
+global_route -start_incremental
+set before [cell_state]
+
+# Cells that stand stay where they are; new and resized cells find room in
+# the space the fill left.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+
+if {$::env(ECO_DESIGN_REPAIR)} {
+    repair_design {*}$::env(REPAIR_TOOL_ARGS)
+}
+set_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_TOOL_ARGS)
+
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of what changed
+# ----------------------------------------------------------------------------
+
+# Every net on a cell that is new, resized or moved loses its wires, so
+# that the router takes it afresh from the new guides.
+set after   [cell_state]
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+set removed 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco cells added or changed: $changed, removed: $removed, nets rerouted: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+proc route_faults {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+for {set call 1} {$call <= $::env(DETAILED_ROUTE_CALLS)} {incr call} {
+    detailed_route \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
+        -or_seed              $::env(DETAILED_ROUTE_SEED) \
+        -output_drc           $reports/eco_drc.rpt \
+        -verbose 1
+    set faults [route_faults $reports/eco_drc.rpt]
+    puts "eco detailed route call $call: $faults faults"
+    if {$faults == 0} break
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+eco_extract eco_after
+eco_report "after repair"
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold_after.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/eco_setup_after.rpt
+
+save_stage $::env(ECO_TO)
