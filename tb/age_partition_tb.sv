@@ -209,7 +209,8 @@ module age_partition_tb;
     HITS_SAFE,
     HITS_WILD,
     HITS_BURST,
-    HITS_HOT
+    HITS_HOT,
+    HITS_SCRIPT
   } hit_mode_t;
 
   hit_mode_t hit_mode      = HITS_OFF;
@@ -238,6 +239,7 @@ module age_partition_tb;
   } command_t;
 
   command_t    plan[$];
+  command_t    sweep_script[$];
   int          plan_next        = 0;
   int          next_word        = 0;
   int          last_bank_command[8];
@@ -245,6 +247,14 @@ module age_partition_tb;
   logic        expect_del_valid[SLOTS];
   logic [15:0] expect_del_index[SLOTS];
   logic [63:0] last_bitmap;
+
+  // Scripted hit lanes, one entry per cycle
+  typedef struct {
+    logic [3:0]  valid;
+    logic [63:0] index;
+  } lanes_t;
+
+  lanes_t      hit_script[$];
 
   // Credits and learns. A credit pulse seen in one cycle is used from the
   // next, as the top's registered credit counter does.
@@ -360,6 +370,13 @@ module age_partition_tb;
         command.code  = 1;
         command.word  = next_word;
         next_word     = (next_word + 1) % WORDS;
+      end
+    end else if (!sweeps_on && sweep_script.size() > 0 && c + 1 >= start_edge) begin
+      if (c - last_bank_command[sweep_script[0].word % 8] >= 8) begin
+        command.valid = 1;
+        command.code  = sweep_script[0].code;
+        command.word  = sweep_script[0].word;
+        void'(sweep_script.pop_front());
       end
     end else if (c + 1 >= start_edge && chance(10)) begin
       int word;
@@ -576,6 +593,14 @@ module age_partition_tb;
           if (bitmap.rows_after(burst_bank, valid, index) > DEPTH_MIN) begin
             valid[j] = 1'b0;
           end
+        end
+      end
+      HITS_SCRIPT: begin
+        if (hit_script.size() > 0) begin
+          lanes_t lanes;
+          lanes = hit_script.pop_front();
+          valid = lanes.valid;
+          index = lanes.index;
         end
       end
       HITS_BURST: begin
@@ -1307,11 +1332,171 @@ module age_partition_tb;
     read_counters();
   endtask
 
+  // ==========================================================================
+  // Scripted queue and flag steps
+  // ==========================================================================
+
+  function automatic lanes_t no_lanes();
+    lanes_t lanes;
+    lanes.valid = '0;
+    lanes.index = random64();
+    return lanes;
+  endfunction
+
+  function automatic lanes_t with_lane(lanes_t lanes, int lane, int word, int field);
+    lanes.valid[lane]          = 1'b1;
+    lanes.index[16*lane +: 16] = {10'(word), 6'(field)};
+    return lanes;
+  endfunction
+
+  function automatic void script_read(int word);
+    command_t command;
+    command.valid = 1;
+    command.code  = 1;
+    command.word  = word;
+    command.at    = 0;
+    sweep_script.push_back(command);
+  endfunction
+
+  // A word of the bank with no queued, flagged or pending bit in the model
+  function automatic bit clean_word(int word);
+    return !bitmap.queued[word] && !bitmap.flag_set[word] && !bitmap.flag_may[word]
+           && (bitmap.must[word] | bitmap.maybe[word] | bitmap.optional[word] | bitmap.last_try[word]) == 0;
+  endfunction
+
+  function automatic int pick_word(int bank, ref int taken[$]);
+    for (int tries = 0; tries < 512; tries++) begin
+      int  word;
+      bit  used;
+      word = below(128) * 8 + bank;
+      used = 0;
+      foreach (taken[i]) begin
+        used |= taken[i] == word;
+      end
+      if (!used && clean_word(word)) begin
+        taken.push_back(word);
+        return word;
+      end
+    end
+    fail($sformatf("no clean word left in bank %0d", bank));
+    return bank;
+  endfunction
+
+  // Plays the scripted hits and reads, then waits out the plan and the
+  // returns of the last read
+  task automatic run_script();
+    hit_mode = HITS_SCRIPT;
+    while (hit_script.size() > 0 || sweep_script.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    hit_mode = HITS_OFF;
+  endtask
+
+  // Sixteen new rows fill the target's bank, after which the target row is
+  // dropped for certain at any queue depth. Its ten one-bit neighbours are
+  // read and cleared first, so that a clear of the wrong flag shows as a
+  // target read without all bits set. A second read finds the flag cleared.
+  task automatic flag_isolation(int target);
+    int     bank;
+    int     taken[$];
+    lanes_t lanes;
+    bank = target % 8;
+    taken.push_back(target);
+    for (int c = 0; c < 5; c++) begin
+      lanes = no_lanes();
+      for (int j = 0; j < 4; j++) begin
+        lanes = with_lane(lanes, j, (c == 4 && j > 0) ? target : pick_word(bank, taken), below(64));
+      end
+      hit_script.push_back(lanes);
+    end
+    run_script();
+    for (int k = 0; k < 10; k++) begin
+      script_read(target ^ (1 << k));
+    end
+    script_read(target);
+    script_read(target);
+    run_script();
+  endtask
+
+  // A freed queue entry keeps its row. Entries 0 to 3 of each bank are
+  // loaded with four rows and drained, entries below the one under test are
+  // taken again, and then one lane hits the old row of that entry while
+  // another lane brings a new row, which takes the entry. The old row's hit
+  // must get an entry of its own or be dropped, never join the new row,
+  // whose read would then show a bit that no hit set.
+  task automatic stale_entry(int entry, int lane);
+    int     taken[$];
+    int     old_word[8];
+    int     old_field[8];
+    int     used[8][$];
+    lanes_t lanes[24];
+    for (int c = 0; c < 24; c++) begin
+      lanes[c] = no_lanes();
+    end
+    for (int b = 0; b < 8; b++) begin
+      int new_word;
+      int new_field;
+      int new_lane;
+      for (int j = 0; j < 4; j++) begin
+        int word;
+        int field;
+        word  = pick_word(b, taken);
+        field = below(64);
+        used[b].push_back(word);
+        lanes[b] = with_lane(lanes[b], j, word, field);
+        if (j == entry) begin
+          old_word[b]  = word;
+          old_field[b] = field;
+        end
+      end
+      for (int j = 0; j < entry; j++) begin
+        int word;
+        word = pick_word(b, taken);
+        used[b].push_back(word);
+        lanes[8 + 2 * b] = with_lane(lanes[8 + 2 * b], j, word, below(64));
+      end
+      new_word  = pick_word(b, taken);
+      new_field = (old_field[b] + 1 + below(63)) % 64;
+      new_lane  = (lane + 1 + below(3)) % 4;
+      used[b].push_back(new_word);
+      lanes[9 + 2 * b] = with_lane(lanes[9 + 2 * b], lane, old_word[b], old_field[b]);
+      lanes[9 + 2 * b] = with_lane(lanes[9 + 2 * b], new_lane, new_word, new_field);
+    end
+    for (int c = 0; c < 24; c++) begin
+      hit_script.push_back(lanes[c]);
+    end
+    run_script();
+
+    // Every row used is read back, bank by bank in turn
+    for (int n = 0; n < 4 + entry + 1; n++) begin
+      for (int b = 0; b < 8; b++) begin
+        script_read(used[b][n]);
+      end
+    end
+    run_script();
+  endtask
+
+  // Words 59 and 744 stay among the flag targets, since the mutation
+  // check alters the clear of exactly these two flags.
+  task automatic queue_scripts();
+    for (int b = 0; b < 8; b++) begin
+      int taken[$];
+      flag_isolation(b == 3 ? 59 : (b == 0 ? 744 : pick_word(b, taken)));
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        stale_entry(entry, lane);
+      end
+    end
+  endtask
+
   // Bursts of four new rows a cycle flood every bank, so that nearly every
   // row is dropped once. Two passes follow: the first reads each flagged row
   // with all bits set, the second finds every flag cleared.
   task automatic run_overflow();
     start(6, 5, 9);
+    queue_scripts();
     set_full_age(2);
     traffic(30);
     wait_cycles(1200);
