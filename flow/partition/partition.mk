@@ -297,9 +297,10 @@ $(PARTITION_DIR)/10_final.gds: $(PARTITION_STAMPS)/gds.sha256
 # ----------------------------------------------------------------------------
 
 # Each corner's timing model comes from a session with that corner alone,
-# and from the SDC without its driving cells.
+# and from the SDC without its driving cells. No stage's corner list
+# reaches it.
 define partition_view
-	LIB_FILES="$($(2)_LIB_FILES)" VIEWS_CORNER=$(1) \
+	CORNERS= LIB_FILES="$($(2)_LIB_FILES)" VIEWS_CORNER=$(1) \
 	    $(PNR_RUN) -log $(PARTITION_DIR)/logs/views_$(1).log $(PARTITION_SCRIPTS)/views.tcl
 endef
 

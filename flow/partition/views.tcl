@@ -25,6 +25,9 @@ write_timing_model -library_name age_partition_$corner -cell_name age_partition 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/age_partition.lef
     write_verilog -remove_cells {TAPCELL* FILLER*} $views/age_partition.v
+    # A copy keeps its source's date, which would leave it older than the
+    # stage that made it
     file copy -force [file join $::env(RESULTS_DIR) 10_final.spef] $views/age_partition.spef
+    file mtime $views/age_partition.spef [clock seconds]
     write_sdc $views/age_partition.sdc
 }
