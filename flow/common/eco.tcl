@@ -81,9 +81,46 @@ set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend held $inst
+        lappend held [$inst getName]
     }
 }
+
+# Hold cells of earlier stages that now sit on late paths, where the hold
+# they bought is no longer needed, are taken out one at a time while hold
+# keeps its margin. Estimates before routing padded some ends whose hold
+# extraction finds tens of picoseconds clear.
+proc pin_delay {from to} {
+    set delay 0.0
+    foreach edge {rise fall} {
+        set start [get_property [get_pins $from] arrival_min_$edge]
+        set end   [get_property [get_pins $to] arrival_min_$edge]
+        if {$start ne "" && $end ne ""} {
+            set delay [expr {max($delay, $end - $start)}]
+        }
+    }
+    return $delay
+}
+
+set unpadded {}
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [$inst isDoNotTouch]} continue
+    set setup [get_property [get_pins $name/Y] slack_max]
+    if {$setup ne "" && $setup < $::env(ECO_SETUP_MARGIN)} {
+        lappend candidates [list $name $setup]
+    }
+}
+foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set setup [get_property [get_pins $name/Y] slack_max]
+    set hold  [get_property [get_pins $name/Y] slack_min]
+    if {$setup eq "" || $hold eq "" || $setup >= $::env(ECO_SETUP_MARGIN)} continue
+    if {$hold - [pin_delay $name/A $name/Y] < $::env(ECO_HOLD_MARGIN)} continue
+    remove_buffers $name
+    lappend unpadded $name
+}
+puts "eco hold cells taken off late paths: [llength $unpadded]"
 
 if {$::env(ECO_DESIGN_REPAIR)} {
     repair_design {*}$::env(REPAIR_TOOL_ARGS)
@@ -94,8 +131,11 @@ unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_TOOL_ARGS)
 
 detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
 

@@ -241,6 +241,8 @@ clock_tree_synthesis \
     -clk_nets $tree_nets \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     {*}$::env(CTS_TOOL_ARGS)
 
 # ----------------------------------------------------------------------------

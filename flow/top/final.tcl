@@ -7,7 +7,7 @@ source flow/common/stage.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-open_stage 7_route.odb
+open_stage 7_eco.odb
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -33,8 +33,11 @@ check_antennas -report_file $reports/final_antennas.rpt
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/8_final.spef
 
-# Port delays follow the extracted tree
-read_spef $results/8_final.spef
+# Port delays follow the extracted tree. Each corner reads the parasitics,
+# or the fast one would keep estimates.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/8_final.spef
+}
 read_sdc $::env(SDC_FILE)
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 1 > $reports/final_setup.rpt

@@ -92,7 +92,8 @@ $(TOP_TARGETS): export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_
 # Clock trees
 # ----------------------------------------------------------------------------
 
-TOP_REPAIR_STAGES = $(addprefix $(TOP_DIR)/,5_cts.odb 6_groute.odb 8_final.odb 8_final.def 8_final.v 8_final.spef)
+TOP_REPAIR_STAGES = $(addprefix $(TOP_DIR)/,5_cts.odb 6_groute.odb 7_eco.odb 8_final.odb 8_final.def 8_final.v 8_final.spef) \
+                    $(addprefix $(TOP_DIR)/stamps/,cts.sha256 global_route.sha256 eco.sha256 final.sha256)
 $(TOP_REPAIR_STAGES): export CORNERS = slow fast
 
 # Trunk buffers every 80 um along the spine keep the slew at the partition
@@ -105,6 +106,8 @@ $(TOP_TARGETS): export CTS_TAP_BUFFER    = BUFx12f_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_MAX_SKEW      = 20
+$(TOP_TARGETS): export CTS_CLUSTER_SIZE     = 30
+$(TOP_TARGETS): export CTS_CLUSTER_DIAMETER = 40
 $(TOP_TARGETS): export CTS_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_GATE_CELL     = ICGx4_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_BALANCE_STEP  = 15
@@ -123,6 +126,12 @@ $(TOP_TARGETS): export GROUTE_HOLD_SLACK_MARGIN = 5
 $(TOP_TARGETS): export GROUTE_SETUP_SLACK_MARGIN = 50
 $(TOP_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 
+# On the routed database: hold is padded to 5 ps on extracted wires, setup
+# is repaired where it misses, and slew and load misses are mended first.
+$(TOP_TARGETS): export ECO_HOLD_MARGIN   = 5
+$(TOP_TARGETS): export ECO_SETUP_MARGIN  = 5
+$(TOP_TARGETS): export ECO_DESIGN_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -130,6 +139,7 @@ $(TOP_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 $(TOP_TARGETS): export GROUTE_ADJUSTMENT            = 0.25
 $(TOP_TARGETS): export DETAILED_ROUTE_END_ITERATION = 64
 $(TOP_TARGETS): export DETAILED_ROUTE_SEED          = 0
+$(TOP_TARGETS): export DETAILED_ROUTE_CALLS         = 3
 # Rows take the implant of their neighbours, so every flavour's fill is given
 $(TOP_TARGETS): export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
@@ -150,47 +160,98 @@ define top_stage
 	$(PNR_RUN) -log $(TOP_DIR)/logs/$(basename $(notdir $@)).log $(1)
 endef
 
-$(TOP_DIR)/synth.v: $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv) \
-                    tools/synth_age_engine.tcl constraints/age_engine/func.sdc $(TOP_PARTITION_LIB)
+# Each stage waits on a content stamp of its inputs and settings, so only a
+# change of content redoes it.
+TOP_STAMPS = $(TOP_DIR)/stamps
+TOP_RTL    = $(sort $(wildcard rtl/common/*.sv rtl/common/checkers/*.sv rtl/partition/*.sv rtl/top/*.sv))
+TOP_SDC    = constraints/age_engine/func.sdc
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha256, \
+    $(TOP_RTL) tools/synth_age_engine.tcl $(TOP_SDC) $(TOP_PARTITION_LIB)))
+$(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha256
 	@mkdir -p $(TOP_DIR)/logs
 	$(SYNTH_RUN) tools/synth_age_engine.tcl $(TOP_DIR) $(TOP_PARTITION_LIB) > $(TOP_DIR)/logs/synth.log 2>&1
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON)
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha256, \
+    $(TOP_DIR)/synth.v $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC), \
+    SPINE_HEIGHT CHANNEL_WIDTH WEST_MARGIN EDGE_MARGIN SOUTH_MARGIN ROW_HALO IO_PLACER_H IO_PLACER_V))
+$(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/floorplan.tcl)
 
-$(TOP_DIR)/2_taps.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/taps.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/taps.sha256, \
+    $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/taps.tcl $(TOP_COMMON),ROW_HALO TAP_CELL_NAME TAP_DISTANCE))
+$(TOP_DIR)/2_taps.odb: $(TOP_STAMPS)/taps.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/taps.tcl)
 
-$(TOP_DIR)/3_grid.odb: $(TOP_DIR)/2_taps.odb $(TOP_SCRIPTS)/grid.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/grid.sha256, \
+    $(TOP_DIR)/2_taps.odb $(TOP_SCRIPTS)/grid.tcl $(TOP_COMMON),M7_STRAP_PITCH))
+$(TOP_DIR)/3_grid.odb: $(TOP_STAMPS)/grid.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/grid.tcl)
 
-$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/scan_swap.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/scan_swap.sha256, \
+    $(TOP_DIR)/3_grid.odb $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_COMMON)))
+$(TOP_DIR)/3_scan.odb: $(TOP_STAMPS)/scan_swap.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/scan_swap.tcl)
 
-$(TOP_DIR)/4_1_place.odb: $(TOP_DIR)/3_scan.odb $(TOP_SCRIPTS)/place_first.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/place_first.sha256, \
+    $(TOP_DIR)/3_scan.odb $(TOP_SCRIPTS)/place_first.tcl $(TOP_COMMON), \
+    DONT_USE_CELLS PLACE_DENSITY SPINE_MIDDLE_WIDTH COLUMN_NODE_WIDTH COLUMN_NODE_PATTERN SPINE_MIDDLE_PATTERNS))
+$(TOP_DIR)/4_1_place.odb: $(TOP_STAMPS)/place_first.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/place_first.tcl)
 
-$(TOP_DIR)/4_2_stitch.odb: $(TOP_DIR)/4_1_place.odb $(TOP_SCRIPTS)/scan_stitch.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/scan_stitch.sha256, \
+    $(TOP_DIR)/4_1_place.odb $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_COMMON)))
+$(TOP_DIR)/4_2_stitch.odb: $(TOP_STAMPS)/scan_stitch.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/scan_stitch.tcl)
 
-$(TOP_DIR)/4_3_place.odb: $(TOP_DIR)/4_2_stitch.odb $(TOP_SCRIPTS)/place.tcl constraints/age_engine/func.sdc
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha256, \
+    $(TOP_DIR)/4_2_stitch.odb $(TOP_SCRIPTS)/place.tcl $(TOP_COMMON) $(TOP_SDC), \
+    DONT_USE_CELLS PLACE_DENSITY PORT_BUFFER_CELL))
+$(TOP_DIR)/4_3_place.odb: $(TOP_STAMPS)/place.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/place.tcl)
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_PARTITION_LIB) tools/layout_settings.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha256, \
+    $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_LIB) \
+    $(TOP_PARTITION_VIEWS)/age_partition_fast.lib tools/layout_settings.tcl, \
+    CORNERS DONT_USE_CELLS CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_BUFFER CTS_BUFFERS \
+    CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CTS_DELAY_BUFFER CTS_GATE_CELL CTS_BALANCE_STEP \
+    CTS_BALANCE_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_TOOL_ARGS))
+$(TOP_DIR)/5_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/cts.tcl)
 
-$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/5_cts.odb $(TOP_SCRIPTS)/global_route.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/global_route.sha256, \
+    $(TOP_DIR)/5_cts.odb $(TOP_SCRIPTS)/global_route.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
+    CORNERS DONT_USE_CELLS GROUTE_ADJUSTMENT GROUTE_HOLD_SLACK_MARGIN GROUTE_SETUP_SLACK_MARGIN \
+    GROUTE_REPAIR_ROUNDS HOLD_DELAY_CELLS HOLD_TOOL_ARGS REPAIR_TOOL_ARGS))
+$(TOP_DIR)/6_groute.odb: $(TOP_STAMPS)/global_route.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/global_route.tcl)
 
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_groute.odb $(TOP_SCRIPTS)/route.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha256, \
+    $(TOP_DIR)/6_groute.odb $(TOP_SCRIPTS)/route.tcl $(TOP_COMMON), \
+    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED FILL_CELLS))
+$(TOP_DIR)/7_route.odb: $(TOP_STAMPS)/route.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/route.tcl)
 
+# The last misses are repaired on the routed database, from its extracted
+# parasitics
+$(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha256, \
+    $(TOP_DIR)/7_route.odb flow/common/eco.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
+    CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
+    REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
+$(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco.sha256
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	ECO_FROM=7_route.odb ECO_TO=7_eco.odb $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log flow/common/eco.tcl
+
 # The final stage writes the database, DEF, netlist and parasitics together
+$(eval $(call content_stamp,$(TOP_STAMPS)/final.sha256, \
+    $(TOP_DIR)/7_eco.odb $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON) $(TOP_SDC),CORNERS))
 $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef &: \
-        $(TOP_DIR)/7_route.odb $(TOP_SCRIPTS)/final.tcl
+        $(TOP_STAMPS)/final.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/final.tcl)
 
-$(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def flow/common/stream_gds.py $(TOP_PARTITION_GDS)
+$(eval $(call content_stamp,$(TOP_STAMPS)/gds.sha256, \
+    $(TOP_DIR)/8_final.def flow/common/stream_gds.py $(TOP_GDS_CELLS)))
+$(TOP_DIR)/8_final.gds: $(TOP_STAMPS)/gds.sha256
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TOP_DIR)/8_final.def -rd gds_file=$@ \
 	    -rd tech_file=$(TOP_ASAP7)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
 	    -rd cell_gds="$(abspath $(TOP_GDS_CELLS))" -rd empty_cells="$(TOP_GDS_EMPTY)" \
@@ -259,7 +320,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/4_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=6000 PICTURE_LAYERS=M7 $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
 .PHONY: top-synth top-floorplan top-taps top-grid top-scan top-place top-cts top-groute top-route \
-        top-final top-gds top-pictures top-route-picture top-flat-timing top-clock-check \
+        top-eco top-final top-gds top-pictures top-route-picture top-flat-timing top-clock-check \
         top-feed-points
 
 top-synth:     $(TOP_DIR)/synth.v
@@ -271,8 +332,16 @@ top-place:     $(TOP_DIR)/4_3_place.odb
 top-cts:       $(TOP_DIR)/5_cts.odb
 top-groute:    $(TOP_DIR)/6_groute.odb
 top-route:     $(TOP_DIR)/7_route.odb
+top-eco:       $(TOP_DIR)/7_eco.odb
 top-final:     $(TOP_DIR)/8_final.odb
 top-gds:       $(TOP_DIR)/8_final.gds
 top-route-picture: $(TOP_DIR)/route.png
 top-feed-points: $(TOP_DIR)/feed_points.toml
 top-pictures:  $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
+
+# Runs a script of one's own in a stage's settings, both corners loaded
+# (make top-script SCRIPT=file.tcl)
+top-script: export CORNERS = slow fast
+top-script:
+	$(PNR_RUN) $(SCRIPT)
+.PHONY: top-script
