@@ -86,6 +86,56 @@ stage  = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location after the first placement, behind the partitions' chains; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# Each partition holds its own reset synchronizers and crossings, which its
+# own sign-off run names; the top's entries name the reset pins' loads and
+# the engine ring node's crossings.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_partition*.rst_n", "u_reset.u_main_sync.first_stage"]
+modes  = ["func"]
+reason = "main reset pin, asserted asynchronously; each partition releases it through its own two-stage synchronizer on clk, and the top through u_reset.u_main_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_partition*.rst_ring_n", "u_reset.u_ring_sync.first_stage"]
+modes  = ["func"]
+reason = "ring reset pin, asserted asynchronously; each partition releases it through its own two-stage synchronizer on clk_ring, and the top through u_reset.u_ring_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.busy"]
+to     = ["u_ring_node.u_busy_sync.first_stage"]
+reason = "initialization busy flag of the main domain, read by the engine ring node through a two-stage synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_control_crossing.send_toggle"]
+to     = ["u_ring_node.u_control_crossing.u_toggle_sync.first_stage"]
+reason = "sweep-enable toggle of the ring domain, changed once per ring cycle (more than five clk cycles apart), whose synchronized edge loads the held enable on clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_control_crossing.send_data"]
+to     = ["u_ring_node.u_control_crossing.config_main"]
+reason = "sweep enable, sent again every ring cycle with the toggle and stable for a whole ring cycle, loaded on clk only at an edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_counter_crossing.request", "u_ring_node.u_counter_crossing.acknowledge"]
+reason = "counter snapshot request and acknowledge toggles, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_counter_crossing.snapshot"]
+to     = ["u_ring_node.u_counter_crossing.value_ring"]
+reason = "engine counter snapshot, held on clk until the next request and copied on clk_ring only when the synchronized acknowledge matches the request"
+
+# ----------------------------------------------------------------------------
 # Supply
 # ----------------------------------------------------------------------------
 
