@@ -43,8 +43,8 @@ signoff_step() {
 # Function
 # ----------------------------------------------------------------------------
 
-signoff_step partition_function signoff/age_partition.toml --only lock,design,bench,mutants
-signoff_step top_function       signoff/age_engine.toml    --only lock,design,bench,mutants
+signoff_step partition_function signoff/age_partition.toml --only lock,design,bench,coverage,mutants
+signoff_step top_function       signoff/age_engine.toml    --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Partition flow through global placement
