@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/common/stamp.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
+include scripts/ir.mk
 include flow/common/gate.mk
 include tools/equiv.mk
 include tools/sim.mk
