@@ -85,6 +85,72 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Register groups whose clock, extracted, comes more than ECO_CLOCK_EARLY_PS
+# ahead of their clock's mean get one delay buffer ahead of their leaf
+# buffer. Estimates before routing left a few of them outside the 30 ps
+# that port registers may lie from the mean.
+proc register_clock_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {$pin ne "" && [get_property $pin arrival_max_rise] ne ""} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set clock_delays 0
+if {$::env(ECO_CLOCK_EARLY_PS) > 0} {
+    set sums {}
+    set groups {}
+    foreach pin [register_clock_pins] {
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        set arrival [get_property $pin arrival_max_rise]
+        dict lappend sums $clock $arrival
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        dict lappend groups [list $clock [get_full_name $driver]] $arrival
+    }
+    dict for {key arrivals} $groups {
+        lassign $key clock driver
+        set all [dict get $sums $clock]
+        set clock_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$clock_mean - $group_mean <= $::env(ECO_CLOCK_EARLY_PS)} continue
+        set cell [get_cells -of_objects [get_pins $driver]]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set input A
+        } elseif {[string match ICG* $master]} {
+            set input CLK
+        } else {
+            puts "eco clock group behind $driver ($master) left early"
+            continue
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$inst getLocation] x y
+        # The tree's cells are kept from repair, so the keep is lifted
+        # around the insertion
+        set kept [$inst isDoNotTouch]
+        if {$kept} {
+            unset_dont_touch $cell
+        }
+        insert_buffer -load_pins [get_pins "[get_full_name $cell]/$input"] \
+            -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_clock_delay_$clock_delays -net_name eco_clock_delay_$clock_delays
+        if {$kept} {
+            set_dont_touch $cell
+        }
+        puts [format "eco clock delay ahead of %s: %d registers %.1f ps early" $driver [llength $arrivals] \
+            [expr {$clock_mean - $group_mean}]]
+        incr clock_delays
+    }
+}
+puts "eco clock delay buffers: $clock_delays"
+
 # Hold cells of earlier stages that now sit on late paths, where the hold
 # they bought is no longer needed, are taken out one at a time while hold
 # keeps its margin. Estimates before routing padded some ends whose hold
@@ -123,12 +189,14 @@ foreach candidate [lsort -real -index 1 $candidates] {
 puts "eco hold cells taken off late paths: [llength $unpadded]"
 
 if {$::env(ECO_DESIGN_REPAIR)} {
-    repair_design {*}$::env(REPAIR_TOOL_ARGS)
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
+        {*}$::env(REPAIR_TOOL_ARGS)
 }
 set_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_TOOL_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+    {*}$::env(ECO_TOOL_ARGS)
 
 detailed_placement
 foreach name $held {

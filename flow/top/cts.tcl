@@ -245,6 +245,28 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     {*}$::env(CTS_TOOL_ARGS)
 
+# Leaf drivers of register groups with a slow edge take the next size
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set next [lsearch -exact $::env(CTS_LEAF_SIZES) $master]
+    if {$next < 0 || $next + 1 >= [llength $::env(CTS_LEAF_SIZES)]} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max_rise]
+        if {$slew ne ""} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {$worst <= $::env(CTS_LEAF_SLEW_PS)} continue
+    $inst swapMaster [$db findMaster [lindex $::env(CTS_LEAF_SIZES) [expr {$next + 1}]]]
+    incr upsized
+}
+puts "leaf drivers upsized: $upsized"
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Balance against the partitions
 # ----------------------------------------------------------------------------

@@ -39,7 +39,7 @@ $(TOP_TARGETS): export PLACE_SITE      = asap7sc7p5t
 $(TOP_TARGETS): export PARTITION_SLOW_LIB = $(TOP_PARTITION_LIB)
 $(TOP_TARGETS): export MAKE_TRACKS     = $(TOP_ASAP7)/openRoad/make_tracks.tcl
 $(TOP_TARGETS): export DESIGN_NAME     = age_engine
-$(TOP_TARGETS): export SDC_FILE        = constraints/age_engine/func.sdc
+$(TOP_TARGETS): export SDC_FILE        = constraints/age_engine/flow.sdc
 $(TOP_TARGETS): export RESULTS_DIR     = $(TOP_DIR)
 $(TOP_TARGETS): export REPORTS_DIR     = $(TOP_DIR)/reports
 $(TOP_TARGETS): export THREADS         = 4
@@ -108,6 +108,12 @@ $(TOP_TARGETS): export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_MAX_SKEW      = 20
 $(TOP_TARGETS): export CTS_CLUSTER_SIZE     = 30
 $(TOP_TARGETS): export CTS_CLUSTER_DIAMETER = 40
+# Leaf drivers whose register clock pins, on placement estimates at SS, see
+# over 45 ps take the next size of the list. Leaves of 30 delete-queue flops
+# otherwise reached 61 ps at TT in sign-off, against 60 ps.
+$(TOP_TARGETS): export CTS_LEAF_SLEW_PS     = 45
+$(TOP_TARGETS): export CTS_LEAF_SIZES       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                                              BUFx16f_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_GATE_CELL     = ICGx4_ASAP7_75t_L
 $(TOP_TARGETS): export CTS_BALANCE_STEP  = 15
@@ -128,9 +134,18 @@ $(TOP_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 
 # On the routed database: hold is padded to 5 ps on extracted wires, setup
 # is repaired where it misses, and slew and load misses are mended first.
-$(TOP_TARGETS): export ECO_HOLD_MARGIN   = 5
-$(TOP_TARGETS): export ECO_SETUP_MARGIN  = 5
-$(TOP_TARGETS): export ECO_DESIGN_REPAIR = 1
+$(TOP_TARGETS): export ECO_HOLD_MARGIN       = 5
+$(TOP_TARGETS): export ECO_SETUP_MARGIN      = 10
+$(TOP_TARGETS): export ECO_DESIGN_REPAIR     = 1
+# Hold padding keeps 5 ps of setup, and design repair aims 10% inside the
+# slew and load limits, since the flow's two-corner session reads both a few
+# percent better than sign-off
+$(TOP_TARGETS): export ECO_HOLD_SETUP_MARGIN = 5
+$(TOP_TARGETS): export ECO_SLEW_MARGIN       = 10
+# Leaf groups more than 22 ps ahead of the mean at SS, late, get a delay
+# buffer, which keeps port registers inside sign-off's 30 ps
+$(TOP_TARGETS): export ECO_CLOCK_EARLY_PS   = 22
+$(TOP_TARGETS): export ECO_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -164,7 +179,7 @@ endef
 # change of content redoes it.
 TOP_STAMPS = $(TOP_DIR)/stamps
 TOP_RTL    = $(sort $(wildcard rtl/common/*.sv rtl/common/checkers/*.sv rtl/partition/*.sv rtl/top/*.sv))
-TOP_SDC    = constraints/age_engine/func.sdc
+TOP_SDC    = constraints/age_engine/flow.sdc constraints/age_engine/func.sdc
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha256, \
     $(TOP_RTL) tools/synth_age_engine.tcl $(TOP_SDC) $(TOP_PARTITION_LIB)))
@@ -214,7 +229,8 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha256, \
     $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_PARTITION_LIB) \
     $(TOP_PARTITION_VIEWS)/age_partition_fast.lib tools/layout_settings.tcl, \
     CORNERS DONT_USE_CELLS CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_BUFFER CTS_BUFFERS \
-    CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CTS_DELAY_BUFFER CTS_GATE_CELL CTS_BALANCE_STEP \
+    CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW_PS CTS_LEAF_SIZES \
+    CTS_TOOL_ARGS CTS_DELAY_BUFFER CTS_GATE_CELL CTS_BALANCE_STEP \
     CTS_BALANCE_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_TOOL_ARGS))
 $(TOP_DIR)/5_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/cts.tcl)
@@ -237,7 +253,7 @@ $(TOP_DIR)/7_route.odb: $(TOP_STAMPS)/route.sha256
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha256, \
     $(TOP_DIR)/7_route.odb flow/common/eco.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
-    REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
+    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
 $(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	ECO_FROM=7_route.odb ECO_TO=7_eco.odb $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log flow/common/eco.tcl
