@@ -47,7 +47,8 @@ SIGNOFF_BUILD = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTIT
 
 # The project's own checks, after sign-off of both levels
 SIGNOFF_CHECKS = top-fourstate partition-scan-shift top-scan-shift partition-check \
-                 partition-gate top-gate partition-clock-check top-clock-check top-flat-timing
+                 partition-gate top-gate partition-clock-check top-clock-check top-flat-timing \
+                 top-ir-check
 
 # Each check runs in a make call of its own, named through this variable so
 # that make -n lists the loop instead of running it.

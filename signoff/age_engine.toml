@@ -95,16 +95,30 @@ reason = "the top's flops are swapped for scan flops after the floorplan and sti
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_partition*.rst_n", "u_reset.u_main_sync.first_stage"]
+to     = ["u_reset.u_main_sync.first_stage"]
 modes  = ["func"]
-reason = "main reset pin, asserted asynchronously; each partition releases it through its own two-stage synchronizer on clk, and the top through u_reset.u_main_sync"
+reason = "main reset pin, asserted asynchronously and released through the top's own two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_partition*.rst_n"]
+modes  = ["func"]
+reason = "main reset pin of each partition, which releases it through its own two-stage synchronizer on clk; the partition's own sign-off run checks that synchronizer under the reset scheme"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_ring_n"]
-to     = ["u_partition*.rst_ring_n", "u_reset.u_ring_sync.first_stage"]
+to     = ["u_reset.u_ring_sync.first_stage"]
 modes  = ["func"]
-reason = "ring reset pin, asserted asynchronously; each partition releases it through its own two-stage synchronizer on clk_ring, and the top through u_reset.u_ring_sync"
+reason = "ring reset pin, asserted asynchronously and released through the top's own two-stage synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ring_n"]
+to     = ["u_partition*.rst_ring_n"]
+modes  = ["func"]
+reason = "ring reset pin of each partition, which releases it through its own two-stage synchronizer on clk_ring; the partition's own sign-off run checks that synchronizer under the reset scheme"
 
 [[crossing]]
 scheme = "synchroniser"
