@@ -33,6 +33,7 @@ package age_ref_pkg;
     int dispatch_lo;
     int dispatch_hi;
     int previous;
+    bit [15:0] full;
   } learn_record_t;
 
   typedef struct {
@@ -72,6 +73,7 @@ package age_ref_pkg;
     bit        row_maybe_now  [WORDS];
     bit        row_maybe_next [WORDS];
     bit [15:0] full_set       [PARTITIONS];
+    bit [15:0] full_past      [PARTITIONS][256];
     bit [7:0]  drop_risk      [PARTITIONS];
     bit        drops_possible [PARTITIONS];
 
@@ -134,6 +136,9 @@ package age_ref_pkg;
         row_maybe_next[w] = 0;
       end
       for (int p = 0; p < PARTITIONS; p++) begin
+        for (int e = 0; e < 256; e++) begin
+          full_past[p][e] = full_set[p];
+        end
         drop_risk[p]      = 0;
         drops_possible[p] = 0;
         part_accepted[p]  = 0;
@@ -168,29 +173,39 @@ package age_ref_pkg;
     // Age operations on a set of possible ages
     // ------------------------------------------------------------------------
 
-    function bit [15:0] op_learn(bit [15:0] ages, int owner);
-      return (ages == 0) ? 16'h0 : full_set[owner];
+    function bit [15:0] op_learn(bit [15:0] ages, bit [15:0] full);
+      return (ages == 0) ? 16'h0 : full;
     endfunction
 
-    function bit [15:0] op_refresh(bit [15:0] ages, int owner);
+    function bit [15:0] op_refresh(bit [15:0] ages, bit [15:0] full);
       bit [15:0] result;
       result = ages & 16'h0001;
       if ((ages & 16'hFFFE) != 0) begin
-        result |= full_set[owner];
+        result |= full;
       end
       return result;
     endfunction
 
+    // A learn takes any FULL_AGE that its owner held from its acceptance
+    // until the model applies it, which can be long after a stall
     function bit [15:0] op_apply(bit [15:0] ages, int index);
-      int owner;
-      owner = (learns[index].entry >> 6) & 7;
-      return learns[index].refresh ? op_refresh(ages, owner) : op_learn(ages, owner);
+      return learns[index].refresh ? op_refresh(ages, learns[index].full) : op_learn(ages, learns[index].full);
     endfunction
 
-    function bit [15:0] op_sweep(bit [15:0] ages, hit_t hit, int owner);
+    // FULL_AGE values of the owner over a range of edges up to now
+    function bit [15:0] full_between(int owner, int lo, int hi);
+      bit [15:0] values;
+      values = full_set[owner];
+      for (int e = (lo > hi - 255) ? lo : hi - 255; e <= hi; e++) begin
+        values |= full_past[owner][((e % 256) + 256) % 256];
+      end
+      return values;
+    endfunction
+
+    function bit [15:0] op_sweep(bit [15:0] ages, hit_t hit, bit [15:0] full);
       bit [15:0] live_hit;
       bit [15:0] aged;
-      live_hit = (ages & 16'h0001) | (((ages & 16'hFFFE) != 0) ? full_set[owner] : 16'h0);
+      live_hit = (ages & 16'h0001) | (((ages & 16'hFFFE) != 0) ? full : 16'h0);
       aged     = (ages & 16'h0001) | ((ages & 16'hFFFE) >> 1);
       case (hit)
         HIT_YES: return live_hit;
@@ -261,6 +276,7 @@ package age_ref_pkg;
       record.dispatch_lo = edge_number + 1;
       record.dispatch_hi = edge_number + 1;
       record.previous    = last_learn[entry];
+      record.full        = full_set[owner];
       if (learns.size() > 0) begin
         record.dispatch_lo = max(record.dispatch_lo, learns[$].dispatch_lo + 1);
         record.dispatch_hi = max(record.dispatch_hi, learns[$].dispatch_hi + 1);
@@ -329,6 +345,12 @@ package age_ref_pkg;
       if (!started) begin
         return;
       end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        full_past[p][edge_number % 256] = full_set[p];
+      end
+      foreach (pending[i]) begin
+        learns[pending[i]].full |= full_set[(learns[pending[i]].entry >> 6) & 7];
+      end
 
       // Learns dispatched before their word's next sweep
       foreach (pending[i]) begin
@@ -369,8 +391,10 @@ package age_ref_pkg;
       int owner;
       int folded [$];
       int keep   [$];
+      bit [15:0] sweep_full;
       word  = index % WORDS;
       owner = word & 7;
+      sweep_full = full_between(owner, lo, hi);
 
       // Pass boundary bookkeeping
       if (word == 0) begin
@@ -455,7 +479,7 @@ package age_ref_pkg;
           was_live &= !ages[0];
           may       = ages[1] && hit != HIT_YES;
           must      = ages == 16'h0002 && hit == HIT_NO;
-          ages      = op_sweep(ages, hit, owner);
+          ages      = op_sweep(ages, hit, sweep_full);
           cancelled = 0;
           for (int i = split; i < commands.size(); i++) begin
             ages = op_apply(ages, commands[i]);
