@@ -568,7 +568,29 @@
       end
       ring_read(0, 8'h05, value);
     end
-    wait_cycles(200);
+
+    // Learns in every partition while three ring resets return FULL_AGE to
+    // the 15 that it already holds. The last two resets start one ring cycle
+    // apart in phase, so that one of them meets each phase of the
+    // configuration toggle. With no hits the entries must count down from
+    // 15 and still be live at their thirteenth sweep.
+    configure_full(15);
+    hit_percent = 0;
+    learn_rate  = 0;
+    wait_cycles(100);
+
+    // Each learn names a word at least 48 words ahead of the sweep, which
+    // has issued no more words than cycles since the start.
+    for (int round = 0; round < 3; round++) begin
+      int word;
+      word = (cycle - start_edge) % WORDS;
+      for (int d = 0; d <= 80; d++) begin
+        learn_at(cycle + 2 + d, entry_of((word + 48 + d) % WORDS, $urandom % 64), 0);
+      end
+      ring_reset(4, 0.0);
+      repeat (24 + round) @(negedge clk_ring);
+    end
+    wait_edge(cycle + 12 * WORDS + 400);
     drain();
     final_registers();
   endtask
@@ -786,9 +808,30 @@
         end
       end
     end
+
+    // Every bit of every bank's write port in every partition. Each bank
+    // holds one word early and one in mid-pass, whose 64 entries are learned
+    // in pass 5 and hit by a different pipe in each of passes 6 to 9, so a
+    // hit that never reaches its bitmap lets the entry expire.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        int word;
+        word = 8 * ((half == 0) ? 4 : 60) + bank;
+        for (int b = 0; b < 64; b++) begin
+          plan_learn(issue_edge(5, 48) + 8 * (64 * half + b) + bank, entry_of(word, b), 0);
+        end
+        for (int pass_number = 6; pass_number <= 9; pass_number++) begin
+          int pipe;
+          pipe = (bank + pass_number - 6 + 4 * half) % PIPES;
+          for (int b = 0; b < 64; b++) begin
+            plan_hit(issue_edge(pass_number, word) - 40 + b / 4, pipe, entry_of(word, b), b % 4);
+          end
+        end
+      end
+    end
     plan_commit();
 
-    wait_edge(issue_edge(5, 0) + 20);
+    wait_edge(issue_edge(9, 540));
     drain();
     final_registers();
   endtask
