@@ -27,18 +27,21 @@ DR-1   Learns ordered just before a sweep word     high      One read-modify-wri
        write restores the age from before the                the sweep (Plan, section 5.1).
        sweep.
 DR-2   The 13 um queue channels give four          high      Queues moved into three regions at their    first floorplan run, region
-       queues 874 um2 against 840 um2 of their               banks' pins, halos counted in the width,    density after placement
-       flops alone and 239 um2 of merge logic.               age macros side by side about an age
-       The macro row fills 140.94 of 141 um.                 channel (Plan, section 9.1).
+       queues 874 um2 against 840 um2 of their               banks' pins, halos counted in the width,    density after placement, the
+       flops alone and 239 um2 of merge logic.               age macros side by side about an age        routed partition's pin access
+       The macro row fills 140.94 of 141 um.                 channel (Plan, section 9.1).                and grid (routing, grid and
+                                                                                                         macros checks of run
+                                                                                                         partition_close_6)
 DR-3   A delete waits for the notify port while    high      Every delete is checked against every       message model, test=notify_learn
        a learn of the same entry waits in the                accepted learn, the FIFO included, until
        learn FIFO. The filter looks only at the              it is loaded into the notify register. A
        delete queue, so a live entry is deleted              loaded delete is never withdrawn, and a
        in every pipe.                                        later learn is ordered after it.
-DR-4   The macros are never initialized. After     high      Every macro is cleared after a main reset   four-state reset simulation,
-       a reset about 61,000 unlearned entries                while learn_ready is low and hits are       test=sparse and test=main_reset
-       expire over 15 passes, and the first                  ignored. The pipes and the learn engine     from random contents, partition
-       expiry masks are unknown.                             are flushed with the reset.                 test=main_reset
+DR-4   The macros are never initialized. After     high      Every macro is cleared after a main reset   four-state reset simulation
+       a reset about 61,000 unlearned entries                while learn_ready is low and hits are       (make top-fourstate), test=sparse
+       expire over 15 passes, and the first                  ignored. The pipes and the learn engine     and test=main_reset from random
+       expiry masks are unknown.                             are flushed with the reset.                 contents, partition
+                                                                                                         test=main_reset
 DR-5   Full age is written so that the toggle      high      The ring answers errors while the main      test=main_reset, test=ring_reset,
        returns to 0. After a lone main reset                 domain is busy, and the configuration is    test=both_resets, test=ring,
        the main copy holds 15 while the ring                 copied to the main domain continuously,     partition test=main_reset,
@@ -74,10 +77,12 @@ R2-3   A read without clear misses hits still      high      Code 2 ORs the row'
 R2-4   With a long window the owners' ten masks    medium    The window is limited to 64 cycles, and     drop testbench runs (drop not
        cannot hold every waiting word and still              the store is sized for it plus the round    built)
        finish a pass in 1,280 cycles.                        trip.
-R2-5   The top's IR-drop limit leaves out the      medium    The sign-off command charges each           open: the top's IR report in the
-       power of the partitions.                              hardened partition at the top with its      full sign-off run
-                                                             own run's power by default. No limit
-                                                             changes.
+R2-5   The top's IR-drop limit leaves out the      medium    The sign-off command charges each           the top's own IR check (make
+       power of the partitions.                              hardened partition at the top with its      top-ir-check), 0.77% with every
+                                                             own run's power by default. No limit        partition's power; sign-off's ir
+                                                             changes.                                    check stays open, as it puts
+                                                                                                         each partition's current at the
+                                                                                                         middle of its supply strips
 R2-6   A partition cannot tell which words and     high      A sweep_owner port, and learn commands      every partition testbench run,
        learns it owns, because it has no                     only to their owner.                        test=learn_sweep
        identity input.

@@ -561,6 +561,26 @@ south  pipes 4 to 7, 85 each                            340
 west   clocks, resets, learn, notify, ring, scan        97
 =====  ===============================================  ====
 
+9.3 Frozen outline
+------------------
+
+The RTL of the base revision is frozen at commit c562967, the last change
+to ``rtl/``. Later changes need a reason from a report, a review or a failing
+test, and the final drop is built inside the outline below, with the pins,
+macro placements and power grid unchanged. Utilization is that of section
+9.1, measured after placement of the base netlist.
+
+==============  ======================  ======================  ===========
+Level           Die (um)                Core (um)               Utilization
+==============  ======================  ======================  ===========
+age_partition   153.792 x 93.69         152.928 x 90.45         52.5%
+age_engine      646.272 x 225.72        646.272 x 225.72        not used
+==============  ======================  ======================  ===========
+
+The top has no rows outside the spine and its channels, so its size follows
+from the partitions, the 30.24 um spine and the margins of section 9.2 and
+not from a utilization.
+
 10. Power
 =========
 
