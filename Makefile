@@ -54,9 +54,10 @@ SIGNOFF_CHECKS = top-fourstate partition-scan-shift top-scan-shift partition-che
 # that make -n lists the loop instead of running it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
-# A level passes only with SIGNOFF PASS on the last line of its run
+# A level passes only with SIGNOFF PASS on the last line of its run. Each
+# run writes its figures to runs/signoff.csv, to be committed with it.
 define signoff_level
-	signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml --record --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
 	if tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'; then echo "pass  signoff $(1)"; \
 	else echo "FAIL  signoff $(1): $$(tail -1 $(SIGNOFF_DIR)/$(1).log)"; fi | tee -a $(SIGNOFF_DIR)/summary.txt
 endef
