@@ -252,6 +252,8 @@ module age_partition_tb;
   typedef struct {
     logic [3:0]  valid;
     logic [63:0] index;
+    int          read_word;
+    int          read_delay;
   } lanes_t;
 
   lanes_t      hit_script[$];
@@ -372,7 +374,7 @@ module age_partition_tb;
         next_word     = (next_word + 1) % WORDS;
       end
     end else if (!sweeps_on && sweep_script.size() > 0 && c + 1 >= start_edge) begin
-      if (c - last_bank_command[sweep_script[0].word % 8] >= 8) begin
+      if (c >= sweep_script[0].at && c - last_bank_command[sweep_script[0].word % 8] >= 8) begin
         command.valid = 1;
         command.code  = sweep_script[0].code;
         command.word  = sweep_script[0].word;
@@ -601,6 +603,9 @@ module age_partition_tb;
           lanes = hit_script.pop_front();
           valid = lanes.valid;
           index = lanes.index;
+          if (lanes.read_word >= 0) begin
+            script_read(lanes.read_word, cycle + lanes.read_delay);
+          end
         end
       end
       HITS_BURST: begin
@@ -1338,8 +1343,10 @@ module age_partition_tb;
 
   function automatic lanes_t no_lanes();
     lanes_t lanes;
-    lanes.valid = '0;
-    lanes.index = random64();
+    lanes.valid      = '0;
+    lanes.index      = random64();
+    lanes.read_word  = -1;
+    lanes.read_delay = 0;
     return lanes;
   endfunction
 
@@ -1349,12 +1356,12 @@ module age_partition_tb;
     return lanes;
   endfunction
 
-  function automatic void script_read(int word);
+  function automatic void script_read(int word, int at = 0);
     command_t command;
     command.valid = 1;
     command.code  = 1;
     command.word  = word;
-    command.at    = 0;
+    command.at    = at;
     sweep_script.push_back(command);
   endfunction
 
@@ -1415,6 +1422,33 @@ module age_partition_tb;
       script_read(target ^ (1 << k));
     end
     script_read(target);
+    script_read(target);
+    run_script();
+  endtask
+
+  // The target row is dropped for certain at the allocation edge that
+  // samples its clearing read, or at the read edge itself, before the drop
+  // has set its flag. The read must return all bits set, and the next read
+  // must not. The first scripted cycle places the read ten or eleven
+  // cycles ahead, level with the target's hit.
+  task automatic drop_at_read(int target, int delay);
+    int     bank;
+    int     taken[$];
+    lanes_t lanes;
+    bank = target % 8;
+    taken.push_back(target);
+    lanes = no_lanes();
+    lanes.read_word  = target;
+    lanes.read_delay = delay;
+    hit_script.push_back(lanes);
+    for (int c = 1; c < 11; c++) begin
+      lanes = no_lanes();
+      for (int j = 0; j < 4 && c >= 6; j++) begin
+        lanes = with_lane(lanes, j, (c == 10 && j > 0) ? target : pick_word(bank, taken), below(64));
+      end
+      hit_script.push_back(lanes);
+    end
+    run_script();
     script_read(target);
     run_script();
   endtask
@@ -1483,6 +1517,10 @@ module age_partition_tb;
     for (int b = 0; b < 8; b++) begin
       int taken[$];
       flag_isolation(b == 3 ? 59 : (b == 0 ? 744 : pick_word(b, taken)));
+    end
+    for (int b = 0; b < 8; b++) begin
+      int taken[$];
+      drop_at_read(pick_word(b, taken), 10 + b % 2);
     end
     for (int entry = 0; entry < 4; entry++) begin
       for (int lane = 0; lane < 4; lane++) begin
