@@ -13,6 +13,7 @@ include flow/common/stamp.mk
 include flow/partition/partition.mk
 include flow/top/top.mk
 include scripts/ir.mk
+include scripts/vt.mk
 include flow/common/gate.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -48,7 +49,7 @@ SIGNOFF_BUILD = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTIT
 # The project's own checks, after sign-off of both levels
 SIGNOFF_CHECKS = top-fourstate partition-scan-shift top-scan-shift partition-check \
                  partition-gate top-gate partition-clock-check top-clock-check top-flat-timing \
-                 top-ir-check
+                 top-ir-check vt-share-check
 
 # Each check runs in a make call of its own, named through this variable so
 # that make -n lists the loop instead of running it.

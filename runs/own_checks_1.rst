@@ -103,3 +103,16 @@ covers. Capture is not simulated. The four-state run covers the RTL, not
 the netlists. The runs used the partition netlist of the final stage and
 the views of the previous route, which have the same 4,794 scan flops and
 chain lengths.
+
+Threshold-voltage mix
+=====================
+
+``make vt-share-check`` counts the kit's cells of each final netlist by
+flavour, taps and fill left out, and holds SLVT to at most 32% of them.
+``make vt-share-check-tight`` runs the same count with a limit of 1%, which
+both netlists must fail. On the layouts of runs partition_close_6 and
+top_route_14 both targets passed::
+
+    ok   build/age_partition/10_final.v: 40147 cells  LVT  16.0%  SLVT   6.0%  RVT  78.0%  (SLVT at most 32.0%)
+    ok   build/age_engine/8_final.v: 20180 cells  LVT  10.9%  SLVT  29.0%  RVT  60.1%  (SLVT at most 32.0%)
+    MISS build/age_engine/8_final.v: 20180 cells  LVT  10.9%  SLVT  29.0%  RVT  60.1%  (SLVT at most 1.0%)
