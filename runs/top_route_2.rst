@@ -108,3 +108,22 @@ A partition draws its current along every crossing of its strips with the
 top's M7 straps, so this item stays open as the command's limitation. The
 project's own check (``make top-ir-check``, ``runs/top_ir_1.rst``) reads
 0.77% and 0.79% from the feed points to the partitions' pins.
+
+Flat timing
+===========
+
+``make top-flat-timing`` on the layout of run 14 finds no path across a
+partition's edge that misses, in either mode::
+
+    mode func   worst     -7.3  across a boundary     10.2  (0 crossing ends miss, of the worst 400)
+    mode func   worst      2.7  across a boundary      2.7  (0 crossing ends miss, of the worst 416)
+
+The first line is hold at FF, the second setup at SS. The worst end of the
+flat die at FF (-6.5 to -7.3 ps) lies at the top's learn_index inputs into
+the learn filter. The top's SDC counts their input delay from the clock's
+mean arrival at the registers, and in the flat session that mean takes in
+the partitions' registers too, which moves the reference by tens of
+picoseconds. The top's own sign-off run, which times the partitions by
+their models, meets hold there with +7.1 ps. The 95 pipe-hit inputs that
+missed hold in ``top_route_1`` now have 10.2 ps or more, since the
+partition's ECO padded its inputs to 8 ps.
