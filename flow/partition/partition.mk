@@ -41,6 +41,8 @@ $(PARTITION_TARGETS): export PLACE_SITE      = asap7sc7p5t
 $(PARTITION_TARGETS): export MAKE_TRACKS     = $(ASAP7)/openRoad/make_tracks.tcl
 $(PARTITION_TARGETS): export SDC_FILE        = constraints/age_partition/flow.sdc
 $(PARTITION_TARGETS): export RESULTS_DIR     = $(PARTITION_DIR)
+# Pinned, so that a layout repeats exactly whatever make is given
+$(PARTITION_TARGETS): override export THREADS = 8
 $(PARTITION_TARGETS): export REPORTS_DIR     = $(PARTITION_DIR)/reports
 
 # ----------------------------------------------------------------------------

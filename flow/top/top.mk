@@ -42,7 +42,8 @@ $(TOP_TARGETS): export DESIGN_NAME     = age_engine
 $(TOP_TARGETS): export SDC_FILE        = constraints/age_engine/flow.sdc
 $(TOP_TARGETS): export RESULTS_DIR     = $(TOP_DIR)
 $(TOP_TARGETS): export REPORTS_DIR     = $(TOP_DIR)/reports
-$(TOP_TARGETS): export THREADS         = 4
+# Pinned, so that a layout repeats exactly whatever make is given
+$(TOP_TARGETS): override export THREADS = 4
 
 # Slow and fast corners side by side, for the repair stages from the tree on
 top_corner = $(foreach vt,LVT SLVT RVT,$(foreach lib,AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz \
