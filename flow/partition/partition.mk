@@ -99,12 +99,12 @@ $(PARTITION_TARGETS): export OUTPUT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# From the tree on, setup is repaired at the slow corner and hold at the fast
-# one, both loaded in one session.
-PARTITION_REPAIR_STAGES = $(addprefix $(PARTITION_DIR)/,7_cts.odb 8_groute.odb 9_eco.odb \
-                              10_final.odb 10_final.def 10_final.v 10_final.spef) \
-                          $(addprefix $(PARTITION_DIR)/stamps/,cts.sha256 global_route.sha256 eco.sha256 final.sha256)
-$(PARTITION_REPAIR_STAGES): export CORNERS = slow fast
+# Every stage loads the slow and fast corners in one session. From the tree
+# on, setup is repaired at the slow corner and hold at the fast one. Set for
+# every stage alike, the corners cannot differ with the target that make is
+# asked for, which a setting of only some stages passes on to the stages
+# that they wait on.
+$(PARTITION_TARGETS): export CORNERS = slow fast
 
 # BUFx12 trunks and BUFx4 to BUFx12 leaves, in LVT like the flops. The skew
 # limit leaves the port registers inside the 30 ps that sign-off allows
@@ -235,7 +235,7 @@ $(PARTITION_DIR)/5_scan.odb: $(PARTITION_STAMPS)/scan_swap.sha256
 	$(call partition_stage,scan_swap)
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/place_first.sha256, \
-    $(PARTITION_DIR)/5_scan.odb $(PARTITION_SCRIPTS)/place_first.tcl $(PARTITION_COMMON),PLACE_DENSITY))
+    $(PARTITION_DIR)/5_scan.odb $(PARTITION_SCRIPTS)/place_first.tcl $(PARTITION_COMMON),CORNERS PLACE_DENSITY))
 $(PARTITION_DIR)/6_1_place.odb: $(PARTITION_STAMPS)/place_first.sha256
 	$(call partition_stage,place_first)
 
@@ -245,7 +245,8 @@ $(PARTITION_DIR)/6_2_stitch.odb: $(PARTITION_STAMPS)/scan_stitch.sha256
 	$(call partition_stage,scan_stitch)
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/place.sha256, \
-    $(PARTITION_DIR)/6_2_stitch.odb $(PARTITION_SCRIPTS)/place.tcl $(PARTITION_COMMON),PLACE_DENSITY INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL))
+    $(PARTITION_DIR)/6_2_stitch.odb $(PARTITION_SCRIPTS)/place.tcl $(PARTITION_COMMON), \
+    CORNERS PLACE_DENSITY INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL))
 $(PARTITION_DIR)/6_3_place.odb: $(PARTITION_STAMPS)/place.sha256
 	$(call partition_stage,place)
 

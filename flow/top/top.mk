@@ -93,9 +93,9 @@ $(TOP_TARGETS): export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_
 # Clock trees
 # ----------------------------------------------------------------------------
 
-TOP_REPAIR_STAGES = $(addprefix $(TOP_DIR)/,5_cts.odb 6_groute.odb 7_eco.odb 8_final.odb 8_final.def 8_final.v 8_final.spef) \
-                    $(addprefix $(TOP_DIR)/stamps/,cts.sha256 global_route.sha256 eco.sha256 final.sha256)
-$(TOP_REPAIR_STAGES): export CORNERS = slow fast
+# Every stage loads the slow and fast corners, for the reason given in the
+# partition's settings
+$(TOP_TARGETS): export CORNERS = slow fast
 
 # Trunk buffers every 80 um along the spine keep the slew at the partition
 # pins near 50 ps at SS. Each register tap drives a tree of the tree
@@ -211,7 +211,8 @@ $(TOP_DIR)/3_scan.odb: $(TOP_STAMPS)/scan_swap.sha256
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place_first.sha256, \
     $(TOP_DIR)/3_scan.odb $(TOP_SCRIPTS)/place_first.tcl $(TOP_COMMON), \
-    DONT_USE_CELLS PLACE_DENSITY SPINE_MIDDLE_WIDTH COLUMN_NODE_WIDTH COLUMN_NODE_PATTERN SPINE_MIDDLE_PATTERNS))
+    CORNERS DONT_USE_CELLS PLACE_DENSITY SPINE_MIDDLE_WIDTH COLUMN_NODE_WIDTH COLUMN_NODE_PATTERN \
+    SPINE_MIDDLE_PATTERNS))
 $(TOP_DIR)/4_1_place.odb: $(TOP_STAMPS)/place_first.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/place_first.tcl)
 
@@ -222,7 +223,7 @@ $(TOP_DIR)/4_2_stitch.odb: $(TOP_STAMPS)/scan_stitch.sha256
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha256, \
     $(TOP_DIR)/4_2_stitch.odb $(TOP_SCRIPTS)/place.tcl $(TOP_COMMON) $(TOP_SDC), \
-    DONT_USE_CELLS PLACE_DENSITY PORT_BUFFER_CELL))
+    CORNERS DONT_USE_CELLS PLACE_DENSITY PORT_BUFFER_CELL))
 $(TOP_DIR)/4_3_place.odb: $(TOP_STAMPS)/place.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/place.tcl)
 
