@@ -37,3 +37,5 @@ top_route_11,age_engine,final,-49.4,-239.1,6.8,0,0,,top_route_2.rst
 top_route_12,age_engine,final,-10.4,-42.6,6.7,0,0,,top_route_2.rst
 top_route_13,age_engine,sign-off,-1.9,-1.9,7.9,0,0,2316,top_route_2.rst
 top_route_14,age_engine,sign-off,9.7,0.0,7.1,0,0,2424,top_route_2.rst
+signoff_full_1,age_partition,sign-off,32.2,0.0,11.8,0,0,4704,signoff_full_1.rst
+signoff_full_1,age_engine,sign-off,9.7,0.0,7.1,0,0,2424,signoff_full_1.rst
