@@ -384,7 +384,8 @@ $(PARTITION_DIR)/place.png: $(PARTITION_DIR)/6_3_place.odb flow/common/picture.t
 	PICTURE_DEF=$(PARTITION_DIR)/6_3_place.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
 
 $(PARTITION_DIR)/route.png: $(PARTITION_DIR)/10_final.def flow/common/picture.tcl
-	PICTURE_DEF=$(PARTITION_DIR)/10_final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/common/picture.tcl
+	PICTURE_DEF=$(PARTITION_DIR)/10_final.def PICTURE_PNG=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6" \
+	    $(PICTURE_RUN) flow/common/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Targets
