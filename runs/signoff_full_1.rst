@@ -31,9 +31,10 @@ Lines / branches         100% / 100%                 100% / 99.4%
 Cells, synthesis         32,210                      10,939
 =======================  ==========================  ==========================
 
-The lock check had nothing to compare in the clone, which lies outside the
-project's usual place, and is N/A in both runs. The command lists it among
-the checks that did not apply. The top's one open item is its IR check,
+The lock check found no locked limits to compare beside the clone, which
+lies outside the project's usual place, and is N/A in both runs. Its line
+is left out of the excerpts. The runs in the working tree passed it
+(``runs/partition_close_6_signoff.txt``). The top's one open item is its IR check,
 which stands in ``signoff/pending`` with the reason ``tool:`` (see
 ``runs/top_route_2.rst``)::
 
