@@ -72,3 +72,12 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 1024
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Eight partitions at the 52% outline, the spine and the margins
+[[goal]]
+figure = "die_area_um2"
+max    = 146950

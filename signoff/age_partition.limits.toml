@@ -38,3 +38,15 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Base netlist at 52% utilization: 4,452 um2 of placed cells and taps over a
+# core less 5,359 um2 of macros needs 13,921 um2 of core, about 14,500 um2 of
+# die, so the drop's 8% lands at 56%. The band is about 51.7% to 52.2%.
+[[goal]]
+figure = "die_area_um2"
+min    = 14460
+max    = 14540
