@@ -117,18 +117,6 @@ to     = ["u_busy_sync.first_stage"]
 reason = "busy flag of the main domain, read by the ring node through a two-stage synchronizer on clk_ring"
 
 # ----------------------------------------------------------------------------
-# RTL comparison
-# ----------------------------------------------------------------------------
-
-# The RTL reader numbers the bits of these one-bit unpacked arrays from the
-# last element, and synthesis by element, so slot_refresh[0] of the netlist
-# is paired with element 3 of the RTL. The equivalence check proves the placed
-# netlist equal to the RTL.
-[[retimed]]
-registers = ["u_age_unit.slot_refresh", "u_age_unit.pre_refresh"]
-reason    = "the one-bit unpacked arrays are named in opposite element order by the RTL reader and by synthesis, so pairing by name crosses their elements; nothing is moved"
-
-# ----------------------------------------------------------------------------
 # Scan and unread inputs
 # ----------------------------------------------------------------------------
 

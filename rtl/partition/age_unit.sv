@@ -139,7 +139,7 @@ module age_unit (
   // --------------------------------------------------------------------------
 
   logic [3:0] slot_valid;
-  logic       slot_refresh [4];
+  logic [3:0] slot_refresh;
   logic       slot_macro   [4];
   logic [5:0] slot_row     [4];
   logic [5:0] slot_field   [4];
@@ -181,7 +181,7 @@ module age_unit (
 
   logic [3:0] pre_hit;
   logic [3:0] pre_valid;
-  logic       pre_refresh [4];
+  logic [3:0] pre_refresh;
   logic [5:0] pre_field   [4];
 
   // Every queued command of the row, including one whose read-modify-write
