@@ -82,7 +82,8 @@
   "flow": {
     "config": "flow/partition/partition.mk",
     "sdc": [
-      "constraints/age_partition/func.sdc"
+      "constraints/age_partition/func.sdc",
+      "constraints/age_partition/shift.sdc"
     ]
   },
   "goal": {
