@@ -18,6 +18,7 @@ include flow/common/gate.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/checks.mk
+include flow/common/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
