@@ -8,21 +8,45 @@ TOP_IR_DEF       ?= $(TOP_DIR)/8_final.def
 TOP_IR_LEF       ?= $(TOP_PARTITION_LEF)
 TOP_IR_REPORTS   ?= $(TOP_DIR)/reports
 TOP_IR_LIMIT_PCT ?= 2.0
+TOP_IR_SIGNOFF   ?= $(BUILD_DIR)/signoff_full
+
+# Partition cells, each drawn at its nearest crossing
+TOP_IR_KIT_LEF     = $(FLOW_HOME)/platforms/asap7/lef
+TOP_IR_CELL_POWER ?= $(TOP_IR_SIGNOFF)/age_partition/power/instances.tsv
+TOP_IR_CELL_DEF   ?= $(PARTITION_DIR)/10_final.def
+TOP_IR_CELL_LEFS   = $(foreach vt,L SL R,$(TOP_IR_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(TOP_IR_KIT_LEF)/fakeregfile_128x64.lef $(TOP_IR_KIT_LEF)/fakeram7_64x256.lef
+TOP_IR_MACRO_MW    = signoff/age_partition.limits.toml
+TOP_IR_CELLS       = $(TOP_IR_CELL_POWER) $(TOP_IR_CELL_DEF) $(TOP_IR_MACRO_MW)
 
 TOP_IR_RUN = python3 $(TOP_IR_SCRIPT) --def $(TOP_IR_DEF) --lef $(TOP_IR_LEF) \
-             --feeds signoff/age_engine.toml --figures runs/signoff.csv --limit-pct $(TOP_IR_LIMIT_PCT)
+             --feeds signoff/age_engine.toml --figures runs/signoff.csv --limit-pct $(TOP_IR_LIMIT_PCT) \
+             --cell-power $(TOP_IR_CELL_POWER) --cell-def $(TOP_IR_CELL_DEF) \
+             --cell-lef $(TOP_IR_CELL_LEFS) --macro-power $(TOP_IR_MACRO_MW)
 
 # Drop from the feed points to the partitions' M6 pins, after the network
-# solver is held to the closed form of a single strap
-top-ir-check: $(TOP_IR_DEF) $(TOP_IR_LEF) $(TOP_IR_SCRIPT)
+# solver is held to the closed form of a single strap. Each partition's
+# current is drawn evenly along its strips, and again cell by cell.
+top-ir-check: $(TOP_IR_DEF) $(TOP_IR_LEF) $(TOP_IR_SCRIPT) $(TOP_IR_CELLS)
 	python3 $(TOP_IR_SCRIPT) --self-test
 	$(TOP_IR_RUN) --report $(TOP_IR_REPORTS)/top_ir.txt > /dev/null \
 	    || (grep -E '^(MISS|FAIL)' $(TOP_IR_REPORTS)/top_ir.txt; exit 1)
 	@grep -E '^(ok|MISS|PASS|FAIL)' $(TOP_IR_REPORTS)/top_ir.txt
 
 # One feed point in ten must leave the drop over the limit
-top-ir-check-sparse: $(TOP_IR_DEF) $(TOP_IR_LEF) $(TOP_IR_SCRIPT)
+top-ir-check-sparse: $(TOP_IR_DEF) $(TOP_IR_LEF) $(TOP_IR_SCRIPT) $(TOP_IR_CELLS)
 	! $(TOP_IR_RUN) --feed-stride 10 --report $(TOP_IR_REPORTS)/top_ir_sparse.txt > /dev/null
 	grep '^MISS ir_drop' $(TOP_IR_REPORTS)/top_ir_sparse.txt
 
-.PHONY: top-ir-check top-ir-check-sparse
+# Where the sign-off ir check of the top draws each partition's current
+TOP_IR_SOURCES = $(TOP_IR_SIGNOFF)/age_engine
+
+top-ir-sources: scripts/ir_sources.py $(TOP_IR_SCRIPT) $(TOP_IR_LEF) \
+                $(foreach net,VDD VSS,$(addprefix $(TOP_IR_SOURCES)/ir/$(net).,tcl current.csv voltage.csv))
+	@mkdir -p $(TOP_IR_REPORTS)
+	python3 scripts/ir_sources.py --ir $(TOP_IR_SOURCES)/ir --def $(TOP_IR_SOURCES)/layout/final.def \
+	    --lef $(TOP_IR_LEF) --nodes --report $(TOP_IR_REPORTS)/ir_sources.txt > /dev/null \
+	    || (grep -E '^(MISS|FAIL)' $(TOP_IR_REPORTS)/ir_sources.txt; exit 1)
+	@grep -E '^(ok|MISS|PASS|FAIL)' $(TOP_IR_REPORTS)/ir_sources.txt
+
+.PHONY: top-ir-check top-ir-check-sparse top-ir-sources

@@ -6,6 +6,7 @@
 
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -186,6 +187,133 @@ def read_power(path, name):
     return None
 
 
+def read_cell_power(path):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if not reader.fieldnames or not {"instance", "cell", "total_w"} <= set(reader.fieldnames):
+            raise InputError(f"{path} lacks the columns instance, cell and total_w")
+        power = {row["instance"]: float(row["total_w"]) for row in reader}
+    if not power:
+        raise InputError(f"no instance in {path}")
+    return power
+
+
+def read_macro_mw(path):
+    # The power check adds these to every copy of the macro
+    if not path:
+        return {}
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    return {str(name): float(value) for name, value in config.get("power", {}).get("macro_mw", {}).items()}
+
+
+def read_cell_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    macro = None
+    return sizes
+
+
+def read_cells(path):
+    units = None
+    cells = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "COMPONENTS":
+                    inside = True
+                continue
+            if words[0] == "END":
+                break
+            if words[0] != "-":
+                continue
+            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if match:
+                name = words[1].replace("\\", "")
+                cells.append((name, words[2], int(match.group(1)), int(match.group(2)), match.group(3)))
+    if units is None or not cells:
+        raise InputError(f"UNITS or placed COMPONENTS missing in {path}")
+    return units, cells
+
+
+def cell_draw(options, partition_mw):
+    """Points of the partition (um) and the watts drawn at each."""
+    for path in [options.cell_power, options.cell_def] + options.cell_lef:
+        if not os.path.exists(path):
+            raise InputError(f"{path} not found")
+    power = read_cell_power(options.cell_power)
+    adders = read_macro_mw(options.macro_power)
+    sizes = read_cell_sizes(options.cell_lef)
+    units, cells = read_cells(options.cell_def)
+    placed = {name for name, *_ in cells}
+    lost = [name for name, watts in power.items() if watts > 0 and name not in placed]
+    if lost:
+        raise InputError(f"{len(lost)} instances of {options.cell_power} are not in {options.cell_def}, first {lost[0]}")
+
+    xs, ys, watts = [], [], []
+    for name, master, x, y, orient in cells:
+        total = power.get(name, 0.0) + adders.get(master, 0.0) * 1e-3
+        if total <= 0:
+            continue
+        if master not in sizes:
+            raise InputError(f"no SIZE of {master} in the cell LEFs")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        # A macro is drawn over its whole footprint, one point per pitch
+        columns = max(1, math.ceil(width / options.cell_pitch))
+        rows = max(1, math.ceil(height / options.cell_pitch))
+        for column in range(columns):
+            for row in range(rows):
+                xs.append(x / units + (column + 0.5) * width / columns)
+                ys.append(y / units + (row + 0.5) * height / rows)
+                watts.append(total / (columns * rows))
+    total_mw = sum(watts) * 1e3
+    if abs(total_mw - partition_mw) > 5e-3 * partition_mw:
+        raise InputError(f"instance power {total_mw:.4f} mW of {options.cell_power} is not the partition's "
+                         f"{partition_mw:.4f} mW")
+    return numpy.array(xs), numpy.array(ys), numpy.array(watts), total_mw
+
+
+def draw_cells(network, parts, size, origin, points, supply, units):
+    xs, ys, watts = points
+    amps = watts / supply
+    for name, x0, y0, orient in parts:
+        local_x, local_y = xs - origin[0], ys - origin[1]
+        if orient in ("S", "FN"):
+            local_x = size[0] - local_x
+        if orient in ("S", "FS"):
+            local_y = size[1] - local_y
+        top_x, top_y = x0 / units + local_x, y0 / units + local_y
+        nodes = [node for node, (_, _, layer, owner) in enumerate(network.where) if layer == "M6" and owner == name]
+        if not nodes:
+            raise InputError(f"{name} has no crossing of its strips with an M7 strap")
+        node_x = numpy.array([network.where[node][0] for node in nodes])
+        node_y = numpy.array([network.where[node][1] for node in nodes])
+        nearest = numpy.empty(len(amps), dtype=int)
+        for start in range(0, len(amps), 4096):
+            stop = start + 4096
+            distance = (top_x[start:stop, None] - node_x) ** 2 + (top_y[start:stop, None] - node_y) ** 2
+            nearest[start:stop] = numpy.argmin(distance, axis=1)
+        for slot, amp in enumerate(numpy.bincount(nearest, amps, minlength=len(nodes))):
+            if amp:
+                network.draw(nodes[slot], float(amp))
+
+
 # ----------------------------------------------------------------------------
 # Kit resistances
 # ----------------------------------------------------------------------------
@@ -258,6 +386,7 @@ class Network:
         self.fixed = set()
         self.edges = []
         self.load = {}
+        self.top_load = {}
 
     def node(self, key, where):
         if key not in self.index:
@@ -269,8 +398,10 @@ class Network:
         if first != second:
             self.edges.append((first, second, 1.0 / max(ohm, 1e-9)))
 
-    def draw(self, node, amp):
+    def draw(self, node, amp, top=False):
         self.load[node] = self.load.get(node, 0.0) + amp
+        if top:
+            self.top_load[node] = self.top_load.get(node, 0.0) + amp
 
     def solve(self):
         count = len(self.where)
@@ -419,7 +550,7 @@ def build_net(straps, strips, feeds, vias, via_defs, units, ohms, loads, spine):
                 lengths = served_lengths(positions, strap.low, strap.high, low, high)
                 for (_, node), length in zip(chain, lengths):
                     if length:
-                        net.draw(node, density * length / units)
+                        net.draw(node, density * length / units, top=True)
     for strip_index, strip in enumerate(strips):
         chain = sorted(on_strip[strip_index].items())
         per_um = ohms.per_um("M6", strip.width / units)
@@ -481,6 +612,11 @@ def arguments():
                         help="keep one feed point in this many")
     parser.add_argument("--layer-rc", default=os.path.join(kit, "setRC.tcl"))
     parser.add_argument("--tech-lef", default=os.path.join(kit, "lef", "asap7_tech_1x_201209.lef"))
+    parser.add_argument("--cell-power", help="the partition's instance power list, to draw each cell at its crossing")
+    parser.add_argument("--cell-def", help="the partition's final DEF")
+    parser.add_argument("--cell-lef", nargs="+", default=[], help="LEFs with the SIZE of every cell and macro")
+    parser.add_argument("--macro-power", help="TOML whose [power] macro_mw adds to each macro copy")
+    parser.add_argument("--cell-pitch", type=float, default=1.0, help="um between points of a large cell")
     parser.add_argument("--report")
     parser.add_argument("--self-test", action="store_true")
     return parser.parse_args()
@@ -510,14 +646,6 @@ def run(options, out):
         partition_mw = read_power(options.figures, options.macro)
         if partition_mw is None:
             raise InputError(f"no {options.macro} power_mw in {options.figures}")
-    top_mw = options.top_mw
-    if top_mw is None:
-        top_mw = read_power(options.figures, "age_engine")
-        top_source = options.figures
-        if top_mw is None:
-            top_mw, top_source = 5.6, "default"
-    else:
-        top_source = "argument"
 
     units, die, parts, via_defs, wires, placed = read_def(options.def_file, options.macro)
     size, origin, pins = read_lef(options.lef, options.macro)
@@ -535,6 +663,19 @@ def run(options, out):
         else:
             merged.append([low, high])
     gaps = [(first[1], second[0]) for first, second in zip(merged, merged[1:])]
+
+    # The top's figure holds the partitions at their own power, so only the rest is the top's
+    top_mw = options.top_mw
+    top_source = "argument"
+    if top_mw is None:
+        chip_mw = read_power(options.figures, "age_engine")
+        if chip_mw is None:
+            top_mw, top_source = 5.6, "default"
+        else:
+            top_mw = chip_mw - len(parts) * partition_mw
+            top_source = f"{options.figures}, {chip_mw:.4f} mW less the partitions"
+            if top_mw < 0:
+                raise InputError(f"age_engine power {chip_mw:.4f} mW is below its partitions' {len(parts) * partition_mw:.4f} mW")
     if top_mw > 0 and not gaps:
         raise InputError("no spine between rows of partitions for the top's own power")
 
@@ -563,10 +704,16 @@ def run(options, out):
     out(f"{'V6':<6} {ohms.cut:.3f} ohm per cut")
     out("")
     out(f"partitions  {len(parts)} x {partition_mw:.4f} mW = {partition_amp * 1e3:.3f} mA each")
+    cells = None
+    if options.cell_power:
+        xs, ys, watts, cells_mw = cell_draw(options, partition_mw)
+        cells = (xs, ys, watts)
+        out(f"cells       {len(watts)} points, {cells_mw:.4f} mW, from {options.cell_power}")
     out(f"top         {top_mw:.4f} mW ({top_source}) = {top_amp * 1e3:.3f} mA over the M7 straps in the spine")
     out("")
 
     worst = {}
+    distributions = ["even"] + (["placed"] if cells else [])
     failed = False
     for net in NETS:
         straps = []
@@ -613,26 +760,50 @@ def run(options, out):
         if abs(feed_current - drawn) > 1e-6 * drawn:
             raise InputError(f"{net}: feed current does not balance the load")
 
-        per_part = {}
-        for node, (x, y, layer, owner) in enumerate(network.where):
-            if layer == "M6" and owner in loads:
-                if owner not in per_part or drop[node] > per_part[owner][0]:
-                    per_part[owner] = (drop[node], x, y)
+        solved = {"even": (drop, max(network.load.values()))}
+        if cells:
+            # Same network, with each cell's current at its nearest crossing
+            network.load = dict(network.top_load)
+            draw_cells(network, parts, size, origin, cells, options.supply, units)
+            placed_drop, placed_current, placed_steps = network.solve()
+            placed_drawn = sum(network.load.values())
+            out(f"{net}: placed cells drawn {placed_drawn * 1e3:.3f} mA, delivered {placed_current * 1e3:.3f} mA, "
+                f"{placed_steps} solver steps")
+            if abs(placed_current - placed_drawn) > 1e-6 * placed_drawn or abs(placed_drawn - drawn) > 1e-6 * drawn:
+                raise InputError(f"{net}: placed cells do not balance the load")
+            solved["placed"] = (placed_drop, max(network.load.values()))
+
         out("")
-        out(f"{'partition':<14} {'worst ' + net + ' drop':>16} {'%':>6}   {'at x, y (um)':>18}")
+        heading = "".join(f" {'worst ' + kind:>14} {'%':>6}   {'at x, y (um)':>18}" for kind in distributions)
+        out(f"{net + ' drop (mV)':<14}{heading}")
+        per_part = {kind: {} for kind in distributions}
+        for kind in distributions:
+            values = solved[kind][0]
+            for node, (x, y, layer, owner) in enumerate(network.where):
+                if layer == "M6" and owner in loads:
+                    if owner not in per_part[kind] or values[node] > per_part[kind][owner][0]:
+                        per_part[kind][owner] = (values[node], x, y)
         for name, _, _, _ in parts:
-            value, x, y = per_part[name]
-            out(f"{name:<14} {value * 1e3:13.3f} mV {100 * value / options.supply:6.3f}   {x:8.3f}, {y:8.3f}")
-        name = max(per_part, key=lambda key: per_part[key][0])
-        worst[net] = (name,) + per_part[name]
-        top_drop = max(drop)
-        out(f"{'any node':<14} {top_drop * 1e3:13.3f} mV {100 * top_drop / options.supply:6.3f}")
+            line = f"{name:<14}"
+            for kind in distributions:
+                value, x, y = per_part[kind][name]
+                line += f" {value * 1e3:14.3f} {100 * value / options.supply:6.3f}   {x:8.3f}, {y:8.3f}"
+            out(line)
+        line = f"{'any node':<14}"
+        for kind in distributions:
+            top_drop = max(solved[kind][0])
+            line += f" {top_drop * 1e3:14.3f} {100 * top_drop / options.supply:6.3f}   {'':18}"
+        out(line)
+        out(f"{'most at a node':<14}" + "".join(f" {solved[kind][1] * 1e3:11.3f} mA {'':27}" for kind in distributions))
+        for kind in distributions:
+            name = max(per_part[kind], key=lambda key: per_part[kind][key][0])
+            worst[(net, kind)] = (name,) + per_part[kind][name]
         out("")
 
-    for net in NETS:
-        name, value, x, y = worst[net]
+    for (net, kind), (name, value, x, y) in worst.items():
         percent = 100 * value / options.supply
-        text = (f"ir_drop_{net} {value * 1e3:.3f} mV {percent:.3f} % of {options.supply:.3f} V "
+        label = net if kind == "even" else f"{net}_{kind}"
+        text = (f"ir_drop_{label} {value * 1e3:.3f} mV {percent:.3f} % of {options.supply:.3f} V "
                 f"at ({x:.3f}, {y:.3f}) um in {name}")
         if percent <= options.limit_pct:
             out(f"ok   {text}, limit {options.limit_pct:.2f} %")
