@@ -6,6 +6,10 @@
 include = "signoff/age_engine.limits.toml"
 design  = "designs/age_engine.json"
 
+# Root of the layouts, so that a run can judge another build folder
+[vars]
+build = "build"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -21,18 +25,18 @@ model = ["model/macros/fakeram7_64x256.sv"]
 # Hardened partition, simulated as its RTL and placed from its own run
 [[macro]]
 name = "age_partition"
-lef  = "build/age_partition/views/age_partition.lef"
-gds  = "build/age_partition/10_final.gds"
-lib  = { slow = "build/age_partition/views/age_partition_slow.lib", typical = "build/age_partition/views/age_partition_typical.lib", fast = "build/age_partition/views/age_partition_fast.lib" }
+lef  = "$build/age_partition/views/age_partition.lef"
+gds  = "$build/age_partition/10_final.gds"
+lib  = { slow = "$build/age_partition/views/age_partition_slow.lib", typical = "$build/age_partition/views/age_partition_typical.lib", fast = "$build/age_partition/views/age_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/age_engine/synth.v"
-def   = "build/age_engine/8_final.def"
-gds   = "build/age_engine/8_final.gds"
+synth = "$build/age_engine/synth.v"
+def   = "$build/age_engine/8_final.def"
+gds   = "$build/age_engine/8_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -6,6 +6,10 @@
 include = "signoff/age_partition.limits.toml"
 design  = "designs/age_partition.json"
 
+# Root of the layouts, so that a run can judge another build folder
+[vars]
+build = "build"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -23,9 +27,9 @@ model = ["model/macros/fakeram7_64x256.sv"]
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/age_partition/synth.v"
-def   = "build/age_partition/10_final.def"
-gds   = "build/age_partition/10_final.gds"
+synth = "$build/age_partition/synth.v"
+def   = "$build/age_partition/10_final.def"
+gds   = "$build/age_partition/10_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

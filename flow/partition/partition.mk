@@ -51,9 +51,10 @@ $(PARTITION_TARGETS): export REPORTS_DIR     = $(PARTITION_DIR)/reports
 
 # Placed cells and taps take 52% of the core less the macros, at 1.7:1. The
 # die width, core plus both side strips, is a multiple of 1.728 um, the top's
-# placement grid.
+# placement grid. The height of 338 rows puts the die at 14,533 um2, inside
+# the specification's band, and leaves every macro where it was.
 $(PARTITION_TARGETS): export CORE_WIDTH        = 152.928
-$(PARTITION_TARGETS): export CORE_HEIGHT       = 90.45
+$(PARTITION_TARGETS): export CORE_HEIGHT       = 91.26
 $(PARTITION_TARGETS): export CORE_MARGIN_SOUTH = 2.16
 $(PARTITION_TARGETS): export CORE_MARGIN_NORTH = 1.08
 $(PARTITION_TARGETS): export CORE_MARGIN_SIDE  = 0.432

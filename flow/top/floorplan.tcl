@@ -42,9 +42,9 @@ set spine_height [snap_up $::env(SPINE_HEIGHT) $row_height]
 
 # Both spine edges stand 12 nm off the 48 nm M4 grid. Below the north edge
 # the first free M4 track is then 60 nm away, above the south edge 36 nm,
-# which the router could not use beside the pins. The south margin is four
-# rows short of the north one, so that the south edge also lies 60 nm
-# below its first free track.
+# which the router could not use beside the pins. The south margin is
+# chosen with the partition's height, so that the south edge also lies
+# 60 nm below its first free track (2.16 um for a partition 94.5 um tall).
 set column_step [snap_up [expr {$partition_width + $channel}] $column_pitch_grid]
 set west_edge   [snap_up $west_margin $column_pitch_grid]
 set south_edge  [snap_up $::env(SOUTH_MARGIN) $row_height]
