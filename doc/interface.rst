@@ -86,6 +86,9 @@ cancel (section 6.2) becomes exactly one delete. A delete is offered on the
 notify port and broadcast to all eight pipes when the notify port transfers
 it.
 
+In the final drop, an expiry of a word swept with confirmation on becomes a
+delete only after the word's reread confirms it (section 8).
+
 2. Top level ``age_engine``
 ===========================
 
@@ -164,7 +167,8 @@ transferred while notify_ready stays high.
 Deletes are offered in sweep order. Deletes from one word are offered in
 ascending order of e[5:0]. The first delete of a word is loaded at E10 when
 the delete queue is empty and the notify register is empty during C9 or
-transfers at E10. Otherwise it follows the deletes ahead of it.
+transfers at E10. Otherwise it follows the deletes ahead of it. In the
+final drop, deletes follow the rereads that confirm them (section 8.7).
 
 At the transfer edge T the top registers the delete for broadcast. Every
 partition samples it at T+1 and registers it on ``del_*`` at T+2, so every
@@ -187,7 +191,8 @@ number, so no word is skipped.
 
 A pass lasts from the issue of word 0 to the next issue of word 0. It is
 1,024 cycles when the sequencer does not stall. This length is read
-from the LAST_PASS register (section 4.3).
+from the LAST_PASS register (section 4.3). In the final drop, rereads share
+the issue edges with the sweep, as section 8.6 gives.
 
 3. Partition ``age_partition``
 ==============================
@@ -237,6 +242,9 @@ scan_in         in    9      inner            chains 0 to 7 on clk, chain 8 on c
 scan_out        out   9      inner            0 in the RTL, stitched after placement
 ==============  ====  =====  =====  ========  ==========================================
 
+In the final drop, sweep_code 3 is a read, clear and hold (section 8.2).
+The learn kind's spare code stays spare.
+
 The parameter HIT_QUEUE_DEPTH sets the number of entries of each bank queue
 (4 to 12). It is 4, the value set after the first synthesis, and the top does
 not override it. No other parameter changes the ports or the
@@ -274,9 +282,12 @@ expiry_valid high during C7 with the expiry mask, even when the mask is 0.
 An expiry bit is set exactly for an entry whose age was 1 before the sweep
 and whose merged bit was 0. In this revision the owner ignores the merged
 word of a code 2 command, makes no age access for it, and returns no expiry.
+In the final drop, an owned code 2 command confirms a waiting word and
+returns its expiry mask (section 8.5).
 
 Sweep commands for one bank must be at least 8 cycles apart. The sequencer
-meets this by issuing words in order.
+meets this by issuing words in order. In the final drop, this rule holds for
+clearing commands, and section 8.10 gives the rules for rereads.
 
 3.3 Hits
 --------
@@ -317,7 +328,9 @@ cycle for each command that leaves the queue or does not enter it, and low
 during reset and initialization. Up to four credits can fall due in one cycle,
 and their pulses then follow one per cycle. Each command's credit is returned
 within 24 cycles of the edge at which it was sampled. The sender must not have
-more than 4 commands outstanding after a main reset.
+more than 4 commands outstanding after a main reset. In the final drop, a
+reread takes the access edges of an age macro as a sweep does, and the
+credit is returned within 48 cycles.
 
 3.5 Age updates outside the sweep
 ---------------------------------
@@ -418,7 +431,9 @@ Address  Name       Type  Reset    Contents
 PASSES counts each issue of word 0 after the first one since the main reset,
 and LAST_PASS is loaded at the same edge with the number of cycles since the
 previous issue of word 0. LAST_PASS holds 0xFFFF when the pass took 65,535 cycles or more.
-CANCELS counts one for each entry whose delete is cancelled.
+CANCELS counts one for each entry whose delete is cancelled. In the final
+drop, the top node also holds CONFIRM_WINDOW and REREADS, and a reread does
+not count as an issue of word 0 (sections 8.3 and 8.6).
 
 4.4 Partition registers
 -----------------------
@@ -441,7 +456,8 @@ HIT_DROPS counts one for each dropped hit lane, so it can grow by up to 4 in
 a cycle. Hits ignored during reset and initialization are not counted.
 LEARNS counts a command when it leaves the learn queue. Summed
 over the partitions, EXPIRED equals DELETES plus CANCELS of the top once no
-delete is left in the top.
+delete is left in the top. In the final drop, each partition node also holds
+HELD and KEPT, and EXPIRED counts only masks of codes 1 and 2 (section 8.3).
 
 4.5 Crossing between the clocks
 -------------------------------
@@ -451,7 +467,8 @@ domain in each ``clk_ring`` cycle, whether or not they changed. The main
 domain uses a new value no later than two ``clk_ring`` cycles after the edge
 that executed the write. A sweep update formed in that time can use either
 value, so a test changes FULL_AGE only when no sweep is
-running or accepts either value for the words swept then.
+running or accepts either value for the words swept then. In the final
+drop, CONFIRM_WINDOW crosses in the same way (section 8.3).
 
 Counters are kept in the main domain. The ring domain requests a copy of all
 counters of its node without pause, and a read returns the latest copy. A
@@ -510,7 +527,9 @@ kept.
 The ring domain keeps its registers through a main reset alone. The main
 domain takes its copy of CONTROL and FULL_AGE again within three
 ``clk_ring`` cycles after R (section 4.5), long before the initialization
-ends, so the first word is swept with the configured values.
+ends, so the first word is swept with the configured values. In the final
+drop, a main reset also discards every waiting word without a delete
+(section 8.9).
 
 5.2 Ring reset
 --------------
@@ -522,7 +541,8 @@ sampled at R+1 is taken as a header. ring_out_valid is low during the reset.
 Within three ``clk_ring`` cycles after R the main domain holds the reset
 values of CONTROL and FULL_AGE. The counters of the main domain
 are kept and read correctly after the reset. The main domain's function is
-not interrupted.
+not interrupted. In the final drop, CONFIRM_WINDOW returns to 64, and words
+that wait keep their due edges (section 8.9).
 
 5.3 Both resets
 ---------------
@@ -571,6 +591,8 @@ from the learn FIFO, which the ports do not show. A command accepted while
 its word is in flight can be applied before or after that sweep, and both
 outcomes are correct. Ordered before, a learned entry leaves the sweep at
 FULL or FULL - 1, as it was hit or not. Ordered after, it leaves at FULL.
+In the final drop, a reread opens its age row as a sweep does, and the same
+rules apply to it (section 8.8).
 
 6.2 Learn against a delete
 --------------------------
@@ -599,6 +621,9 @@ notify presents at the edge where its learn of e is accepted precedes that
 learn, and no later delete of e comes from a sweep ordered before the learn.
 
 A refresh cancels nothing, because the age that it finds is 0 and stays 0.
+In the final drop, this section applies to the deletes of a reread, with the
+reread in place of the sweep, and a learn ordered between the clearing and
+the reread keeps its entry without a delete (section 8.7).
 
 6.3 Hit against a clear of the same bitmap row
 ----------------------------------------------
@@ -692,4 +717,301 @@ all valids    not X after reset
 
 A command that breaks one of these rules is ignored. A learn of kind 2 or 3
 takes no queue entry and returns no credit. While a valid output is low, the
-data output that it qualifies is undefined.
+data output that it qualifies is undefined. In the final drop, the rules for
+sweep_code, sweep_word and merged_valid are those of section 8.10.
+
+8. Final RTL drop
+=================
+
+The final drop adds delete confirmation. It keeps every port of both levels,
+and sections 1 to 7 hold for it except where this section changes them.
+Each base section that the drop changes points here. The design behind the
+drop is described in section 12 of the Odiham-AGE Plan.
+
+8.1 Operation
+-------------
+
+While CONFIRM_WINDOW is not 0, an entry that a sweep finds at age 1 and not
+hit is set to age 0 as in the base, but it is not deleted at once. Its word
+waits until its due edge and is then reread from all eight partitions
+without clearing. Each waiting entry that was hit since its sweep is set to
+FULL and kept. Each that was learned in the meantime is kept as it is. The
+others are deleted. While CONFIRM_WINDOW is 0, every word is swept with code
+1 and the engine behaves as the base revision.
+
+8.2 Sweep codes
+---------------
+
+The codes of sweep_code in the drop are listed below. Code 0 does nothing.
+
+====  ====================  ===========================  ====================================
+Code  Command               Bitmap word, all partitions  Owner
+====  ====================  ===========================  ====================================
+1     read and clear        as section 3.2               sweep update, mask of deletes
+2     read without clear    as section 6.6               confirmation of its word (8.5)
+3     read, clear and hold  as code 1                    sweep update, mask held (8.4)
+====  ====================  ===========================  ====================================
+
+The top drives merged_valid to the owner during C4 of each owned command of
+code 1, 2 or 3. The owner drives expiry_valid high during C7 of each owned
+command of code 1, 2 or 3, even when the mask is 0. A code 1 or code 2 mask
+is a mask of deletes and goes to the learn filter and the delete queue. A
+code 3 mask is a mask of held entries and produces no delete.
+
+8.3 Registers
+-------------
+
+The top node has the registers listed below in addition to those of section
+4.3.
+
+=======  ==============  ====  ======  ==========================================
+Address  Name            Type  Reset   Contents
+=======  ==============  ====  ======  ==========================================
+0x07     CONFIRM_WINDOW  rw    0x0040  [6:0] confirmation window W in ``clk``
+                                       cycles, 0 to 64, 0 turns confirmation off
+0x08     REREADS         ro    0       rereads issued
+=======  ==============  ====  ======  ==========================================
+
+A write of CONFIRM_WINDOW above 64 fails, returns the error bit and changes
+nothing. Any access of CONFIRM_WINDOW fails while the main domain is busy,
+as for CONTROL. A ring reset sets CONFIRM_WINDOW to 64. The register crosses
+to the main domain as CONTROL does (section 4.5), so the main domain uses a
+new value no later than two ``clk_ring`` cycles after the edge that executed
+the write.
+
+Each partition node has the registers listed below in addition to those of
+section 4.4.
+
+=======  =====  ====  =====  ===============================================
+Address  Name   Type  Reset  Contents
+=======  =====  ====  =====  ===============================================
+0x05     HELD   ro    0      bits set in the owner's code 3 masks
+0x06     KEPT   ro    0      held entries kept by their reread, because they
+                             were hit or learned
+=======  =====  ====  =====  ===============================================
+
+In the drop EXPIRED counts the bits of code 1 and code 2 masks only. Summed
+over the partitions, EXPIRED still equals DELETES plus CANCELS of the top
+once no delete is left in the top. With confirmation on since the main reset,
+HELD equals EXPIRED plus KEPT in each partition once no word waits. All
+four counters are 16 bits wide, wrap, and are cleared by a main reset.
+
+8.4 Clearing with hold
+----------------------
+
+A code 3 command is a code 1 command for the bitmap and the ages. The owner
+updates the 64 ages of w by the sweep operation of section 1.3 and drives at
+E7 the mask of entries whose age was 1 after the commands ordered before the
+sweep and whose merged bit was 0. These entries are now at age 0. When the
+mask is not 0, the owner holds it for w, and w waits. The owner holds at
+most 10 waiting words. Their masks are not deletes, are not counted in
+EXPIRED, and are counted in HELD.
+
+8.5 Confirmation at the owner
+-----------------------------
+
+An owned code 2 command for the owner's oldest waiting word w is its
+reread. Its port events have the edges of section 3.2. The command is
+sampled at E1, every partition registers the bitmap word of section 6.6 at
+E3, the owner samples the merged word m at E5 and registers the expiry mask
+at E7. The owner reads the age row of w at E2 and writes it back at E7. It
+applies the update listed below to each field, where a is the field's age
+after the commands ordered before the reread.
+
+======  ========  ===  =========  ======  ======================================
+Held    a         m    New age    Expiry  Case
+======  ========  ===  =========  ======  ======================================
+yes     0         1    FULL       0       hit since the sweep, kept (KEPT)
+yes     0         0    0          1       confirmed, deleted (EXPIRED)
+yes     not 0     any  a          0       learned while waiting, kept (KEPT)
+no      any       any  a          0       not held, unchanged
+======  ========  ===  =========  ======  ======================================
+
+A learn or refresh sampled at E1 to E6 of the reread is applied after this
+update, as section 6.1 gives for a sweep. It does not clear an expiry bit.
+The word stops waiting at E7. An owned code 2 command for any other word
+writes nothing, returns a zero mask, and changes no age.
+
+A hit counts for the reread when section 6.6 includes it in the reread's
+bitmap word. That holds for every hit to the row that was sampled at the
+ingress at or before E2 of the reread and that the clearing read of w did
+not see. A dropped hit sets the overflow flag of the row, so a reread
+after a drop keeps every held entry of w. The flag stays set for the next
+clearing read.
+
+8.6 Reread issue at the top
+---------------------------
+
+A word waits at the top from the arrival edge A (E8) of its non-zero code 3
+mask. Its own due edge is A + W, or A + 1 when W is 0, with W as held by the
+main domain at A. The waiting words of each partition form a list in
+arrival order of at most 10 words. A word becomes due at the later of its
+own due edge and one edge after the word before it in its list became due.
+Only the oldest word of a list can be reread.
+
+Each edge X the sequencer issues at most one command, chosen by the first of
+the steps below that applies. Let n be the next word of the sweep and p its
+partition n[2:0].
+
+1. Forced reread. The clearing of n is held back, either because W is not
+   0 and all 10 slots of p are reserved or because n waits. The oldest word
+   of p is due, and rules a, b and e allow its reread. That word is reread.
+2. Due reread. Fewer than 256 rereads were issued since the last clearing of
+   word 0 or the main reset, or CONTROL.sweep_enable is 0. The oldest word
+   of each partition whose oldest word is due and allowed by rules a to e
+   is a candidate, and the first candidate after the partition last reread,
+   in the order 0 to 7, is reread. After a main reset the search starts at
+   partition 0.
+3. Clearing. CONTROL.sweep_enable is 1, rule f allows it, and n does not
+   wait. It is issued with code 3 when W is not 0 and fewer than 10 slots of
+   p are reserved, and with code 1 when W is 0 and rule e holds for it.
+4. Nothing is issued.
+
+The rules for a reread of word v of partition b = v[2:0] and age macro
+x = v[3] at edge X are listed below.
+
+=====  ===================================================================
+Rule   Condition
+=====  ===================================================================
+a      no reread for partition b was issued at X-5 to X-1
+b      no command owned by partition b for age macro x was issued at X-5
+c      none of the words n to n+4 is a word of partition b and macro x
+       (not applied to a forced reread)
+d      the word is due
+e      the free entries of the delete queue are at least the code 1 and
+       code 2 commands in flight plus one
+f      for the clearing of n, no reread for partition p and macro n[3] was
+       issued at X-5, and no reread of n at X-6 to X-1
+=====  ===================================================================
+
+A slot of partition p is reserved from the issue of a code 3 command of p
+until the arrival of its mask if that is 0, or else until the issue of the
+word's reread. The pass is counted between clearings of word 0, so a reread
+of word 0 neither starts a pass nor counts in PASSES. A pass lasts 1,024
+cycles plus one for each reread and each edge at which nothing is issued.
+REREADS counts every reread. No command is issued during a reset or the
+initialization.
+
+8.7 Deletes and learns at the ports
+-----------------------------------
+
+A held entry e of word w is offered on the notify port and broadcast to the
+pipes exactly when its reread deletes it and the learn filter does not
+cancel it. The learn filter works on a code 2 mask as section 6.2 gives,
+with the issue of the reread in place of the issue of the sweep. The first
+delete of a word is loaded into the notify register at E10 of its reread at
+the earliest, so no delete of a held entry is loaded before E(W + 18) of its
+clearing. Deletes are offered in the order of the rereads that produce them
+and in ascending order of e[5:0] within a word, which is no longer the
+sweep order.
+
+The outcomes seen at the ports for a held entry are listed below.
+
+============================================================  ===============================
+Event between the clearing of w and the load of e's delete    Outcome for e
+============================================================  ===============================
+hit sampled at the ingress at or before E(W + 10) of the      kept at FULL, never deleted
+clearing, and not seen by the clearing read
+hit sampled later, at or before E2 of the reread              kept at FULL, never deleted
+hit sampled after E2 of the reread                            deleted, the hit is ignored
+                                                              (section 6.8)
+hit of the row dropped after the clearing read                kept at FULL, never deleted
+learn of e accepted at or before the edge that would load     kept, never deleted (KEPT, or
+its delete and ordered after the clearing                     CANCELS when ordered after the
+                                                              reread)
+refresh of e                                                  no effect, e is confirmed as if
+                                                              it were not refreshed
+no hit, learn or drop                                         deleted
+============================================================  ===============================
+
+A learn engine that refreshes an entry during its window therefore does not
+keep it. Only a hit or a learn does.
+
+8.8 Requests that meet
+----------------------
+
+The outcome of each meeting on one word, row or entry is listed below. Where
+the top's choice of edge is not seen at its ports, both outcomes are
+correct, as in section 6.1.
+
+==============================================  ===============================================
+Meeting                                         Outcome
+==============================================  ===============================================
+reread and a learn or refresh of its age row    as section 6.1 with the reread in place of the
+                                                sweep. Commands ordered before it are applied
+                                                first, those sampled at E1 to E6 after it, none
+                                                is lost or applied twice
+learn of a held entry ordered before the        applied at FULL, found non-zero by the
+reread                                          reread, neither deleted nor rewritten
+learn of a held entry ordered after the         applied after the confirmation. The expiry bit
+reread                                          stays set, and the learn filter cancels the
+                                                delete when the learn is accepted at or
+                                                before its load edge (section 6.2)
+refresh of a held entry before the reread       finds age 0 and does nothing
+refresh of a held entry after the reread        applied to the confirmed age, FULL or 0
+reread and a hit to its row                     section 6.6 and the table of section 8.7
+reread and a clearing of the same word          never meet. The reread comes at least 9 cycles
+                                                after its own clearing, and the next clearing
+                                                of the word at least 7 cycles after the reread
+reread and a clearing of another word of the    both proceed, on different rows, and never 5
+same partition                                  cycles apart on one age macro
+two rereads of one partition                    at least 6 cycles apart, in arrival order
+rereads of two partitions due at one edge       round robin, as section 8.6 gives
+reread and the bank queue of its bank           the queue pauses its drain around the read as
+                                                for a sweep, and nothing is written to the row
+delete of a reread and a learn at its load      as section 6.2, the load is suppressed
+edge
+==============================================  ===============================================
+
+8.9 Resets and window changes
+-----------------------------
+
+A main reset discards every waiting word without a delete, together with
+the held masks, the top's lists and reserved slots and the reread count of
+the pass. The table is empty after it, as in section 5.1. CONFIRM_WINDOW
+keeps its value through a main reset alone and is taken again by the main
+domain within three ``clk_ring`` cycles after R, so the first word after the
+initialization is issued with code 3 unless the window is 0.
+
+A ring reset alone returns CONFIRM_WINDOW to 64 and does not interrupt the
+main domain. Words that wait keep their due edges, and words whose masks
+arrive after the main domain holds 64 wait 64 cycles. HELD, KEPT and REREADS
+are kept. When both resets are applied, the main reset's outcome holds and
+the window is 64 from three ``clk_ring`` cycles after the later R. The
+minimum reset lengths of section 5 are unchanged.
+
+A write of CONFIRM_WINDOW while words wait changes no due edge that a word
+already has. The new value applies to masks that arrive from the edge at
+which the main domain takes it, and to the code of clearings issued from
+that edge. After a write of 0, words that wait are still reread at their due
+edges and deleted or kept as section 8.5 gives. After the window is lowered,
+a word can become due later than its own due edge, by the rule of one edge
+after the word before it in its list.
+
+8.10 Port rules in the drop
+---------------------------
+
+The rules listed below replace those of section 7 for sweep_code, sweep_word
+and merged_valid. The rules for the other inputs are unchanged.
+
+============  ==============================================================
+Input         Rule
+============  ==============================================================
+sweep_code    any of 1, 2 and 3 while sweep_valid is high
+sweep_word    commands of code 1 or 3 for one bank at least 8 cycles apart
+sweep_word    owned commands of code 2 for one partition at least 6 cycles
+              apart
+sweep_word    no two owned commands for one age macro exactly 5 cycles apart
+sweep_word    an owned code 2 command for w at least 9 cycles after the code
+              3 command for w, and the next code 1 or 3 command for w at least
+              7 cycles after it
+sweep_word    at most 10 words of one owner held at once, each from E7 of its
+              code 3 command to E7 of its reread
+sweep_word    owned code 2 commands of one partition for its held words in the
+              order of their code 3 commands
+merged_valid  sampled high only at E5 of an owned command of code 1, 2 or 3
+============  ==============================================================
+
+A code 2 command may be sampled in any cycle relative to other commands of
+its bank. A code 3 command that finds all 10 slots of its owner in use
+breaks a rule, and its mask is not held.

@@ -127,6 +127,83 @@ clock_gate    ICGx1_ASAP7_75t_R                test enable driven by scan_en
 sync_cell     two flops                        no reset, also used for the resets
 ============  ===============================  ==========================================
 
+3.4 Size
+--------
+
+The partition's cells at HIT_QUEUE_DEPTH 4 are counted by unit below,
+after synthesis and then as the layout adds to them. Synthesis flattens the
+partition, so a logic cell is counted with the unit that holds most of the
+registers of its fan-in and fan-out cones. The estimate gave only the
+total.
+
+=====================  =======  ========  ==========  ==============================================
+Unit                   Planned  Measured  Area (um2)  Cause
+=====================  =======  ========  ==========  ==============================================
+hit ingress                     621       57.7        lane registers and routing to the banks
+bank queues (x8)                15,409    1,788.4     2,048 mask bits, each with the merge of four
+                                                      lanes and the drain
+overflow flags                  8,755     927.4       1,024 flags, per row since the second review,
+                                                      with set and clear decodes, the 1,024-way
+                                                      lookup and the OR of all flags
+bitmap return                   1,152     114.5       bank select and queue merge of 64-bit words
+age unit                        5,326     624.6       256-bit age datapath, 128 pre-op and 128
+                                                      post-op flags, the E6 bypass, learn queue
+delete relay                    69        11.5
+sweep control                   105       12.7        command registers
+ring node                       386       61.6        ring node, registers, snapshot and
+                                                      configuration copy
+counters                        312       45.8
+reset and init                  66        7.7         init and the three synchronizers
+tie cells                       9         0.4         scan_out, 0 in the RTL
+synthesis, macros out  23,000   32,210    3,652.4     overflow flags, 40% above the estimate
+scan flops                      4,795     +355.8      swapped in place, counted above
+taps and end caps               2,186     63.7
+port buffers                    384       24.9
+repair buffers                  5,713     397.0       slew, load and setup repair
+scan output buffers             9         0.7
+first placement                 40,387    4,514.0
+clock tree                      655       141.8       buffers and clock gate clones
+hold buffers                    1,381     82.2
+final layout                    42,333    4,768.1
+=====================  =======  ========  ==========  ==============================================
+
+The top's own cells are counted by unit below. Synthesis keeps the border
+of every unit of the top, so each cell carries the name of its unit.
+
+=====================  =======  ========  ==========  ==============================================
+Unit                   Planned  Measured  Area (um2)  Cause
+=====================  =======  ========  ==========  ==============================================
+sweep sequencer                 498       58.5
+column nodes (x4)               776       109.6       64-bit column registers
+merge                           114       14.1
+delete queue                    6,424     839.9       16 entries of word and 64-bit mask (1,360
+                                                      flops), find-first-set
+learn filter                    1,574     163.2       history of 8 dispatched learns and its masks
+learn and notify                609       73.2        learn FIFO and notify register
+broadcast                       52        7.7
+ring node                       553       84.0        ring registers and counter snapshot
+counters                        281       34.8
+reset and init                  56        6.8
+tie cells                       2         0.1
+synthesis              13,000   10,939    1,392.0     16% below the estimate, with kept borders
+taps and end caps               1,902     55.5
+port buffers                    764       59.4
+repair buffers                  4,280     371.3
+partition pin ties              15        0.7
+first placement                 17,977    2,071.7
+clock tree                      702       111.3
+hold buffers                    2,130     143.4
+final layout                    22,082    2,479.1
+=====================  =======  ========  ==========  ==============================================
+
+The partition ends 40% above its estimate, because the estimate did not
+hold per-row overflow flags. Without their 8,755 cells the partition is
+23,465 cells, within 2% of it. The depth stays at 4, since each step adds
+about 3,500 cells, and the outline is sized from the placed netlist as
+section 9.1 shows. Repair resizes, merges and removes some cells of the
+units, so the layout rows of either table do not add up exactly. The top is 2,061 cells below its estimate, which leaves
+room for the 2,000 cells that the final drop adds to it.
+
 4. Sweep pipeline
 =================
 
@@ -678,29 +755,341 @@ partition keeps as slack.
 12. Final RTL drop
 ==================
 
-The drop adds delete confirmation and is rebuilt inside the frozen
-outline, pins, macro placements and power grid, against the same targets.
-An expired entry is then deleted only if no pipe has hit it within a window
-set on the ring (64 cycles at reset, 64 at most). The base reserves the
-following for it.
+The drop adds delete confirmation. It is rebuilt inside the frozen outline,
+pins, macro placements and power grid, against the same targets, and it adds
+no port. An entry that expires is no longer deleted at once. Its word waits
+for the confirmation window, is then read again from all eight partitions
+without clearing, and each expired entry that was hit in the meantime is set
+back to FULL instead of deleted. The ports, registers and cycle rules of the
+drop are specified in section 8 of the Interface Specification. This section
+gives the design behind them, the sizes and the pass arithmetic.
 
-* The sweep code carries a read without clear (code 2), which the base
-  partition already performs, including the hits still queued or in the
-  ingress register. The owner pairs a merged word with the code it
-  registered at E1, so a reread needs no new port.
-* The learn kind has a spare code (2).
-* The owner holds the waiting expiry masks. The store is sized for the
-  window's maximum of 64 cycles plus a round trip of up to 12. A partition
-  owns at most one word in 8, so it holds 10 masks, which fit in the drop's
-  8% of cells. A reread that waits past its window holds back the words
-  that would need more. The top keeps only word numbers and due cycles,
-  within its 2,000 cells.
-* The partition is sized at 52% for the drop's 8%.
+The base reserves the read without clear (sweep code 2), which returns the
+row with its queued and ingress hits and its overflow flag, and the owner's
+pairing of a merged word with the code that it registered at E1. The drop
+also takes sweep code 3, which the base leaves reserved, as a clearing read
+whose expiries are held. The spare learn kind is not needed and stays spare.
 
-Rereads take sweep slots. A pass must end within 1,280 cycles when at most a
-quarter of words hold expiries, which allows 256 rereads in the pass. This
-must hold also when the expiring words lie at the end of one pass and the
-start of the next, so rereads may wait past their window.
+12.1 Operation
+--------------
+
+With confirmation on, every sweep word is issued as a code 3 command. The
+owner updates the ages exactly as for code 1, so an expiring entry goes from
+1 to 0, but it keeps the non-zero expiry mask in a held slot instead of
+turning it into deletes. The mask still returns at E7, and the top enters the
+word in its reread list with a due edge. From that edge on, the sequencer may
+issue the word again as a code 2 command, a reread. The owner confirms the
+held mask against the merged word in an age read-modify-write of its own.
+Held entries that were hit are written back at FULL. Held entries that are
+still at age 0 and were not hit form the reread's expiry mask, which takes
+the base path through the learn filter, the delete queue and the notify port.
+With the window at 0 the sequencer issues code 1, and the engine behaves as
+the base revision.
+
+The commands of the drop are listed below.
+
+====  ======================  ======================  ===========================================
+Code  Command                 Issued for              Work at the owner
+====  ======================  ======================  ===========================================
+1     read and clear          sweep, window 0         sweep update, mask to the delete queue
+2     read without clear      reread                  confirmation of the held mask
+3     read, clear and hold    sweep, window 1 to 64   sweep update, mask held and sent to the top
+====  ======================  ======================  ===========================================
+
+12.2 Confirmation window
+------------------------
+
+The window is the top register CONFIRM_WINDOW at address 0x07, which is free
+in the top's node. It holds 64 after a ring reset and accepts 0 to 64. A
+write above 64 is refused with the error bit and changes nothing, like a
+write of 0 to FULL_AGE. A value of 0 turns confirmation off, and a pass in
+which no word waits then takes 1,024 cycles (FIGURE pass_cycles). The
+register is kept in the ring domain and copied to the main domain by a third
+``config_crossing`` of 7 bits, as CONTROL is.
+
+Only the sequencer uses the value. It chooses code 3 or code 1 for each
+clearing from the value held at the clearing's issue edge, and it sets the
+due edge of a word from the value held when the word's mask arrives. A
+partition learns the mode from the code of each command, so no partition
+holds a copy of the register, and a change reaches every level at a word
+boundary.
+
+12.3 Held masks
+---------------
+
+Each partition keeps the masks of its waiting words in HELD_SLOTS = 10
+slots, used as a FIFO in arrival order. A slot holds the items listed below.
+
+=====  ====  ================================================================
+Item   Bits  Use
+=====  ====  ================================================================
+valid  1     slot in use
+row    7     word bits w[9:3], which give age macro w[3] and age row w[9:4]
+mask   64    expiry mask of the code 3 command
+=====  ====  ================================================================
+
+The store is 720 flops. A slot is written at E7 of a code 3 command whose
+mask is non-zero and is freed at E7 of the reread of that word. The top
+rereads the words of a partition in the order in which their masks arrived,
+so a reread always finds its word in the oldest slot, and the owner checks
+the row against sweep_word.
+
+The top keeps a count of reserved slots for each partition, 0 to 10. The
+count rises at the issue of each code 3 command of the partition. It falls at
+the arrival (E8) of a zero mask of such a command, and at the issue of a
+reread of the partition. A code 3 command is issued only while the count of
+its partition is below 10. The owner writes a slot seven edges after the
+count rose and frees one seven edges after it fell, so a clearing issued
+after a reread writes its slot after the reread has freed one. The store
+therefore cannot overflow, and the owner asserts that it never does.
+
+The count is sized from the time that a word holds its place in it, from the
+issue of its clearing to the issue of its reread. That is at least the round
+trip plus the window, 8 + 64 = 72 cycles, or 76 with a round trip of 12. A
+partition owns at most one word in 8 issue edges, so a partition whose every
+word expires holds 9 slots at a round trip of 8 and 10 at 12, as long as its
+rereads leave at their due edges. Rereads that wait past their window take
+the rest, and section 12.5 shows when the count reaches 10.
+
+12.4 Confirmation at the owner
+------------------------------
+
+The owner runs a reread through a second read-modify-write pipeline beside
+the sweep's, with its own stage bits, open row, 256-bit age word, merged
+word, post-op flags and E6 bypass. It keeps the sweep's edges, which are
+listed below.
+
+=====  ====================================================================
+Edge   Reread at the owner
+=====  ====================================================================
+E1     command registered, oldest slot checked against the word, queued
+       commands of the row taken as pre-ops
+E2     age row w[9:4] of macro w[3] read
+E3     age word registered after the pre-ops
+E5     merged word registered
+E6     new age word and expiry mask registered
+E7     age word written back, expiry mask registered on expiry_mask, slot
+       freed
+=====  ====================================================================
+
+A held field at age 0 goes to FULL when its merged bit is set and is
+reported as expired when it is not. A held field found at a non-zero age was
+learned while its word waited and is neither deleted nor rewritten. A field
+that is not held is written back unchanged, so the reread ages nothing. The
+post-ops are then applied as for a sweep. The outcome of every case is given
+in section 8.5 of the Interface Specification.
+
+Rule 1 of section 5.1 holds for the reread as for a sweep. Its row is open
+from E2 to E7, a queued learn or refresh of the row becomes a pre-op at E1,
+and one sampled at E1 to E6 becomes a post-op. The learn engine starts no
+read of either open row. Two rows can be open at once, one in each pipeline,
+and they are always different rows, because the sequencer issues the reread
+of a word at least 9 cycles after its clearing and the next clearing of that
+word at least 7 cycles after the reread.
+
+Each age macro still has one port. A reread reads at E2 and writes at E7 as
+a sweep does, so two owned commands for one age macro must never be 5 cycles
+apart, or the write of the first meets the read of the second. There is one
+reread pipeline per partition, so two rereads for one partition must be at
+least 6 cycles apart. The sequencer keeps both rules.
+
+A learned entry is kept by its non-zero age. A refresh while the word waits
+finds age 0 and does nothing, as in the base, so the entry is confirmed like
+one that was not refreshed. When a hit to the row was dropped after the
+clearing read, the row's overflow flag makes the reread return all ones, and
+every held entry of the word is kept at FULL.
+
+12.5 Reread issue and pass length
+---------------------------------
+
+The top keeps, for each partition, a list of up to 10 waiting words in
+arrival order, each as its row (7 bits) and its due edge (7 bits, counted
+modulo 128). A word enters the list when its non-zero code 3 mask arrives at
+E8. Only the oldest word of each list is a candidate. A count per list marks
+how many words at its front are due, and only the first word that is not yet
+due is compared with the edge counter. That word lies at most 64 edges
+before its due edge and at most 63 after it, so the 7-bit compare cannot
+wrap. The lists mirror the owners' slots entry for entry.
+
+Each edge the sequencer issues a forced reread, a due reread, the next
+clearing or nothing, in that order of priority. The exact conditions are
+given in section 8.6 of the Interface Specification, and the choices behind
+them are these.
+
+* A due reread goes before the clearing, so that a word waits long past its
+  window only when the budget is spent.
+* A pass issues rereads only while fewer than REREAD_BUDGET = 256 have been
+  issued since the clearing of word 0, forced rereads excepted. After that,
+  due rereads wait into the next pass. A pass therefore takes at most
+  1,024 + 256 = 1,280 cycles, unless forced rereads or idle edges add to it.
+* A clearing that finds the 10 slots of its partition reserved forces the
+  reread of that partition's oldest word as soon as it is due, outside the
+  budget. A full store thus stalls the sweep for at most the window and
+  never deadlocks. While CONTROL.sweep_enable is 0, no clearing is issued and
+  rereads go without the budget, so that every waiting word is confirmed.
+* A reread for partition b and age macro x waits while one of the next five
+  words of the sweep belongs to the same partition and macro. This keeps the
+  rule of 5 cycles without blocking a clearing. A forced reread waives the
+  wait, and the clearing after it is then held off the fifth edge.
+* Among the partitions whose oldest word is due, the choice is round robin,
+  starting after the partition last reread.
+
+The worst alignment puts one expiring entry in each of words 768 to 1023 of
+pass k and in each of words 0 to 255 of pass k+1. Worked through the rules
+edge by edge, with the window at 64, a round trip of 8 and notify_ready high,
+it gives the pass lengths below, without and with the budget.
+
+=====  ==============  ===============
+Pass   Due reread      With the budget
+       first (cycles)  (cycles)
+=====  ==============  ===============
+k      1,216           1,216
+k+1    1,344           1,280
+k+2    1,024           1,088
+=====  ==============  ===============
+
+Pass k sweeps words 0 to 767 in 768 cycles. Rereads fall due from 72 cycles
+after word 768, and 192 of them are issued among the 256 expiring words, so
+pass k ends at 768 + 256 + 192 = 1,216 cycles with 64 words still waiting.
+Pass k+1 then has those 64 and its own 256 due. Without the budget it issues
+all 320 and takes 1,024 + 320 = 1,344 cycles. That is the overrun that DR-8
+of the Odiham-AGE Design Review put at about 1,320 cycles. The budget issues
+256 in pass k+1, the 64 carried words and the first 192 of its own, so pass
+k+1 takes 1,280 cycles.
+Its last 64 words wait into pass k+2, which they lengthen to 1,088 cycles.
+No partition reserves more than 9 slots, so no reread is forced. The longest
+wait past a window is 837 cycles, for the carried words.
+
+The bound was worked through for the distributions listed below. Every one
+has at most 256 expiring words in a pass, and all use the window of 64 and
+notify_ready high.
+
+=====================================================  =========  =========
+Expiring words in each pass                            Round      Round
+                                                       trip 8     trip 12
+=====================================================  =========  =========
+none                                                   1,024      1,024
+every fourth word (partitions 0 and 4)                 1,280      1,280
+every word of partitions 0 and 1                       1,280      1,280
+every word of partition 0 (128 words)                  1,152      1,152
+256 words at random                                    1,280      1,280
+64 words at the start of each quarter of the table     1,280      1,280
+worst alignment over all partitions                    1,280      1,280
+worst alignment over partitions 0 to 3                 1,280      1,280
+worst alignment, pass k+1 holding words 0 to 199 and   1,328      1,319
+the last 56 words of partition 0
+worst alignment, pass k+1 holding words 0 to 191 and   1,325      1,309
+the last 64 words of partitions 0 and 1
+=====================================================  =========  =========
+
+The bound holds while no clearing finds the slots of its partition all
+reserved. At a round trip of 8 that needs a partition with words waiting
+past their window, which in bulk happens only after a pass has spent its
+budget. The bound therefore holds for every spread that the table shows,
+including all 256 words in two partitions and the worst alignment. It may
+fail when a pass spends its budget and then clears many expiring words of
+one or two partitions, whose slots already hold carried words, as in the
+last two rows. Each such word beyond the room left forces a reread and adds
+one cycle to the pass.
+
+The top testbench measures the bound in test=confirm_aligned and prints
+``FIGURE confirm_pass_cycles N``, where N is the largest LAST_PASS read
+after each of passes k, k+1 and k+2. The stimulus is the worst alignment
+above, with FULL_AGE 1, CONFIRM_WINDOW 64 and notify_ready high. One entry of
+each of words 768 to 1023 is learned in the pass before pass k, and one entry
+of each of words 0 to 255 in pass k, each at least 16 cycles after its
+word's clearing in that pass, so that every learned entry expires at its
+next clearing. No expiring entry is hit. The limit is 1,280. The test
+test=confirm_spread repeats the measure with two entries in every fourth
+word and with hits on half of the held entries inside their window, and
+fails on any pass above 1,280.
+
+12.6 Delete delay
+-----------------
+
+The first delete of a word can be loaded into the notify register at E10 of
+its reread at the earliest, and the reread is issued at the word's due edge
+at the earliest, which is E8 plus the window after the clearing. The drop
+therefore delays every delete by at least the window plus 8 cycles, 72 at a
+window of 64 and 9 at a window of 1. A word waits past its due edge only for
+the issue rules, the delete queue and the budget. While the pass bound
+holds, it waits at most until the pass after the one in which it fell due
+has issued the words carried into it, so the added delay stays below about
+72 + 1,280 + 80 = 1,432 cycles. The worst alignment gives 909 cycles from a
+clearing to its reread. Back-pressure at the notify port adds to both
+figures as in the base.
+
+12.7 Resets and window changes
+------------------------------
+
+The slots, lists, counts, budget and issue history are main-domain registers
+that reset at once, so a main reset discards every waiting word without a
+delete, as the table is emptied anyway. Nothing new has to drain, and the
+minimum reset lengths of section 7.3 stand. A ring reset alone returns
+CONFIRM_WINDOW to 64 and leaves every waiting word with its due edge. A new
+window applies to words whose masks arrive after the main domain takes it.
+A waiting word keeps its due edge, but becomes due no earlier than one edge
+after the word before it in its partition's list, which matters only after
+the window has been lowered. The behaviour at the ports is given in section
+8.9 of the Interface Specification.
+
+12.8 Counters
+-------------
+
+The top counts the rereads it issues in REREADS (0x08). Each partition counts
+the entries it holds in HELD (0x05) and the held entries that confirmation
+keeps, by a hit or a learn, in KEPT (0x06). EXPIRED then counts only the
+masks of codes 1 and 2, which become deletes, so the sum of EXPIRED over the
+partitions still equals DELETES plus CANCELS. With confirmation on, HELD
+equals EXPIRED plus KEPT in each partition once no word waits. The
+snapshots grow by 16 bits at the top and 32 bits in each partition.
+
+12.9 Cost
+---------
+
+The partition's additions are estimated below. The flops are counted from
+the design of sections 12.3 and 12.4, and the logic by comparison with the
+measured age unit of section 3.4.
+
+===============================================  =====  ======
+Item                                             Flops  Cells
+===============================================  =====  ======
+held slots with FIFO pointers and row check      728    1,150
+reread pipeline (age word 256, post-op flags     461    1,500
+128, merged word 64, stages and row 13)
+HELD and KEPT with their snapshot bits           96     350
+code 3 decode and expiry select                  4      120
+total                                            1,289  3,120
+===============================================  =====  ======
+
+That is 9.7% of the partition's 32,210 cells, above the 8% (2,577 cells) of
+the target. The new cells are mostly scan flops, 470 um2 at 0.3645 um2
+each, and with 137 um2 of logic and the base's growth from synthesis to
+placement they add about 750 um2. The placed partition would then fill
+about 61% of its frozen core, above the 56% of the specification and the 57%
+of section 9.1. The age channel, where the pipeline belongs, is already at
+59.9%, so the slots are placed in the street and the centre region.
+
+The top's additions are estimated below in the same way.
+
+===============================================  =====  ======
+Item                                             Flops  Cells
+===============================================  =====  ======
+reread lists (8 x 10 x 14 bits)                  1,120  1,900
+list counts, pointers and slot counts            128    250
+word and code of each command in flight          96     130
+issue history, budget, round robin, edge         44     250
+counter
+CONFIRM_WINDOW with its crossing, REREADS with   69     150
+its snapshot bits
+total                                            1,457  2,680
+===============================================  =====  ======
+
+That is about 680 cells above the 2,000 of the target. The spine's rows are
+10.6% full, so the top has room for them. The due edges take 560 of the
+flops. A 64-stage line of arrival marks with partition tags (256 flops)
+would save about 500 cells if a window change could be allowed to move the
+due edges of words that already wait.
 
 13. Changes from the second review
 ==================================
