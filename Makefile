@@ -14,11 +14,13 @@ include flow/partition/partition.mk
 include flow/top/top.mk
 include scripts/ir.mk
 include scripts/vt.mk
+include scripts/size.mk
 include flow/common/gate.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/checks.mk
 include flow/common/handoff.mk
+include flow/common/confirm.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -43,14 +45,15 @@ model:
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_full
 
 # Both levels from RTL to GDS, with the partition's hand-off views
-SIGNOFF_BUILD = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTITION_DIR)/10_final.def \
-                $(PARTITION_DIR)/10_final.gds $(PARTITION_VIEW_FILES) \
-                $(TOP_DIR)/synth.v $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.gds
+SIGNOFF_LAYOUT = partition-views partition-gds top-final top-gds
+SIGNOFF_BUILD  = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTITION_DIR)/10_final.def \
+                 $(PARTITION_DIR)/10_final.gds $(PARTITION_VIEW_FILES) \
+                 $(TOP_DIR)/synth.v $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.gds
 
 # The project's own checks, after sign-off of both levels
 SIGNOFF_CHECKS = top-fourstate partition-scan-shift top-scan-shift partition-check \
                  partition-gate top-gate partition-clock-check top-clock-check top-flat-timing \
-                 top-ir-check vt-share-check
+                 top-ir-check top-ir-sources vt-share-check
 
 # Each check runs in a make call of its own, named through this variable so
 # that make -n lists the loop instead of running it.
@@ -58,20 +61,43 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 # A level passes only with SIGNOFF PASS on the last line of its run. Each
 # run writes its figures to runs/signoff.csv, to be committed with it.
+# $(call signoff_level,CONFIGURATION,OUT,SUMMARY)
 define signoff_level
-	signoff run signoff/$(1).toml --record --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
-	if tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'; then echo "pass  signoff $(1)"; \
-	else echo "FAIL  signoff $(1): $$(tail -1 $(SIGNOFF_DIR)/$(1).log)"; fi | tee -a $(SIGNOFF_DIR)/summary.txt
+	signoff run signoff/$(1).toml --record --out $(2) > $(2).log 2>&1; \
+	if tail -1 $(2).log | grep -q '^SIGNOFF PASS'; then echo "pass  signoff $(1)"; \
+	else echo "FAIL  signoff $(1): $$(tail -1 $(2).log)"; fi | tee -a $(3)
 endef
 
-.PHONY: signoff
-signoff: $(SIGNOFF_BUILD)
+# $(call signoff_checks,MAKE,LOG_DIR,SUMMARY,PREFIX)
+define signoff_checks
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(1) $$check > $(2)/$$check.log 2>&1; then echo "pass  $(4)$$check"; \
+	    else echo "FAIL  $(4)$$check"; fi | tee -a $(3); \
+	done
+endef
+
+# The base, then the final drop. With make -j2 the two revisions run side by
+# side, and the summary of each stands in its own folder.
+.PHONY: signoff signoff-base signoff-confirm
+signoff: signoff-base signoff-confirm
+	cat $(SIGNOFF_DIR)/summary.txt $(CONFIRM_DIR)/signoff_full/summary.txt
+	! grep -q '^FAIL' $(SIGNOFF_DIR)/summary.txt $(CONFIRM_DIR)/signoff_full/summary.txt
+
+signoff-base: $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(SIGNOFF_DIR)/summary.txt
-	$(call signoff_level,age_partition)
-	$(call signoff_level,age_engine)
-	for check in $(SIGNOFF_CHECKS); do \
-	    if $(SIGNOFF_MAKE) $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then echo "pass  $$check"; \
-	    else echo "FAIL  $$check"; fi | tee -a $(SIGNOFF_DIR)/summary.txt; \
-	done
-	! grep -q '^FAIL' $(SIGNOFF_DIR)/summary.txt
+	$(call signoff_level,age_partition,$(SIGNOFF_DIR)/age_partition,$(SIGNOFF_DIR)/summary.txt)
+	$(call signoff_level,age_engine,$(SIGNOFF_DIR)/age_engine,$(SIGNOFF_DIR)/summary.txt)
+	$(call signoff_checks,$(SIGNOFF_MAKE),$(SIGNOFF_DIR),$(SIGNOFF_DIR)/summary.txt,)
+
+# The drop is built in its patched copy and judged against the base's
+# frozen floorplans. Its runs stand where the copy's own checks look for them.
+CONFIRM_SIGNOFF = $(CONFIRM_DIR)/signoff_full
+
+signoff-confirm: $(CONFIRM_SRC)/.patched $(PARTITION_DIR)/frozen_start.def $(TOP_DIR)/frozen_start.def
+	$(CONFIRM_MAKE) $(SIGNOFF_LAYOUT)
+	mkdir -p $(CONFIRM_SIGNOFF)
+	rm -f $(CONFIRM_SIGNOFF)/summary.txt
+	$(call signoff_level,age_partition_confirm,$(CONFIRM_SIGNOFF)/age_partition,$(CONFIRM_SIGNOFF)/summary.txt)
+	$(call signoff_level,age_engine_confirm,$(CONFIRM_SIGNOFF)/age_engine,$(CONFIRM_SIGNOFF)/summary.txt)
+	$(call signoff_checks,$(CONFIRM_MAKE),$(CONFIRM_SIGNOFF),$(CONFIRM_SIGNOFF)/summary.txt,confirm-)

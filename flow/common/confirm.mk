@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# confirm.mk
+# Final drop, built from a patched copy of the sources
+# ----------------------------------------------------------------------------
+
+# The drop's RTL and bench changes stand as one patch against the frozen
+# base. It is applied to a copy of the sources, and the drop is built there
+# by the base's own scripts and settings, so the base still rebuilds as it
+# was frozen.
+CONFIRM_PATCH   = eco/confirm/confirm.patch
+CONFIRM_DIR     = $(BUILD_DIR)/confirm
+CONFIRM_SRC     = $(CONFIRM_DIR)/src
+CONFIRM_STAMP   = $(CONFIRM_DIR)/src.sha256
+CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools
+CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR))
+
+# The copy is refreshed by content, so a file that the patch leaves as it
+# was keeps its date and its stages in the copy stay done.
+$(eval $(call content_stamp,$(CONFIRM_STAMP),$(CONFIRM_PATCH) \
+    $(sort $(shell find $(CONFIRM_SOURCES) -type f 2>/dev/null))))
+$(CONFIRM_SRC)/.patched: $(CONFIRM_STAMP)
+	rm -rf $(CONFIRM_DIR)/patched
+	mkdir -p $(CONFIRM_DIR)/patched $(CONFIRM_SRC)
+	cp -a $(CONFIRM_SOURCES) $(CONFIRM_DIR)/patched/
+	patch -s -p1 -d $(CONFIRM_DIR)/patched < $(CONFIRM_PATCH)
+	rsync -rlc --delete --exclude .patched $(CONFIRM_DIR)/patched/ $(CONFIRM_SRC)/
+	rm -rf $(CONFIRM_DIR)/patched
+	touch $@
+
+# Any target of the base, built for the drop: make confirm-partition-final,
+# confirm-top-final, confirm-top-fourstate and so on
+.PHONY: confirm-src
+confirm-src: $(CONFIRM_SRC)/.patched
+
+confirm-%: $(CONFIRM_SRC)/.patched
+	$(CONFIRM_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Frozen floorplan of the base
+# ----------------------------------------------------------------------------
+
+# The drop's sign-off compares its layouts with these, the base's floorplans
+# after taps and supply grid, less the base's unplaced netlist. They stand
+# in the base's level folders, whose settings name the kit.
+define frozen_start
+	FROZEN_FROM=$(1) FROZEN_TO=$(2) $(PNR_RUN) -log $(2).log flow/common/frozen_start.tcl
+endef
+
+$(PARTITION_DIR)/frozen_start.def: $(PARTITION_DIR)/4_taps.odb flow/common/frozen_start.tcl
+	$(call frozen_start,$<,$@)
+
+$(TOP_DIR)/frozen_start.def: $(TOP_DIR)/3_grid.odb flow/common/frozen_start.tcl
+	$(call frozen_start,$<,$@)
+
+.PHONY: confirm-frozen
+confirm-frozen: $(PARTITION_DIR)/frozen_start.def $(TOP_DIR)/frozen_start.def
