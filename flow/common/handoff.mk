@@ -35,14 +35,50 @@ $(TOP_VIEW_FILES) &: $(TOP_STAMPS)/views.sha256
 	$(call top_view,typical,TT)
 
 # ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+
+# Each mode's SDC is read on the routed layout, one session a mode, and
+# written out with its port budgets as numbers against a reference pin. The
+# hand-off then needs no helper of the sign-off command.
+HANDOFF_MODES      = func shift
+MODE_SDC_SCRIPT    = flow/common/mode_sdc.tcl
+MODE_SDC_HELPER    = /opt/signoff/sdc.tcl
+MODE_SDC_CORNERS   = slow typical fast
+
+# $(call mode_sdc,LEVEL,DATABASE,PARASITICS,OUTPUT,LOG)
+define mode_sdc
+	CORNERS="$(MODE_SDC_CORNERS)" MODE_SDC_DB=$(2) MODE_SDC_SPEF=$(3) \
+	    MODE_SDC_FROM=constraints/$(1)/$*.sdc MODE_SDC_TO=$(4) \
+	    $(PNR_RUN) -log $(5) $(MODE_SDC_SCRIPT) > /dev/null
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_stamp,$(PARTITION_STAMPS)/sdc_$(mode).sha256, \
+    $(PARTITION_DIR)/10_final.odb $(PARTITION_DIR)/10_final.spef $(MODE_SDC_SCRIPT) $(MODE_SDC_HELPER) \
+    $(PARTITION_COMMON) constraints/age_partition/$(mode).sdc,MODE_SDC_CORNERS)))
+$(PARTITION_VIEWS)/age_partition_%.sdc: $(PARTITION_STAMPS)/sdc_%.sha256
+	@mkdir -p $(PARTITION_VIEWS) $(PARTITION_DIR)/logs
+	$(call mode_sdc,age_partition,$(PARTITION_DIR)/10_final.odb,$(PARTITION_DIR)/10_final.spef,$@,$(PARTITION_DIR)/logs/sdc_$*.log)
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_stamp,$(TOP_STAMPS)/sdc_$(mode).sha256, \
+    $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(MODE_SDC_SCRIPT) $(MODE_SDC_HELPER) $(TOP_COMMON) \
+    constraints/age_engine/$(mode).sdc $(TOP_PARTITION_LEF) \
+    $(addprefix $(TOP_PARTITION_VIEWS)/age_partition_,slow.lib typical.lib fast.lib),MODE_SDC_CORNERS)))
+$(TOP_VIEWS)/age_engine_%.sdc: export TYPICAL_LIB_FILES = $(call top_corner,TT,typical)
+$(TOP_VIEWS)/age_engine_%.sdc: $(TOP_STAMPS)/sdc_%.sha256
+	@mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	$(call mode_sdc,age_engine,$(TOP_DIR)/8_final.odb,$(TOP_DIR)/8_final.spef,$@,$(TOP_DIR)/logs/sdc_$*.log)
+
+# ----------------------------------------------------------------------------
 # Collected views
 # ----------------------------------------------------------------------------
 
 # Each level's folder holds its GDS, abstract, models of the three corners,
-# routed netlist, parasitics and the SDC of each mode as sign-off reads it.
-handoff_names   = $(1).gds $(addprefix $(1),.lef _slow.lib _typical.lib _fast.lib .v .spef) func.sdc shift.sdc
+# routed netlist, parasitics and the written SDC of each mode.
+handoff_names   = $(1).gds $(addprefix $(1),.lef _slow.lib _typical.lib _fast.lib .v .spef) \
+                  $(addsuffix .sdc,$(HANDOFF_MODES))
 handoff_sources = $(2) $(addprefix $(3)/$(1),.lef _slow.lib _typical.lib _fast.lib .v .spef) \
-                  constraints/$(1)/func.sdc constraints/$(1)/shift.sdc
+                  $(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc)
 
 HANDOFF_PARTITION_SOURCES = $(call handoff_sources,age_partition,$(PARTITION_DIR)/10_final.gds,$(PARTITION_VIEWS))
 HANDOFF_TOP_SOURCES       = $(call handoff_sources,age_engine,$(TOP_DIR)/8_final.gds,$(TOP_VIEWS))
@@ -83,11 +119,40 @@ define handoff_check
 	python3 scripts/check_views.py --level $(1) --views $(2) --def $(3)
 endef
 
-handoff-check: $(HANDOFF_PARTITION_FILES) $(HANDOFF_TOP_FILES) scripts/check_views.py
+handoff-check: $(HANDOFF_PARTITION_FILES) $(HANDOFF_TOP_FILES) scripts/check_views.py handoff-sdc-check
 	status=0; \
 	$(call handoff_check,age_partition,$(HANDOFF_DIR)/age_partition,$(PARTITION_DIR)/10_final.def) || status=1; \
 	$(call handoff_check,age_engine,$(HANDOFF_DIR)/age_engine,$(TOP_DIR)/8_final.def) || status=1; \
 	exit $$status
+
+# Each hand-off SDC must hold no source line and read back in a fresh
+# session on the routed layout, which loads no helper, without a tagged
+# warning. Its worst setup and hold slack must equal those of the mode's
+# own SDC in the session that wrote it.
+# $(call sdc_readback,DATABASE,PARASITICS,WRITE_LOG)
+define sdc_readback
+	@mkdir -p $(@D)
+	! grep -n '^[[:space:]]*source' $<
+	CORNERS="$(MODE_SDC_CORNERS)" MODE_SDC_DB=$(1) MODE_SDC_SPEF=$(2) MODE_SDC_FROM=$< \
+	    $(PNR_RUN) -log $@.log $(MODE_SDC_SCRIPT) > /dev/null
+	sed -n '\|^read $<|,$$p' $@.log > $@
+	! grep -E 'WARNING|ERROR' $@
+	grep '^worst' $(3) > $@.written
+	grep '^worst' $@ | diff $@.written -
+	grep -E '^(read|worst)' $@
+endef
+
+HANDOFF_SDC_REPORTS = $(foreach mode,$(HANDOFF_MODES), \
+    $(PARTITION_DIR)/reports/handoff_$(mode)_sdc.txt $(TOP_DIR)/reports/handoff_$(mode)_sdc.txt)
+
+$(PARTITION_DIR)/reports/handoff_%_sdc.txt: $(HANDOFF_DIR)/age_partition/%.sdc $(MODE_SDC_SCRIPT)
+	$(call sdc_readback,$(PARTITION_DIR)/10_final.odb,$(PARTITION_DIR)/10_final.spef,$(PARTITION_DIR)/logs/sdc_$*.log)
+
+$(TOP_DIR)/reports/handoff_%_sdc.txt: export TYPICAL_LIB_FILES = $(call top_corner,TT,typical)
+$(TOP_DIR)/reports/handoff_%_sdc.txt: $(HANDOFF_DIR)/age_engine/%.sdc $(MODE_SDC_SCRIPT)
+	$(call sdc_readback,$(TOP_DIR)/8_final.odb,$(TOP_DIR)/8_final.spef,$(TOP_DIR)/logs/sdc_$*.log)
+
+handoff-sdc-check: $(HANDOFF_SDC_REPORTS)
 
 # The partition's slow model copied over its typical one, which the check
 # must refuse
@@ -102,7 +167,7 @@ handoff-check-swapped: $(HANDOFF_PARTITION_FILES) scripts/check_views.py
 	grep '^MISS' $(HANDOFF_SWAPPED)/check.txt
 	grep -q '^MISS order' $(HANDOFF_SWAPPED)/check.txt
 
-.PHONY: handoff handoff-check handoff-check-swapped top-views
+.PHONY: handoff handoff-check handoff-sdc-check handoff-check-swapped top-views
 
 handoff:   $(HANDOFF_PARTITION_FILES) $(HANDOFF_TOP_FILES)
 top-views: $(TOP_VIEW_FILES)
