@@ -21,6 +21,7 @@ include tools/sim.mk
 include tests/checks.mk
 include flow/common/handoff.mk
 include flow/common/confirm.mk
+include scripts/floorplan.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -101,3 +102,13 @@ signoff-confirm: $(CONFIRM_SRC)/.patched $(PARTITION_DIR)/frozen_start.def $(TOP
 	$(call signoff_level,age_partition_confirm,$(CONFIRM_SIGNOFF)/age_partition,$(CONFIRM_SIGNOFF)/summary.txt)
 	$(call signoff_level,age_engine_confirm,$(CONFIRM_SIGNOFF)/age_engine,$(CONFIRM_SIGNOFF)/summary.txt)
 	$(call signoff_checks,$(CONFIRM_MAKE),$(CONFIRM_SIGNOFF),$(CONFIRM_SIGNOFF)/summary.txt,confirm-)
+	$(call confirm_floorplan,partition,$(PARTITION_DIR))
+	$(call confirm_floorplan,top,$(TOP_DIR))
+
+# The drop's final layout of each level against the base's frozen start
+# $(call confirm_floorplan,LEVEL,BASE_LEVEL_DIR)
+define confirm_floorplan
+	if $(CONFIRM_MAKE) $(1)-floorplan-compare FLOORPLAN_START=$(abspath $(2)/frozen_start.def) \
+	    > $(CONFIRM_SIGNOFF)/$(1)-floorplan-compare.log 2>&1; then echo "pass  confirm-$(1)-floorplan-compare"; \
+	else echo "FAIL  confirm-$(1)-floorplan-compare"; fi | tee -a $(CONFIRM_SIGNOFF)/summary.txt
+endef

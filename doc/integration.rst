@@ -10,7 +10,7 @@ Odiham-AGE Integration Notes
 1. Block
 ========
 
-``age_engine`` is a hardened block of 646.272 x 225.72 um that holds eight
+``age_engine`` is a hardened block of 646.272 x 226.53 um that holds eight
 hardened ``age_partition`` blocks and the spine between them. It routes on M1
 to M7 and leaves M8 and above to the chip. The pipe ports lie on the north
 edge (pipes 0 to 3) and the south edge (pipes 4 to 7), each straight above or

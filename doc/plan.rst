@@ -545,23 +545,29 @@ is shown below.
 ======================================================  ==========
 Item                                                    Area (um2)
 ======================================================  ==========
-cells after synthesis, flops included                   3,431
-swap of 4,722 flops to scan flops, 0.073 um2 each       345
-taps and end caps                                       71
-buffers added by placement and repair                   605
-placed cells and taps, as measured                      4,452
+cells after synthesis, flops included                   3,647
+swap of 4,795 flops to scan flops, 0.075 um2 each       362
+taps and end caps                                       64
+port and repair buffers, and sizing by placement        431
+placed cells and taps, as measured                      4,504
 macros                                                  5,359
-core needed at 52% (5,359 + 4,452 / 0.52)               13,921
-core chosen, 152.928 x 90.45 (2,832 sites, 335 rows)    13,832
+core needed at 52% (5,359 + 4,504 / 0.52)               14,021
+core chosen, 152.928 x 91.26 (2,832 sites, 338 rows)    13,956
 ======================================================  ==========
 
-The core is 1.69:1, and the placed design fills 52.5% of it. The macros take
-39% of the core. A strip of 0.432 um keeps the rails off each die edge, and
-the pins of the long edges sit outside the core, in strips of 2.16 um on the
+The specification bounds the die at 14,460 to 14,540 um2, which puts the
+base between about 51.7% and 52.2% at the 4,452 um2 first measured. The
+netlist has since grown to 4,504 um2, so the core is made as tall as the
+band allows. The core is 1.68:1, and the placed design fills 52.4% of it
+(the floorplan check of run ``partition_close_7``). The macros take 38% of
+the core. A strip of 0.432 um keeps the rails off each die edge, and the
+pins of the long edges sit outside the core, in strips of 2.16 um on the
 inner edge and 1.08 um on the outer edge, clear of the M5 straps. The die is
-153.792 x 93.69 um, 89 steps of the top's 1.728 um grid wide. The final
-drop's 8% more cells brings the placed design to about 57%, slightly above
-the specification's 56%.
+153.792 x 94.5 um (14,533 um2), 89 steps of the top's 1.728 um grid wide.
+The bank row is snapped down from the core's top edge to the 2.16 um step,
+so the three rows added to the first outline of 335 rows lie above it and
+every macro, strap and spine pin kept its place. The final drop's cells
+are estimated in section 12.8.
 
 The arrangement follows the data flow. The two age macros sit side by side at
 the middle of the inner edge, the west one MY and the east one R0, so that
@@ -606,8 +612,10 @@ placed MX, so that P(k) and P(k+4) share a column and both spine edges face
 the spine. Partitions stand on multiples of 1.728 um in x, the common
 multiple of the site and of the M3, M5 and M7 pitches, so that their pins stay
 on the top's tracks. Columns start every 160.704 um, which leaves plain
-channels of 6.9 um that hold no rows. The spine is 30.24 um (112 rows) tall,
-and with margins of about 4 um the die is 646.272 x 225.72 um.
+channels of 6.9 um that hold no rows. The spine is 31.32 um (116 rows) tall.
+A south margin of 2.16 um puts both spine edges 60 nm from their first free
+M4 track. The north margin is 4.05 um, and the die is 646.272 x 226.53 um
+(146,400 um2).
 
 The height of the spine is set by routing. At its busiest cut, between column 1
 and the middle, about 550 signals cross: two column words toward the merge,
@@ -626,7 +634,7 @@ queue in the same cycle. Their west ports have budgets of 445 ps, which
 cover the 320 um to the middle. The top's ring node and the reset
 synchronizers sit at the west end. Each pipe port stands on the die
 edge straight above or below the partition pin that it feeds, and gets a
-port buffer in a band of 2.97 um along the edge.
+port buffer in the band of the margin along the edge.
 
 The pins of the top are counted below.
 
@@ -641,8 +649,9 @@ west   clocks, resets, learn, notify, ring, scan        97
 9.3 Frozen outline
 ------------------
 
-The RTL of the base revision is frozen at commit c562967, the last change
-to ``rtl/``. Later changes need a reason from a report, a review or a failing
+The RTL of the base revision is frozen at commit ad46d32, the last change
+to ``rtl/``, which packed two one-bit arrays of the age unit into vectors
+so that the sign-off command pairs their registers by name. Later changes need a reason from a report, a review or a failing
 test, and the final drop is built inside the outline below, with the pins,
 macro placements and power grid unchanged. Utilization is that of section
 9.1, measured after placement of the base netlist.
@@ -650,12 +659,12 @@ macro placements and power grid unchanged. Utilization is that of section
 ==============  ======================  ======================  ===========
 Level           Die (um)                Core (um)               Utilization
 ==============  ======================  ======================  ===========
-age_partition   153.792 x 93.69         152.928 x 90.45         52.5%
-age_engine      646.272 x 225.72        646.272 x 225.72        not used
+age_partition   153.792 x 94.5          152.928 x 91.26         52.4%
+age_engine      646.272 x 226.53        646.272 x 226.53        not used
 ==============  ======================  ======================  ===========
 
 The top has no rows outside the spine and its channels, so its size follows
-from the partitions, the 30.24 um spine and the margins of section 9.2 and
+from the partitions, the 31.32 um spine and the margins of section 9.2 and
 not from a utilization.
 
 10. Power
