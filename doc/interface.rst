@@ -468,7 +468,8 @@ domain uses a new value no later than two ``clk_ring`` cycles after the edge
 that executed the write. A sweep update formed in that time can use either
 value, so a test changes FULL_AGE only when no sweep is
 running or accepts either value for the words swept then. In the final
-drop, CONFIRM_WINDOW crosses in the same way (section 8.3).
+drop, CONFIRM_WINDOW reaches the main domain within three ``clk_ring``
+cycles of its write (section 8.3).
 
 Counters are kept in the main domain. The ring domain requests a copy of all
 counters of its node without pause, and a read returns the latest copy. A
@@ -772,12 +773,12 @@ Address  Name            Type  Reset   Contents
 0x08     REREADS         ro    0       rereads issued
 =======  ==============  ====  ======  ==========================================
 
-A write of CONFIRM_WINDOW above 64 fails, returns the error bit and changes
-nothing. Any access of CONFIRM_WINDOW fails while the main domain is busy,
-as for CONTROL. A ring reset sets CONFIRM_WINDOW to 64. The register crosses
-to the main domain as CONTROL does (section 4.5), so the main domain uses a
-new value no later than two ``clk_ring`` cycles after the edge that executed
-the write.
+A write of CONFIRM_WINDOW is checked on its whole 16-bit data word. A value
+above 64 fails, returns the error bit and changes nothing, so a write of
+0x0080 fails although bits [15:7] of the register are unused. Any access of
+CONFIRM_WINDOW fails while the main domain is busy, as for CONTROL. A ring
+reset sets CONFIRM_WINDOW to 64. The main domain uses a new value no later
+than three ``clk_ring`` cycles after the edge that executed the write.
 
 Each partition node has the registers listed below in addition to those of
 section 4.4.
@@ -832,6 +833,11 @@ update, as section 6.1 gives for a sweep. It does not clear an expiry bit.
 The word stops waiting at E7. An owned code 2 command for any other word
 writes nothing, returns a zero mask, and changes no age.
 
+The oldest waiting word is taken at E1 after any word that stops waiting at
+the same edge. When two owned code 2 commands are sampled exactly 6 cycles
+apart, the first word stops waiting at the E1 of the second, and the second
+command is the reread of the next oldest word.
+
 A hit counts for the reread when section 6.6 includes it in the reread's
 bitmap word. That holds for every hit to the row that was sampled at the
 ingress at or before E2 of the reread and that the clearing read of w did
@@ -855,13 +861,14 @@ partition n[2:0].
 
 1. Forced reread. The clearing of n is held back, either because W is not
    0 and all 10 slots of p are reserved or because n waits. The oldest word
-   of p is due, and rules a, b and e allow its reread. That word is reread.
-2. Due reread. Fewer than 256 rereads were issued since the last clearing of
-   word 0 or the main reset, or CONTROL.sweep_enable is 0. The oldest word
-   of each partition whose oldest word is due and allowed by rules a to e
-   is a candidate, and the first candidate after the partition last reread,
-   in the order 0 to 7, is reread. After a main reset the search starts at
-   partition 0.
+   of p is due, and rules a, b and e allow its reread. That word is reread,
+   however many rereads the pass has issued.
+2. Due reread. Fewer than 256 rereads, forced ones included, were issued
+   since the last clearing of word 0 or the main reset, or
+   CONTROL.sweep_enable is 0. The oldest word of each partition whose
+   oldest word is due and allowed by rules a to e is a candidate, and the
+   first candidate after the partition last reread, in the order 0 to 7, is
+   reread. After a main reset the search starts at partition 0.
 3. Clearing. CONTROL.sweep_enable is 1, rule f allows it, and n does not
    wait. It is issued with code 3 when W is not 0 and fewer than 10 slots of
    p are reserved, and with code 1 when W is 0 and rule e holds for it.
@@ -876,7 +883,8 @@ Rule   Condition
 a      no reread for partition b was issued at X-5 to X-1
 b      no command owned by partition b for age macro x was issued at X-5
 c      none of the words n to n+4 is a word of partition b and macro x
-       (not applied to a forced reread)
+       (not applied to a forced reread, nor at an edge at which step 3
+       cannot issue a clearing)
 d      the word is due
 e      the free entries of the delete queue are at least the code 1 and
        code 2 commands in flight plus one
@@ -886,11 +894,14 @@ f      for the clearing of n, no reread for partition p and macro n[3] was
 
 A slot of partition p is reserved from the issue of a code 3 command of p
 until the arrival of its mask if that is 0, or else until the issue of the
-word's reread. The pass is counted between clearings of word 0, so a reread
-of word 0 neither starts a pass nor counts in PASSES. A pass lasts 1,024
-cycles plus one for each reread and each edge at which nothing is issued.
-REREADS counts every reread. No command is issued during a reset or the
-initialization.
+word's reread. Every reread, forced or not, counts toward the 256 of step
+2, and a due reread that is not forced waits while they are spent. The pass
+is counted between clearings of word 0, so a reread of word 0 neither starts
+a pass nor counts in PASSES. A pass lasts 1,024 cycles plus one for each
+reread and each edge at which nothing is issued. REREADS counts every
+reread. No command is issued during a reset or the initialization. Section
+12.5 of the Odiham-AGE Plan gives the pass lengths that these rules
+produce, with the alignments that exceed 1,280 cycles.
 
 8.7 Deletes and learns at the ports
 -----------------------------------
@@ -904,6 +915,15 @@ the earliest, so no delete of a held entry is loaded before E(W + 18) of its
 clearing. Deletes are offered in the order of the rereads that produce them
 and in ascending order of e[5:0] within a word, which is no longer the
 sweep order.
+
+Confirmation delays every delete of a held entry by at least W + 8 cycles
+against the base, where the first delete is loaded at E10 of the clearing.
+While every pass ends within 1,280 cycles, it delays it by at most about
+W + 1,368 cycles, which is 1,432 at a window of 64. A longer pass, which
+some alignments of expiring words produce, adds its excess over 1,280
+cycles, and back-pressure at the notify port adds to both figures as in
+section 2.3. Stopping the sweep adds nothing, because a word that waits is
+still reread once it is due while CONTROL.sweep_enable is 0.
 
 The outcomes seen at the ports for a held entry are listed below.
 
@@ -955,10 +975,14 @@ reread and a clearing of the same word          never meet. The reread comes at 
                                                 of the word at least 7 cycles after the reread
 reread and a clearing of another word of the    both proceed, on different rows, and never 5
 same partition                                  cycles apart on one age macro
-two rereads of one partition                    at least 6 cycles apart, in arrival order
+two rereads of one partition                    at least 6 cycles apart, in arrival order. At
+                                                exactly 6, the second finds the first word no
+                                                longer waiting (section 8.5)
 rereads of two partitions due at one edge       round robin, as section 8.6 gives
-reread and the bank queue of its bank           the queue pauses its drain around the read as
-                                                for a sweep, and nothing is written to the row
+reread and the bank queue of its bank           the queue pauses its drain at the read edge E2
+                                                only, because a code 2 command has no clear
+                                                write at E3. Nothing is written to the row
+                                                at its read edge
 delete of a reread and a learn at its load      as section 6.2, the load is suppressed
 edge
 ==============================================  ===============================================
@@ -992,7 +1016,11 @@ after the word before it in its list.
 ---------------------------
 
 The rules listed below replace those of section 7 for sweep_code, sweep_word
-and merged_valid. The rules for the other inputs are unchanged.
+and merged_valid. The rules for the other inputs are unchanged. The
+spacings hold for the port edges of section 3.2, at which the owner writes
+an age row 5 cycles after it reads it. A spine register that moves the
+merged word and the expiry mask changes that distance, and the spacings
+must then be derived again before the register is built.
 
 ============  ==============================================================
 Input         Rule

@@ -567,7 +567,7 @@ inner edge and 1.08 um on the outer edge, clear of the M5 straps. The die is
 The bank row is snapped down from the core's top edge to the 2.16 um step,
 so the three rows added to the first outline of 335 rows lie above it and
 every macro, strap and spine pin kept its place. The final drop's cells
-are estimated in section 12.8.
+are estimated in section 12.9.
 
 The arrangement follows the data flow. The two age macros sit side by side at
 the middle of the inner edge, the west one MY and the east one R0, so that
@@ -805,16 +805,26 @@ Code  Command                 Issued for              Work at the owner
 3     read, clear and hold    sweep, window 1 to 64   sweep update, mask held and sent to the top
 ====  ======================  ======================  ===========================================
 
+A code 2 command reads bank v[2:0] of every partition at E2 and writes
+nothing into it. Its bank therefore pauses the drain of its queue at E2
+only, and drains at E3, where a clearing would write its clear. A read
+still never meets a write of the same row. With every word of partition 0
+expiring, bank 0 drains on 6 of every 9 edges, against 6 of every 8 in the
+base.
+
 12.2 Confirmation window
 ------------------------
 
 The window is the top register CONFIRM_WINDOW at address 0x07, which is free
-in the top's node. It holds 64 after a ring reset and accepts 0 to 64. A
-write above 64 is refused with the error bit and changes nothing, like a
-write of 0 to FULL_AGE. A value of 0 turns confirmation off, and a pass in
-which no word waits then takes 1,024 cycles (FIGURE pass_cycles). The
-register is kept in the ring domain and copied to the main domain by a third
-``config_crossing`` of 7 bits, as CONTROL is.
+in the top's node. It holds 64 after a ring reset and accepts 0 to 64. The
+whole 16-bit data word of a write is checked, and a value above 64 (0x0080
+included) is refused with the error bit and changes nothing, like a write of
+0 to FULL_AGE. A value of 0 turns confirmation off, and a pass in which no
+word waits then takes 1,024 cycles (FIGURE pass_cycles). The register is
+kept in the ring domain and copied to the main domain by a third
+``config_crossing`` of 7 bits, as CONTROL is. The copy is made every second
+ring cycle behind a toggle that takes three main cycles to cross, so a new
+value reaches the main domain within three ring cycles of the write.
 
 Only the sequencer uses the value. It chooses code 3 or code 1 for each
 clearing from the value held at the clearing's issue edge, and it sets the
@@ -854,25 +864,27 @@ therefore cannot overflow, and the owner asserts that it never does.
 
 The count is sized from the time that a word holds its place in it, from the
 issue of its clearing to the issue of its reread. That is at least the round
-trip plus the window, 8 + 64 = 72 cycles, or 76 with a round trip of 12. A
-partition owns at most one word in 8 issue edges, so a partition whose every
-word expires holds 9 slots at a round trip of 8 and 10 at 12, as long as its
-rereads leave at their due edges. Rereads that wait past their window take
-the rest, and section 12.5 shows when the count reaches 10.
+trip plus the window, 8 + 64 = 72 cycles. A partition owns at most one word
+in 8 issue edges, so a partition whose every word expires holds 9 slots as
+long as its rereads leave at their due edges. Rereads that wait past their
+window take the rest, and section 12.5 shows when the count reaches 10.
 
 12.4 Confirmation at the owner
 ------------------------------
 
 The owner runs a reread through a second read-modify-write pipeline beside
 the sweep's, with its own stage bits, open row, 256-bit age word, merged
-word, post-op flags and E6 bypass. It keeps the sweep's edges, which are
-listed below.
+word, pre-op and post-op flags and E6 bypass flags. A reread may follow an
+owned clearing by one edge, while the clearing still holds its pre-op flags,
+so none of these are shared with the sweep. The pipeline keeps the sweep's
+edges, which are listed below.
 
 =====  ====================================================================
 Edge   Reread at the owner
 =====  ====================================================================
-E1     command registered, oldest slot checked against the word, queued
-       commands of the row taken as pre-ops
+E1     command registered, oldest slot checked against the word after any
+       slot freed at the same edge, queued commands of the row taken as
+       pre-ops
 E2     age row w[9:4] of macro w[3] read
 E3     age word registered after the pre-ops
 E5     merged word registered
@@ -902,6 +914,19 @@ apart, or the write of the first meets the read of the second. There is one
 reread pipeline per partition, so two rereads for one partition must be at
 least 6 cycles apart. The sequencer keeps both rules.
 
+Two rereads of one partition exactly 6 cycles apart meet in the slot FIFO.
+The first frees its slot at its E7, which is the E1 of the second, so the
+second must check the slot that is oldest after that free. A check of the
+head as it was before the edge would find the first word, and the second
+reread would return a zero mask and leave its word held for good.
+
+These spacings, the slot counts of section 12.3 and the pass figures of
+section 12.5 are derived for the built round trip of 8 cycles, in which the
+owner writes an age row 5 cycles after it reads it. A spine register added
+under section 4.2 moves the owner's write-back and that distance. The rules
+must then be derived again from the new read-to-write distance before the
+register is built.
+
 A learned entry is kept by its non-zero age. A refresh while the word waits
 finds age 0 and does nothing, as in the base, so the entry is confirmed like
 one that was not refreshed. When a hit to the row was dropped after the
@@ -927,19 +952,25 @@ them are these.
 
 * A due reread goes before the clearing, so that a word waits long past its
   window only when the budget is spent.
-* A pass issues rereads only while fewer than REREAD_BUDGET = 256 have been
-  issued since the clearing of word 0, forced rereads excepted. After that,
-  due rereads wait into the next pass. A pass therefore takes at most
-  1,024 + 256 = 1,280 cycles, unless forced rereads or idle edges add to it.
+* Every reread, forced or not, counts toward the pass's budget of
+  REREAD_BUDGET = 256, counted from the clearing of word 0. While the budget
+  is spent, a due reread that is not forced waits into the next pass. A
+  pass therefore takes at most 1,024 + 256 = 1,280 cycles, unless forced
+  rereads beyond the budget or idle edges add to it.
 * A clearing that finds the 10 slots of its partition reserved forces the
-  reread of that partition's oldest word as soon as it is due, outside the
-  budget. A full store thus stalls the sweep for at most the window and
-  never deadlocks. While CONTROL.sweep_enable is 0, no clearing is issued and
-  rereads go without the budget, so that every waiting word is confirmed.
+  reread of that partition's oldest word as soon as it is due, even when the
+  budget is spent. A full store thus stalls the sweep for at most the window
+  and never deadlocks. While CONTROL.sweep_enable is 0, no clearing is
+  issued and rereads go without the budget, so that every waiting word is
+  confirmed.
 * A reread for partition b and age macro x waits while one of the next five
   words of the sweep belongs to the same partition and macro. This keeps the
-  rule of 5 cycles without blocking a clearing. A forced reread waives the
-  wait, and the clearing after it is then held off the fifth edge.
+  rule of 5 cycles without blocking a clearing. The wait is waived for a
+  forced reread, and at every edge at which no clearing can be issued
+  because the sweep is stopped, rule f holds it, its partition's slots are
+  all reserved or n waits. Rule f still holds the next clearing off the
+  fifth edge after the reread. Without the waiver, a word could wait for as
+  long as the sweep is stopped, and idle edges would lengthen a pass.
 * Among the partitions whose oldest word is due, the choice is round robin,
   starting after the partition last reread.
 
@@ -961,57 +992,59 @@ Pass k sweeps words 0 to 767 in 768 cycles. Rereads fall due from 72 cycles
 after word 768, and 192 of them are issued among the 256 expiring words, so
 pass k ends at 768 + 256 + 192 = 1,216 cycles with 64 words still waiting.
 Pass k+1 then has those 64 and its own 256 due. Without the budget it issues
-all 320 and takes 1,024 + 320 = 1,344 cycles. That is the overrun that DR-8
-of the Odiham-AGE Design Review put at about 1,320 cycles. The budget issues
-256 in pass k+1, the 64 carried words and the first 192 of its own, so pass
-k+1 takes 1,280 cycles.
-Its last 64 words wait into pass k+2, which they lengthen to 1,088 cycles.
-No partition reserves more than 9 slots, so no reread is forced. The longest
-wait past a window is 837 cycles, for the carried words.
+all 320 and takes 1,024 + 320 = 1,344 cycles. The budget issues 256 in
+pass k+1, the 64 carried words and the first 192 of its own, so pass k+1
+takes 1,280 cycles. Its last 64 words wait into pass k+2, which they
+lengthen to 1,088 cycles. No partition reserves more than 9 slots, so no
+reread is forced. The longest wait past a window is 837 cycles, for the
+carried words.
 
-The bound was worked through for the distributions listed below. Every one
-has at most 256 expiring words in a pass, and all use the window of 64 and
-notify_ready high.
+The bound was worked through edge by edge for the distributions listed
+below, with the window at 64, a round trip of 8, notify_ready high and every
+reread counted in the budget. Each has at most 256 expiring words in a pass.
+The worst alignment over partitions 0 to 3 takes the words of those
+partitions among words 512 to 1023 in pass k and among words 0 to 511 in
+pass k+1. In the last four rows, pass k holds words 768 to 1023 as in the
+worst alignment. The random row is the longest pass of 20 draws.
 
-=====================================================  =========  =========
-Expiring words in each pass                            Round      Round
-                                                       trip 8     trip 12
-=====================================================  =========  =========
-none                                                   1,024      1,024
-every fourth word (partitions 0 and 4)                 1,280      1,280
-every word of partitions 0 and 1                       1,280      1,280
-every word of partition 0 (128 words)                  1,152      1,152
-256 words at random                                    1,280      1,280
-64 words at the start of each quarter of the table     1,280      1,280
-worst alignment over all partitions                    1,280      1,280
-worst alignment over partitions 0 to 3                 1,280      1,280
-worst alignment, pass k+1 holding words 0 to 199 and   1,328      1,319
-the last 56 words of partition 0
-worst alignment, pass k+1 holding words 0 to 191 and   1,325      1,309
-the last 64 words of partitions 0 and 1
-=====================================================  =========  =========
+=====================================================  ========  ========
+Expiring words in each pass                            Longest   Forced
+                                                       pass      rereads
+                                                       (cycles)
+=====================================================  ========  ========
+none                                                   1,024     0
+every fourth word (partitions 0 and 4)                 1,280     0
+every word of partitions 0 and 1                       1,280     0
+every word of partition 0 (128 words)                  1,152     0
+256 words at random                                    1,280     0
+64 words at the start of each quarter of the table     1,280     0
+worst alignment over all partitions                    1,280     0
+worst alignment over partitions 0 to 3                 1,280     0
+pass k+1 holding words 0 to 191 and the last 64        1,335     55
+words of partition 0
+pass k+1 holding words 0 to 199 and the last 56        1,328     48
+words of partition 0
+pass k+1 holding words 0 to 191 and the last 64        1,325     46
+words of partitions 0 and 1
+pass k+1 holding every word of partitions 0 and 4      1,325     46
+=====================================================  ========  ========
 
-The bound holds while no clearing finds the slots of its partition all
-reserved. At a round trip of 8 that needs a partition with words waiting
-past their window, which in bulk happens only after a pass has spent its
-budget. The bound therefore holds for every spread that the table shows,
-including all 256 words in two partitions and the worst alignment. It may
-fail when a pass spends its budget and then clears many expiring words of
-one or two partitions, whose slots already hold carried words, as in the
-last two rows. Each such word beyond the room left forces a reread and adds
-one cycle to the pass.
+The bound of 1,280 cycles is met by the first eight rows, which include
+every even spread, random words and the worst alignment. It is missed by
+alignments that concentrate late expiring words in one or two partitions
+after the budget is spent, as in the last four rows. The worst found is
+1,335 cycles. In its pass k+1 the 64 carried words and words 0 to 191 spend
+the budget, so the last 64 words of partition 0 are cleared and held while
+no due reread may leave. Once the 10 slots of partition 0 are reserved,
+each further clearing of that partition forces a reread, and the 55 forced
+rereads add one cycle each. More slots would not remove the miss, because
+partition 0 would need 65 of them before no reread is forced.
 
-The top testbench measures the bound in test=confirm_aligned and prints
-``FIGURE confirm_pass_cycles N``, where N is the largest LAST_PASS read
-after each of passes k, k+1 and k+2. The stimulus is the worst alignment
-above, with FULL_AGE 1, CONFIRM_WINDOW 64 and notify_ready high. One entry of
-each of words 768 to 1023 is learned in the pass before pass k, and one entry
-of each of words 0 to 255 in pass k, each at least 16 cycles after its
-word's clearing in that pass, so that every learned entry expires at its
-next clearing. No expiring entry is hit. The limit is 1,280. The test
-test=confirm_spread repeats the measure with two entries in every fourth
-word and with hits on half of the held entries inside their window, and
-fails on any pass above 1,280.
+These passes are a known miss of the specification's target of 1,280
+cycles, with the figures of the table. Confirmation itself holds in them.
+An entry hit since its sweep is never deleted, and no clearing is issued
+with code 1 while the window is not 0. The runs that measure the passes are
+listed in section 12.10.
 
 12.6 Delete delay
 -----------------
@@ -1019,14 +1052,21 @@ fails on any pass above 1,280.
 The first delete of a word can be loaded into the notify register at E10 of
 its reread at the earliest, and the reread is issued at the word's due edge
 at the earliest, which is E8 plus the window after the clearing. The drop
-therefore delays every delete by at least the window plus 8 cycles, 72 at a
-window of 64 and 9 at a window of 1. A word waits past its due edge only for
-the issue rules, the delete queue and the budget. While the pass bound
-holds, it waits at most until the pass after the one in which it fell due
-has issued the words carried into it, so the added delay stays below about
-72 + 1,280 + 80 = 1,432 cycles. The worst alignment gives 909 cycles from a
-clearing to its reread. Back-pressure at the notify port adds to both
-figures as in the base.
+therefore delays every delete by at least the window plus the round trip of
+8 cycles, 72 at a window of 64 and 9 at a window of 1. A word waits past its
+due edge only for the issue rules, the delete queue and the budget. While
+every pass ends within 1,280 cycles, it waits at most until the pass after
+the one in which it fell due has issued the words carried into it, at most
+80. The added delay then stays below about W + 8 + 1,280 + 80 cycles, which
+is 1,432 at a window of 64. The worst alignment gives 909 cycles from a
+clearing to its reread, and the longest wait in the table of section 12.5 is
+948 cycles.
+
+Two things can exceed the maximum. A pass of the known miss of section 12.5
+adds its excess over 1,280 cycles, up to 55, and back-pressure at the notify
+port adds to every figure as in the base. Stopping the sweep does not,
+because rereads then go on without the budget and with rule c waived, and a
+waiting word is reread at its due edge.
 
 12.7 Resets and window changes
 ------------------------------
@@ -1064,20 +1104,42 @@ measured age unit of section 3.4.
 Item                                             Flops  Cells
 ===============================================  =====  ======
 held slots with FIFO pointers and row check      728    1,150
-reread pipeline (age word 256, post-op flags     461    1,500
-128, merged word 64, stages and row 13)
+reread pipeline (age word 256, pre-op,           717    1,950
+post-op and bypass flags 128 each, merged
+word 64, stages and row 13)
 HELD and KEPT with their snapshot bits           96     350
 code 3 decode and expiry select                  4      120
-total                                            1,289  3,120
+total                                            1,545  3,570
 ===============================================  =====  ======
 
-That is 9.7% of the partition's 32,210 cells, above the 8% (2,577 cells) of
-the target. The new cells are mostly scan flops, 470 um2 at 0.3645 um2
-each, and with 137 um2 of logic and the base's growth from synthesis to
-placement they add about 750 um2. The placed partition would then fill
-about 61% of its frozen core, above the 56% of the specification and the 57%
-of section 9.1. The age channel, where the pipeline belongs, is already at
-59.9%, so the slots are placed in the street and the centre region.
+That is 11.1% of the partition's 32,210 cells, above the 8% (2,577 cells) of
+the target. The area is derived from the base placement of section 9.1,
+4,504 um2 of cells and taps in a core of 13,956 um2 less 5,359 um2 of
+macros, as shown below.
+
+===============================================  ==========
+Item                                             Area (um2)
+===============================================  ==========
+scan flops, 1,545 at 0.3645 um2                  563
+logic, 2,025 cells at about 0.075 um2            152
+growth from synthesis to first placement,        169
+x 1.236 as in section 3.4
+drop's cells placed                              884
+base cells and taps placed                       4,504
+partition placed                                 5,388
+core less macros                                 8,597
+utilization                                      62.7%
+===============================================  ==========
+
+The logic is the least certain part of the estimate, and a quarter more or
+less of it moves the result between 62.1% and 63.2%. The specification's
+56% leaves 310 um2 for the drop, and even the 8% of the cell target would
+give 56.6%. The drop is therefore a known miss of the specification's
+utilization. The cause is the architecture, which holds the 10 waiting masks
+of 64 bits in each owner and gives the owner a second read-modify-write
+pipeline. Those two alone place about 650 um2. The outline does not move.
+The age channel, where the pipeline belongs, is already at 59.9%, so the
+slots are placed in the street and the centre region.
 
 The top's additions are estimated below in the same way.
 
@@ -1094,11 +1156,56 @@ its snapshot bits
 total                                            1,457  2,680
 ===============================================  =====  ======
 
-That is about 680 cells above the 2,000 of the target. The spine's rows are
-10.6% full, so the top has room for them. The due edges take 560 of the
-flops. A 64-stage line of arrival marks with partition tags (256 flops)
-would save about 500 cells if a window change could be allowed to move the
-due edges of words that already wait.
+That is about 680 cells (34%) above the specification's estimate of 2,000
+for the top, and the top's synthesis would grow from 10,939 to about 13,619
+cells against its estimate of 13,000. This is a known deviation from the
+estimate. The spine's rows are 10.6% full, so the top has room for the
+cells. The due edges take 560 of the flops. A 64-stage line of arrival marks
+with partition tags (256 flops) would save about 500 cells if a window
+change could be allowed to move the due edges of words that already wait.
+
+12.10 Tests
+-----------
+
+The top testbench measures the pass bound in test=confirm_aligned and
+prints ``FIGURE confirm_pass_cycles N``, where N is the largest LAST_PASS
+read after each of passes k, k+1 and k+2. The stimulus is the worst
+alignment of section 12.5, with FULL_AGE 1, CONFIRM_WINDOW 64 and
+notify_ready high. One entry of each of words 768 to 1023 is learned in the
+pass before pass k, and one entry of each of words 0 to 255 in pass k, each
+at least 16 cycles after its word's clearing in that pass, so that every
+learned entry expires at its next clearing. No expiring entry is hit. The
+limit is 1,280. The other runs of the drop are listed below. Every run
+fails when an entry hit since its sweep is deleted, or when HELD differs
+from EXPIRED plus KEPT in a partition once no word waits.
+
+========================  ====================================================
+Run                       Stimulus and check
+========================  ====================================================
+test=confirm_spread       two entries in every fourth word, hits on half of
+                          the held entries inside their window. Fails on a
+                          pass above 1,280 and prints ``FIGURE
+                          confirm_hit_drops N``, the sum of HIT_DROPS
+test=confirm_late         pass k as in test=confirm_aligned, then pass k+1
+                          with words 0 to 191 and the last 64 words of
+                          partition 0, and a second time with every word of
+                          partitions 0 and 4. Prints ``FIGURE
+                          confirm_late_pass_cycles N`` and fails above 1,280,
+                          a listed miss of section 12.5 (1,335 and 1,325)
+test=confirm_sweep_stop   one entry in each word of partition 0 from 896 to
+                          1016 expires, and CONTROL.sweep_enable is cleared
+                          after the clearing of word 1000, one cycle later in
+                          each of 16 passes. Fails unless every held word's
+                          delete is offered within W + 20 cycles of its
+                          clearing while the sweep stays stopped
+test=confirm_window       writes of 65 and 0x0080 to CONFIRM_WINDOW fail with
+                          the error bit and leave it unchanged. A new window
+                          applies to every mask that arrives from three
+                          ``clk_ring`` cycles after its write
+partition                 two rereads of one partition exactly 6 cycles apart,
+test=confirm_slot_free    both for held words. Fails unless both words are
+                          confirmed and both slots freed
+========================  ====================================================
 
 13. Changes from the second review
 ==================================
