@@ -3,24 +3,12 @@
 # Sign-off configuration of one aging partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/age_partition.limits.toml"
+include = ["signoff/age_partition.limits.toml", "signoff/age_partition.common.toml"]
 design  = "designs/age_partition.json"
 
 # Root of the layouts, so that a run can judge another build folder
 [vars]
 build = "build"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["model/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["model/macros/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -30,107 +18,3 @@ model = ["model/macros/fakeram7_64x256.sv"]
 synth = "$build/age_partition/synth.v"
 def   = "$build/age_partition/10_final.def"
 gds   = "$build/age_partition/10_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/age_partition/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/age_partition/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# Pipe inputs set the common entry; the spine, the ring and shift mode
-# tighten it.
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 0.32]
-output_ns = [0.0, 0.355]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4
-
-[[timing.port]]
-name     = ["sweep_*", "merged_*", "learn_valid", "learn_kind*", "learn_index*", "delete_*", "scan_in*"]
-modes    = ["func"]
-input_ns = [0.0, 0.355]
-
-[[timing.port]]
-name      = ["ring_in_*", "ring_out_*", "scan_in[8]", "scan_out[8]"]
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# ----------------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_main_reset_sync.first_stage"]
-modes  = ["func"]
-reason = "main reset pin, asserted asynchronously and released through its own two-stage synchronizer on clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n"]
-to     = ["u_ring_reset_sync.first_stage"]
-modes  = ["func"]
-reason = "ring reset pin, asserted asynchronously and released through its own two-stage synchronizer on clk_ring"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_full_age_crossing.send_toggle"]
-to     = ["u_full_age_crossing.u_toggle_sync.first_stage"]
-reason = "FULL_AGE toggle, changed once per ring cycle, whose edge loads the held configuration on clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_full_age_crossing.send_data"]
-to     = ["u_full_age_crossing.config_main"]
-reason = "FULL_AGE data, held for a whole ring cycle and loaded on clk only at an edge of the synchronized toggle"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_snapshot.request", "u_snapshot.acknowledge"]
-reason = "counter snapshot request and acknowledge toggles, each through a two-stage synchronizer in the receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_snapshot.snapshot"]
-to     = ["u_snapshot.value_ring"]
-reason = "counter snapshot, held on clk until the next request and copied on clk_ring only when the synchronized acknowledge matches the request"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_init.init_active"]
-to     = ["u_busy_sync.first_stage"]
-reason = "busy flag of the main domain, read by the ring node through a two-stage synchronizer on clk_ring"
-
-# ----------------------------------------------------------------------------
-# Scan and unread inputs
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement; the RTL ties scan_out low"
-
-[[allow]]
-what   = "unread_input"
-names  = ["learn_index[6]", "learn_index[7]", "learn_index[8]"]
-reason = "learns reach only the partition that owns the word, so the bank bits of the index are fixed and unread"
