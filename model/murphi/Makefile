@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile    Murphi models of the sweep and learn order
+# Makefile    Murphi models of the sweep, learn and reread order
 # ==============================================================================
 
 BUILD   ?= ../../build/murphi
@@ -9,11 +9,13 @@ CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
 TIMEOUT ?= 300
 
-MODELS  := message_order age_pipeline
+MODELS  := message_order age_pipeline confirm_order confirm_pipeline
 
 # Seeded faults, every one of which must be caught
 message_order_FAULTS := 1 2 3 4 5 6 7 8
 age_pipeline_FAULTS  := 1 2 3 4
+confirm_order_FAULTS    := 1 2 3 4 5 6
+confirm_pipeline_FAULTS := 1 2 3 4 5
 
 FAULTS  := $(foreach m,$(MODELS),$(foreach v,$($(m)_FAULTS),$(m).v$(v)))
 
@@ -58,8 +60,8 @@ $(BUILD)/%.pass: %.m | $(BUILD)
 
 .SECONDEXPANSION:
 $(BUILD)/%.caught: $$(basename $$*).m | $(BUILD)
-	sed 's/^  VARIANT     : 0;/  VARIANT     : $(subst .v,,$(suffix $*));/' $< > $(BUILD)/$*.m
-	grep -q "VARIANT     : $(subst .v,,$(suffix $*));" $(BUILD)/$*.m
+	sed 's/^  VARIANT\( *\): 0;/  VARIANT\1: $(subst .v,,$(suffix $*));/' $< > $(BUILD)/$*.m
+	grep -q "^  VARIANT *: $(subst .v,,$(suffix $*));" $(BUILD)/$*.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$*.c $(BUILD)/$*.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	@if timeout $(TIMEOUT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1; then \
