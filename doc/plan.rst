@@ -1308,3 +1308,95 @@ states). Other rows are kept only for their use of the port, sweeps of the
 macro are at least 16 edges apart, and the merged word is one hit flag per
 field chosen at E1. It has no bitmap side, initialization, reset, second
 macro or final-drop features.
+
+14.4 Final drop
+---------------
+
+Two further models check the drop in ``make model``, at the smallest size at
+which a reread meets a learn, a hit and the next clearing read of its row.
+The confirmation model extends the message model with code 3 clearings, the
+held masks, the top's reread list with its reserved count, and the reread
+with its merged word. It also holds the bank row of the tracked word with
+its ingress register, queued hits and overflow flag. It checks that no entry
+hit since its clearing is deleted, that every held entry that was not hit is
+deleted exactly once, that no live entry is deleted, that neither the held
+store nor the delete queue overflows, and that the protocol cannot deadlock.
+The reread pipeline model adds the reread's pipeline to the pipeline model,
+with its own pre-ops, post-ops and E6 bypass, and the owner's slot of the
+tracked row. It checks the properties of the pipeline model, and that the
+sweep and the reread never hold one row open together or meet on the port.
+The runs, on 4 threads, are listed below.
+
+===============  ======  =========  ========
+Model            Result  States     Time
+===============  ======  =========  ========
+confirmation     pass    316,801    115 s
+reread pipeline  pass    1,633,999  85 s
+===============  ======  =========  ========
+
+Every fault seeded in them was caught. The confirmation model caught a
+merged word without the queued hits, one without the ingress register, a
+held mask also sent to the delete queue, a reread issued without the queue
+reservation, slots reserved from the arrival of a mask instead of the issue
+of its clearing, and a held entry found at a non-zero age deleted. The
+reread pipeline model caught queued learns not taken as pre-ops, the E6
+bypass dropped, a held field at a non-zero age taken as 0, the next
+clearing 4 cycles after the reread, and an open learn not handed to the
+reread. The counterexamples are kept as directed cases C1 to C7 for the top
+and R1 to R5 for the partition.
+
+The models found no case in which the drop's specification is wrong. They
+found the following.
+
+1. The reread's merged word needs both the queued hits and the ingress
+   register of section 6.6 of the Interface Specification. Without the
+   queued hits, a hit sampled one edge before the reread's read is lost, and
+   without the ingress register, one sampled at the read edge. Either
+   deletes an entry hit in its window.
+2. A held mask must not reach the delete queue, and a code 3 clearing needs
+   no queue reservation, while every reread needs one.
+3. Slots must be reserved from the issue of the clearing. Reserved from the
+   arrival of its mask, a partition with two clearings in flight overflows
+   its store.
+4. The guard that keeps a learn read off the reread's open row never acts,
+   as rule 3's guard does not for the sweep, because a queued learn of the
+   row becomes a pre-op at E1 and a later one a post-op. It stands as an
+   assertion.
+5. The owner needs 6 cycles from a reread to the next clearing of its word,
+   so the rule of 7 in section 12.4 leaves one cycle spare. A run with 6
+   also passes (1,634,095 states). At 4 the reread and the clearing hold the
+   row open together, and 5 is barred by the rule for one age macro.
+
+The models took these decisions. A dropped hit counts as a hit of every held
+entry of its row, because the overflow flag cannot name the entry, and the
+check that every held entry not hit is deleted uses that reading. An entry
+counts as hit since its clearing when a hit was sampled at the ingress after
+the clearing's read and at or before the reread's read, or earlier without
+being seen by the clearing read. A drop at the clearing's read edge is seen
+by that read through the flag. The owner's store holds the words of the
+top's list and the rereads in flight, which keep their slot until E7.
+
+The confirmation model runs with a round trip and filter window of 3 edges,
+a confirmation window of 1, a delete queue of 2 entries, a learn FIFO and
+credits of 1, 2 held slots instead of 10, FULL_AGE 1 and one tracked word of
+one entry. The next clearing of the word may follow its reread by 2 edges,
+the rule of 7 cycles scaled with the round trip. Larger runs did not finish
+within five minutes: 2 entries (over 34 million states after 15 minutes),
+and one entry with a learn FIFO and credits of 2 (3.8 million states, whose
+deadlock check had not ended after 400 s). The owner's pipelines are reduced
+to their stream-order results, and a clearing reads and clears its row at
+one edge. One other word of the owner stands for all others, and its
+reread's delete for the deletes of other partitions. The sequencer may
+issue at each edge any command that the rules allow, so the priority, the
+budget, the round robin and rules a to c are not checked, only that no order
+breaks the properties. Window changes, code 1 with the window at 0, resets,
+the counters and the ring are left out.
+
+The reread pipeline model has one macro, one tracked row of 2 fields, ages
+0 to 2 with FULL_AGE 2, a learn queue and credits of 2, and one held slot,
+that of the tracked row. Clearings of the macro may come 9 edges apart
+instead of 16, which only adds behaviour. A run with a learn queue of 4
+reached 10.2 million states and had not ended after 10 minutes. Commands of
+other rows are kept for their use of the port, and the merged word is
+chosen at E1. It has no slot FIFO, so two rereads of one partition exactly
+6 cycles apart are covered only by test=confirm_slot_free.
