@@ -32,8 +32,11 @@ proc um {value} {
 # Targets
 # ----------------------------------------------------------------------------
 
+# The base sits at 52%. The final drop, in the same outline, may fill up to
+# 56% (UTILIZATION_MAX).
 set utilization_target 52.0
 set utilization_margin 2.0
+set utilization_max    [expr {[info exists ::env(UTILIZATION_MAX)] && $::env(UTILIZATION_MAX) ne "" ? $::env(UTILIZATION_MAX) : ""}]
 set aspect_least       1.6
 set aspect_most        1.8
 set halo_least         1.0
@@ -76,7 +79,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
+if {$utilization_max ne ""} {
+    set utilization_ok [expr {$utilization <= $utilization_max}]
+} else {
+    set utilization_ok [expr {abs($utilization - $utilization_target) <= $utilization_margin}]
+}
+result utilization $utilization_ok \
     [format "%.1f%% (cells and taps %.0f um2, core %.0f um2, macros %.0f um2)" \
          $utilization $cell_area $core_area $macro_area]
 

@@ -6,7 +6,8 @@
 # that miss (with ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in hand) are repaired,
 # and only the cells that the repair added or changed move. Their nets lose
 # their wires and are routed again over the rest, and the result is saved as
-# ECO_TO. ECO_DESIGN_REPAIR = 1 also mends slew and load misses first.
+# ECO_TO. ECO_DESIGN_REPAIR = 1 also mends slew and load misses, before and
+# after the timing repair.
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage.tcl]
@@ -192,11 +193,22 @@ if {$::env(ECO_DESIGN_REPAIR)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
         {*}$::env(REPAIR_TOOL_ARGS)
 }
-set_dont_use $::env(HOLD_DELAY_CELLS)
+# Setup repair buffers long nets, and with the weakest inverters it left
+# INVx1 pairs across 100 um of the top's spine, whose edges broke the slew
+# limit once routed. ECO_SETUP_DONT_USE names the cells it may not take.
+set setup_dont_use [concat $::env(HOLD_DELAY_CELLS) $::env(ECO_SETUP_DONT_USE)]
+set_dont_use $setup_dont_use
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
-unset_dont_use $::env(HOLD_DELAY_CELLS)
+unset_dont_use $setup_dont_use
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
     {*}$::env(ECO_TOOL_ARGS)
+
+# New nets are judged on placement estimates, so the design rules are
+# mended again after the timing repair.
+if {$::env(ECO_DESIGN_REPAIR)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
+        {*}$::env(REPAIR_TOOL_ARGS)
+}
 
 detailed_placement
 foreach name $held {

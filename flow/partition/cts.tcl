@@ -76,6 +76,36 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Slow tree edges
+# ----------------------------------------------------------------------------
+
+# A tree buffer whose sinks see a slow edge takes the next size. Behind the
+# bitmap return's output gates the edge into the gates' own leaf buffers
+# reached 73 ps, and those port registers came 37 ps after the clock's mean.
+set db [ord::get_db]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set next [lsearch -exact $::env(CTS_LEAF_SIZES) [[$inst getMaster] getName]]
+    if {$next < 0 || $next + 1 >= [llength $::env(CTS_LEAF_SIZES)]} continue
+    set net [[$inst findITerm Y] getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+        if {$slew ne ""} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {$worst <= $::env(CTS_LEAF_SLEW_PS)} continue
+    $inst swapMaster [$db findMaster [lindex $::env(CTS_LEAF_SIZES) [expr {$next + 1}]]]
+    incr upsized
+}
+puts "tree buffers upsized: $upsized"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 

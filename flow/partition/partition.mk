@@ -114,6 +114,11 @@ $(PARTITION_TARGETS): export CTS_WIRE_LAYER   = M5
 $(PARTITION_TARGETS): export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 $(PARTITION_TARGETS): export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
 $(PARTITION_TARGETS): export CTS_MAX_SKEW     = 20
+# Tree buffers whose sinks see over 45 ps on placement estimates at SS take
+# the next size of the list.
+$(PARTITION_TARGETS): export CTS_LEAF_SLEW_PS = 45
+$(PARTITION_TARGETS): export CTS_LEAF_SIZES   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                                                BUFx16f_ASAP7_75t_L
 
 # Each SRAM takes one BUFx16f for its two clock pins (50 fF), which keeps
 # their slew under 60 ps. The taps aim 40 ps ahead of the registers and land
@@ -165,6 +170,7 @@ $(PARTITION_TARGETS): export ECO_CLOCK_EARLY_PS   = 0
 $(PARTITION_TARGETS): export ECO_HOLD_SETUP_MARGIN = 0
 $(PARTITION_TARGETS): export ECO_SLEW_MARGIN       = 0
 $(PARTITION_TARGETS): export ECO_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+$(PARTITION_TARGETS): export ECO_SETUP_DONT_USE   =
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -258,7 +264,7 @@ $(PARTITION_DIR)/6_3_place.v: $(PARTITION_STAMPS)/netlist.sha256
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/cts.sha256, \
     $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/cts.tcl $(PARTITION_COMMON), \
-    CORNERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TOOL_ARGS CTS_SRAM_BUFFER \
+    CORNERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LEAF_SLEW_PS CTS_LEAF_SIZES CTS_TOOL_ARGS CTS_SRAM_BUFFER \
     CTS_SRAM_BUFFER_DELAY CTS_SRAM_LEAD CTS_SRAM_REACH SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS))
 $(PARTITION_DIR)/7_cts.odb: $(PARTITION_STAMPS)/cts.sha256
 	$(call partition_stage,cts)
@@ -280,7 +286,7 @@ $(PARTITION_DIR)/9_route.odb: $(PARTITION_STAMPS)/route.sha256
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/eco.sha256, \
     $(PARTITION_DIR)/9_route.odb flow/common/eco.tcl $(PARTITION_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
-    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN \
+    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE \
     DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
 $(PARTITION_DIR)/9_eco.odb: $(PARTITION_STAMPS)/eco.sha256
 	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
@@ -339,8 +345,10 @@ partition-route-check: $(PARTITION_DIR)/6_3_place.odb $(PARTITION_SCRIPTS)/route
 # Holds the placed layout and the settings above to the floorplan and scan
 # targets. The second target feeds it a copy with one macro turned R90, which
 # it must refuse.
+PARTITION_UTILIZATION_MAX ?=
+
 partition-check: $(PARTITION_DIR)/6_3_place.odb scripts/check_partition_layout.tcl
-	CHECK_DEF=$(PARTITION_DIR)/6_3_place.def $(CHECK_RUN) scripts/check_partition_layout.tcl \
+	UTILIZATION_MAX=$(PARTITION_UTILIZATION_MAX) CHECK_DEF=$(PARTITION_DIR)/6_3_place.def $(CHECK_RUN) scripts/check_partition_layout.tcl \
 	    > $(PARTITION_DIR)/reports/layout_check.txt 2>&1 || (grep -E '^(MISS|FAIL)' $(PARTITION_DIR)/reports/layout_check.txt; exit 1)
 	@grep -E '^(ok|MISS|PASS|FAIL)' $(PARTITION_DIR)/reports/layout_check.txt
 
@@ -415,3 +423,10 @@ partition-gds:           $(PARTITION_DIR)/10_final.gds
 partition-views:         $(PARTITION_VIEW_FILES)
 partition-picture:       $(PARTITION_DIR)/place.png
 partition-route-picture: $(PARTITION_DIR)/route.png
+
+# Runs a script of one's own in a stage's settings, both corners loaded
+# (make partition-script SCRIPT=file.tcl)
+partition-script: export CORNERS = slow fast
+partition-script:
+	$(PNR_RUN) $(SCRIPT)
+.PHONY: partition-script

@@ -137,6 +137,9 @@ $(TOP_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 # is repaired where it misses, and slew and load misses are mended first.
 $(TOP_TARGETS): export ECO_HOLD_MARGIN       = 5
 $(TOP_TARGETS): export ECO_SETUP_MARGIN      = 10
+# Setup repair may not use the weakest inverters: its INVx1 pairs across
+# 100 um of spine broke the 320 ps slew limit once routed.
+$(TOP_TARGETS): export ECO_SETUP_DONT_USE    = INVx1_* INVxp33_* INVxp67_*
 $(TOP_TARGETS): export ECO_DESIGN_REPAIR     = 1
 # Hold padding keeps 5 ps of setup, and design repair aims 10% inside the
 # slew and load limits, since the flow's two-corner session reads both a few
@@ -255,7 +258,7 @@ $(TOP_DIR)/7_route.odb: $(TOP_STAMPS)/route.sha256
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha256, \
     $(TOP_DIR)/7_route.odb flow/common/eco.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
-    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
+    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
 $(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	ECO_FROM=7_route.odb ECO_TO=7_eco.odb $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log flow/common/eco.tcl
