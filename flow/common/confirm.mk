@@ -12,7 +12,14 @@ CONFIRM_DIR     = $(BUILD_DIR)/confirm
 CONFIRM_SRC     = $(CONFIRM_DIR)/src
 CONFIRM_STAMP   = $(CONFIRM_DIR)/src.sha256
 CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools
-CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR))
+# Settings of the drop's own. It may fill its partition's core up to 56%,
+# where the base sits at 52%. Its sequencer holds the eight reread lists,
+# about 3,200 cells more in the box at the middle of the spine, which at
+# 100 um placed them at 66% and left the delete queue's paths 90 ps short;
+# 124 um is as wide as the box goes between the column nodes of columns 1
+# and 2.
+CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
+                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_WIDTH=124
 
 # The copy is refreshed by content, so a file that the patch leaves as it
 # was keeps its date and its stages in the copy stay done.
