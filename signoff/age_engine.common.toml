@@ -17,10 +17,11 @@ model = ["model/macros/fakeram7_64x256.sv"]
 
 # Hardened partition, simulated as its RTL and placed from its own run
 [[macro]]
-name = "age_partition"
-lef  = "$build/age_partition/views/age_partition.lef"
-gds  = "$build/age_partition/10_final.gds"
-lib  = { slow = "$build/age_partition/views/age_partition_slow.lib", typical = "$build/age_partition/views/age_partition_typical.lib", fast = "$build/age_partition/views/age_partition_fast.lib" }
+name   = "age_partition"
+lef    = "$build/age_partition/views/age_partition.lef"
+gds    = "$build/age_partition/10_final.gds"
+report = "$build/signoff_full/age_partition/report.json"
+lib    = { slow = "$build/age_partition/views/age_partition_slow.lib", typical = "$build/age_partition/views/age_partition_typical.lib", fast = "$build/age_partition/views/age_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
