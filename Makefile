@@ -95,7 +95,8 @@ signoff-base: $(SIGNOFF_BUILD)
 # frozen floorplans. Its runs stand where the copy's own checks look for them.
 CONFIRM_SIGNOFF = $(CONFIRM_DIR)/signoff_full
 
-signoff-confirm: $(CONFIRM_SRC)/.patched $(PARTITION_DIR)/frozen_start.def $(TOP_DIR)/frozen_start.def
+signoff-confirm: $(CONFIRM_SRC)/.patched $(PARTITION_DIR)/frozen_start.def $(TOP_DIR)/frozen_start.def \
+                 $(CONFIRM_PINS)/age_partition.tcl $(CONFIRM_PINS)/age_engine.tcl
 	$(CONFIRM_MAKE) $(SIGNOFF_LAYOUT)
 	mkdir -p $(CONFIRM_SIGNOFF)
 	rm -f $(CONFIRM_SIGNOFF)/summary.txt

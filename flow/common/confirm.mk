@@ -14,12 +14,19 @@ CONFIRM_STAMP   = $(CONFIRM_DIR)/src.sha256
 CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools
 # Settings of the drop's own. It may fill its partition's core up to 56%,
 # where the base sits at 52%. Its sequencer holds the eight reread lists,
-# about 3,200 cells more in the box at the middle of the spine, which at
-# 100 um placed them at 66% and left the delete queue's paths 90 ps short;
-# 124 um is as wide as the box goes between the column nodes of columns 1
-# and 2.
+# about 3,200 cells, which in the box at the middle of the spine filled it
+# to 66% and left the delete queue's paths 90 ps short. The lists
+# (u_sequencer.g_list) stay out of the box, and the pattern names the rest
+# of the sequencer. The learn FIFO joins the box: pushed out to column 2,
+# it took that column's tap, which is delayed to meet the partitions' pins,
+# and its paths into the delete queue's gates began 305 ps late.
+CONFIRM_MIDDLE  = u_sequencer.[a-fh-z_]* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.* \
+                  u_learn_fifo.*
+CONFIRM_PINS    = $(CONFIRM_DIR)/pins
 CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
-                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_WIDTH=124
+                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' \
+                  PARTITION_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_partition.tcl) \
+                  TOP_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_engine.tcl)
 
 # The copy is refreshed by content, so a file that the patch leaves as it
 # was keeps its date and its stages in the copy stay done.
@@ -39,7 +46,7 @@ $(CONFIRM_SRC)/.patched: $(CONFIRM_STAMP)
 .PHONY: confirm-src
 confirm-src: $(CONFIRM_SRC)/.patched
 
-confirm-%: $(CONFIRM_SRC)/.patched
+confirm-%: $(CONFIRM_SRC)/.patched $(CONFIRM_PINS)/age_partition.tcl $(CONFIRM_PINS)/age_engine.tcl
 	$(CONFIRM_MAKE) $*
 
 # ----------------------------------------------------------------------------
@@ -61,3 +68,9 @@ $(TOP_DIR)/frozen_start.def: $(TOP_DIR)/3_grid.odb flow/common/frozen_start.tcl
 
 .PHONY: confirm-frozen
 confirm-frozen: $(PARTITION_DIR)/frozen_start.def $(TOP_DIR)/frozen_start.def
+
+# The base's pins, as commands that the drop's floorplans run after their
+# own pin placement
+$(CONFIRM_PINS)/%.tcl: $(BUILD_DIR)/%/frozen_start.def scripts/pin_plan.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_plan.py $< $@

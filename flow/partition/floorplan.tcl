@@ -92,4 +92,12 @@ place_groups bottom [expr {$east_x0 + 1}] [expr {$east_x1 - 1}] [list \
 
 place_pins -hor_layers M4 -ver_layers M5
 
+# The final drop keeps the base's pins where they are. The placer above
+# chooses positions inside each group's stretch from the netlist, so the
+# drop's run puts every pin back by the base's own plan (PIN_PLAN, written
+# by scripts/pin_plan.py from the base's frozen floorplan).
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    source $::env(PIN_PLAN)
+}
+
 save_stage 1_floorplan.odb

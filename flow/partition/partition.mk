@@ -214,8 +214,13 @@ $(PARTITION_DIR)/synth.v: $(PARTITION_STAMPS)/synth.sha256
 	@mkdir -p $(PARTITION_DIR)/logs
 	$(SYNTH_RUN) tools/synth_age_partition.tcl $(PARTITION_DIR) $(PARTITION_SYNTH_WORDS) > $(PARTITION_DIR)/logs/synth.log 2>&1
 
+# The final drop gives the base's pin plan (flow/common/confirm.mk)
+PARTITION_PIN_PLAN ?=
+$(PARTITION_TARGETS): export PIN_PLAN = $(PARTITION_PIN_PLAN)
+
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/floorplan.sha256, \
-    $(PARTITION_DIR)/synth.v $(PARTITION_SCRIPTS)/floorplan.tcl $(PARTITION_COMMON) $(PARTITION_SDC), \
+    $(PARTITION_DIR)/synth.v $(PARTITION_SCRIPTS)/floorplan.tcl $(PARTITION_COMMON) $(PARTITION_SDC) \
+    $(PARTITION_PIN_PLAN), \
     CORE_WIDTH CORE_HEIGHT CORE_MARGIN_SOUTH CORE_MARGIN_NORTH CORE_MARGIN_SIDE AGE_CHANNEL \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_STAMPS)/floorplan.sha256

@@ -162,6 +162,14 @@ set_io_pin_constraint -pin_names $west_ports -region "left:$spine_low-$spine_hig
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
            -min_distance 4 -min_distance_in_tracks
 
+# The final drop keeps the base's pins where they are. The placer above
+# chooses positions inside each group's stretch from the netlist, so the
+# drop's run puts every pin back by the base's own plan (PIN_PLAN, written
+# by scripts/pin_plan.py from the base's frozen floorplan).
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    source $::env(PIN_PLAN)
+}
+
 # ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------

@@ -191,8 +191,13 @@ $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha256
 	@mkdir -p $(TOP_DIR)/logs
 	$(SYNTH_RUN) tools/synth_age_engine.tcl $(TOP_DIR) $(TOP_PARTITION_LIB) > $(TOP_DIR)/logs/synth.log 2>&1
 
+# The final drop gives the base's pin plan (flow/common/confirm.mk)
+TOP_PIN_PLAN ?=
+$(TOP_TARGETS): export PIN_PLAN = $(TOP_PIN_PLAN)
+
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha256, \
-    $(TOP_DIR)/synth.v $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC), \
+    $(TOP_DIR)/synth.v $(TOP_PARTITION_LEF) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) \
+    $(TOP_PIN_PLAN), \
     SPINE_HEIGHT CHANNEL_WIDTH WEST_MARGIN EDGE_MARGIN SOUTH_MARGIN ROW_HALO IO_PLACER_H IO_PLACER_V))
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/floorplan.tcl)
