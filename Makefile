@@ -51,10 +51,11 @@ SIGNOFF_BUILD  = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTI
                  $(PARTITION_DIR)/10_final.gds $(PARTITION_VIEW_FILES) \
                  $(TOP_DIR)/synth.v $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.gds
 
-# The project's own checks, after sign-off of both levels
+# The project's own checks after sign-off of both levels, the hand-off views
+# of both levels last
 SIGNOFF_CHECKS = top-fourstate partition-scan-shift top-scan-shift partition-check \
                  partition-gate top-gate partition-clock-check top-clock-check top-flat-timing \
-                 top-ir-check top-ir-sources vt-share-check
+                 top-ir-check top-ir-sources vt-share-check handoff-check
 
 # Each check runs in a make call of its own, named through this variable so
 # that make -n lists the loop instead of running it.

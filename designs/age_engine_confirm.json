@@ -72,7 +72,7 @@
       "build/confirm/src/tb/age_engine_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/confirm/src/tb"
     ],
     "data": [
       "tb/age_engine_tests.svh"
@@ -90,7 +90,8 @@
       "+test=ring_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=ring +seed=10",
-      "+test=hit_paths +seed=11"
+      "+test=hit_paths +seed=11",
+      "+test=confirm +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

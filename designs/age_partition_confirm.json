@@ -71,13 +71,9 @@
       "+test=ring_reset +seed=7",
       "+test=both_reset +seed=8 +verilator+rand+reset+2",
       "+test=workload +seed=9",
-      "+test=confirm_hit +seed=10",
-      "+test=confirm_hit +seed=11",
-      "+test=confirm_learn +seed=12",
+      "+test=confirm_hit_learn +seed=10",
       "+test=confirm_slot_free +seed=13",
-      "+test=confirm_slot_free +seed=14",
-      "+test=confirm_main_reset +seed=15 +verilator+rand+reset+2",
-      "+test=confirm_ring_reset +seed=16"
+      "+test=confirm_resets +seed=15 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

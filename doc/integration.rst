@@ -18,32 +18,95 @@ below the partition that serves the pipe. The learn engine, the register
 ring, the clocks, the resets and scan enter on the west edge. Its ports and
 their behaviour are specified in the Odiham-AGE Interface Specification.
 
+The block is delivered in two revisions, listed below. Both are built in one
+outline and one pin plan, with a partition die of 153.792 x 94.5 um
+(Odiham-AGE Design Plan, sections 9.1 to 9.3). The differences between them
+are given in section 9.
+
+===========  ================================================================
+Revision     Design
+===========  ================================================================
+base         the frozen RTL, which deletes an expiring entry at once
+final drop   the base with delete confirmation, built from a patched copy of
+             the sources (Design Plan, section 12)
+===========  ================================================================
+
 2. Views
 ========
 
-The views listed below are delivered for the partition and for the top, in
-the base revision and in the revision with delete confirmation. Both
-revisions share one outline and one pin plan. The top-level make builds
-each view from a clean checkout.
+2.1 Folders
+-----------
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        final layout, with the partitions merged in at the top
-LEF        abstract with pins, supply pins and blockages
-Liberty    timing models at the slow, fast and typical corners, written one
-           corner per session from constraints without driving cells on the
-           clocks
-netlist    routed Verilog netlist, taps and fill removed
-SPEF       extracted parasitics, one set, since the kit has one RC corner
-SDC        constraints of the modes func and shift, without driving cells
-=========  ==================================================================
+Every view is built by make from a clean checkout and is not committed.
+``make handoff`` collects the views of the base, and ``make confirm-handoff``
+builds the final drop in ``build/confirm/`` and collects its views there.
+The folders are listed below.
 
-Each figure that rests on the SRAMs' typical-only views is an estimate,
-including the slow and fast Liberty of any level that contains them.
+===========  ===============  ============================================
+Revision     Level            Folder
+===========  ===============  ============================================
+base         age_partition    ``build/handoff/age_partition/``
+base         age_engine       ``build/handoff/age_engine/``
+final drop   age_partition    ``build/confirm/handoff/age_partition/``
+final drop   age_engine       ``build/confirm/handoff/age_engine/``
+===========  ===============  ============================================
+
+The top of each revision is built on the partition views of the same
+revision, and its routed netlist instantiates that partition. The views of
+the two revisions must therefore not be mixed.
+
+2.2 Files
+---------
+
+Each folder holds the files listed below, where ``<level>`` is the folder's
+name. The corners slow, typical and fast are SS, TT and FF of the kit.
+
+==============================  =============================================
+File                            Contents
+==============================  =============================================
+``<level>.gds``                 final layout, with the partitions merged in
+                                at the top
+``<level>.lef``                 abstract with pins, supply pins and
+                                blockages
+``<level>_<corner>.lib``        timing model of one corner (slow, typical or
+                                fast), written in its own session from
+                                constraints without driving cells. The top's
+                                model uses the partition's model of the same
+                                corner
+``<level>.v``                   routed Verilog netlist, taps and fill removed
+``<level>.spef``                extracted parasitics, one set, since the kit
+                                has one RC corner
+``func.sdc``, ``shift.sdc``     constraints of each mode, read on the routed
+                                layout and written self-contained, with the
+                                port budgets as numbers and the inputs'
+                                driving cells
+``MANIFEST.txt``                every other file with its size in bytes and
+                                its SHA-256 sum
+==============================  =============================================
+
+``make handoff-check`` checks the base's folders, and
+``make confirm-handoff-check`` those of the final drop. Every model must parse,
+carry the level's ports and have arcs that grow from the fast corner to the
+slow one. The abstract must have the routed die and every port, and the
+netlist the level's module. Each SDC must read back on the routed layout
+without a warning and give the worst setup and hold slack of the session
+that wrote it.
+
+2.3 SRAM views
+--------------
+
+The SRAM macros (fakeregfile_128x64 and fakeram7_64x256) have typical
+timing views only and are timed with a 10% derate (Design Plan, section
+6.3). In both revisions every path through them is therefore an estimate,
+and so are the slow and fast Liberty of every level that contains them,
+which are the partition and the top. The kit has no layout for the macros,
+so they stand as empty cells in the GDS of both levels.
 
 3. Reset and flush
 ==================
+
+3.1 Base
+--------
 
 A main reset (rst_n) empties the aging table. After it, all ages are 0, every
 bitmap is clear and no learn from before the reset is kept. The pipes' own
@@ -58,11 +121,30 @@ A ring reset alone (rst_ring_n) returns the configuration to its defaults and
 does not disturb aging. The effect of each reset is given in section 5 of the
 Interface Specification.
 
+3.2 Final drop
+--------------
+
+The rules of section 3.1 hold for the final drop, with the minimum reset
+lengths and the ready time unchanged. A main reset also discards every word
+that waits for confirmation, with its held mask, and offers no delete for
+it. The flush of the pipes' tables and the learn engine's table with each
+main reset covers these entries, because the table that held them is
+emptied. A main reset alone keeps CONFIRM_WINDOW, and clears HELD, KEPT and
+REREADS with the other counters.
+
+A ring reset alone returns CONFIRM_WINDOW to 64 and does not interrupt
+aging. Words that wait keep their due edges, and masks that arrive once the
+main domain holds 64 wait 64 cycles. HELD, KEPT and REREADS are kept.
+Software that uses another window must write it again after each ring
+reset, with the rest of the configuration. The outcome of each reset is
+given in section 8.9 of the Interface Specification.
+
 4. Port timing
 ==============
 
 The port budgets at the top are those of the specification. They are
-counted from the mean clock arrival at the block's registers and are listed
+counted from the mean clock arrival at the block's registers and hold for
+both revisions, which are built from the same constraints. They are listed
 below.
 
 =================================  ========  ===========  ============  =================
@@ -85,8 +167,9 @@ and the two are asynchronous. In shift mode both run at 10 ns.
 ==========
 
 A delete is offered once on the notify port and reaches each pipe two
-cycles after its transfer. The latencies that the chip sees are listed
-below.
+cycles after its transfer. This section gives the base, and section 9.4
+gives what the final drop changes. The latencies that the chip sees in the
+base are listed below.
 
 ===============================================  ===================================
 Event                                            Latency
@@ -128,9 +211,11 @@ response header 0xC001 with the data word 0x000A. A write of 0, or an access
 to any register but STATUS during a main reset and the initialization after
 it, returns the error bit set and changes nothing.
 
-The configuration is written after each ring reset. A main reset leaves it in
-place. Counters are 16-bit and wrap. DELETES can wrap in 65,536 cycles (58 us),
-so software that needs exact totals reads it at least that often.
+The configuration, CONFIRM_WINDOW included in the final drop, is written
+after each ring reset. A main reset leaves it in place. Counters are 16-bit
+and wrap. DELETES can wrap in 65,536 cycles (58 us), so software that needs
+exact totals reads it at least that often. The registers that the final
+drop adds are listed in section 9.3.
 
 7. Supply
 =========
@@ -139,16 +224,167 @@ The top's supply pins are its M7 straps, 0.544 um wide, with VDD and VSS
 pairs every 10.8 um across the whole die. They run over the partitions and
 carry each partition's M6 supply pins. The chip's M8 grid drops onto these
 straps where its straps cross them, and these crossings are the top's feed
-points. The IR-drop budget of the top, 2.0% of the supply from the feed
-points to the partitions' pins, assumes M8 straps over the block at a pitch
-of 21.6 um or less. That pitch is to be confirmed by the top's IR analysis.
+points. The same supply plan holds for both revisions.
+
+The IR-drop limit of 3% per rail is shared between the levels as listed
+below (Design Plan, section 10).
+
+===============  ===============================  ===============  =====
+Level            From                             To               Share
+===============  ===============================  ===============  =====
+age_partition    its M6 supply pins               its cells        1.0%
+age_engine       its feed points                  the partitions'  2.0%
+                                                  M6 pins
+===============  ===============================  ===============  =====
+
+The top's share assumes that the chip's M8 straps of each supply lie at
+most 21.6 um apart over the block, with a feed point at every crossing with
+a top M7 strap of the same net.
+
+``make top-ir-check`` is the project's IR check of the top. It reads the
+drop from the feed points to the partitions' M6 pins on the routed top, once
+with each partition's current spread along its strips and once with each
+cell drawn at its nearest crossing. The figures of run ``top_ir_2``, taken
+on the base's layout, are listed below against the limit of 2.0%.
+
+=====  ==========================  ==========================
+Net    Current along the strips    Each cell at its crossing
+=====  ==========================  ==========================
+VDD    0.773%                      1.815%
+VSS    0.789%                      1.773%
+=====  ==========================  ==========================
+
+With each cell at its crossing the margin is 0.19% (VDD), and the figure
+depends on how each macro's current reaches the strips. With one feed point
+in ten the check fails, as it must, and reads 14.4% (VDD) with the current
+along the strips. That run was not repeated on a rebuilt layout, and no IR
+figure of the final drop is recorded.
+
+The sign-off command's ir check of the top stays open for a reason of the
+tool, and is listed among the sign-off's pending rows. It draws each
+partition's current at one node tied to the middle of each of the
+partition's M6 strips, not at their crossings with the top's straps. In
+partitions 0 and 4 the current then runs 4.4 um (VDD) and 5.3 um (VSS) along
+M6 to the nearest strap, which raises the reading over the limit. A
+partition's own grid joins its strips along their whole length, so the
+reading is a limit of the check on an abstract with whole-strip pins.
 
 8. Scan
 =======
 
-The top has 10 scan chains. Chain k, for k from 0 to 7, runs on ``clk``
-through chain k of each partition, about 4,700 flops. Chain 8 runs on
-``clk_ring`` through the ring flops of each partition and of the top, and
-chain 9 holds the top's own ``clk`` flops. Shift with test_mode and
-scan_en high and both clocks at 10 ns. test_mode holds the synchronized
-resets inactive, so the resets do not disturb the shift.
+The chains of each level are listed below. They are the same in both
+revisions.
+
+===============  =======  ========  =============================================
+Level            Chain    Clock     Contents
+===============  =======  ========  =============================================
+age_partition    0 to 7   clk       main-domain flops, in eight chains
+age_partition    8        clk_ring  the ring node and its registers
+age_engine       0 to 7   clk       chain k of P0 to P7 in turn
+age_engine       8        clk_ring  chain 8 of every partition, then the top's
+                                    ring flops
+age_engine       9        clk       the top's own ``clk`` flops
+===============  =======  ========  =============================================
+
+In the base a top chain of eight partition chains holds about 4,700 flops.
+The final drop adds flops to both levels, so its chain lengths can differ
+from the base's and are read from its routed netlists. Shift with
+test_mode and scan_en high and both clocks at 10 ns. test_mode holds the
+synchronized resets inactive, so the resets do not disturb the shift.
+
+9. Final drop
+=============
+
+9.1 Ports and views
+-------------------
+
+The final drop adds no port to either level and keeps the names, widths,
+clocks and budgets of section 4. Its abstracts have the outline and pins of
+the base. Its timing models, netlists and parasitics are written from its
+own layouts, so its timing views differ from the base's and are taken from
+its folders (section 2.1). Its behaviour at the ports differs as given
+in this section and in section 8 of the Interface Specification.
+
+9.2 Confirmation
+----------------
+
+While CONFIRM_WINDOW is not 0, an entry that a sweep finds expiring is set
+to age 0 but not deleted. Its word waits for the window and is then reread
+from all eight partitions. An entry that was hit in the meantime is set to
+FULL and kept, one that was learned again is kept as it is, and the others
+are deleted (Interface Specification, section 8.1). A refresh of a waiting
+entry finds age 0 and does nothing, so a learn engine that refreshes an
+entry during its window does not keep it. Only a hit or a learn does. The
+edges up to which a hit or a learn still counts are given in section 8.7 of
+the Interface Specification.
+
+A window of 0 turns confirmation off, and the drop then behaves as the base.
+Words that already wait when 0 is written are still reread at their due
+edges and deleted or kept. A new window applies to masks that arrive after
+the main domain takes it, within three ``clk_ring`` cycles of the write, and
+moves no due edge that a word already has (Interface Specification, section
+8.9).
+
+9.3 Registers
+-------------
+
+The registers that the drop adds to the ring are listed below. Their
+contents, reset values and error rules are given in section 8.3 of the
+Interface Specification.
+
+=========  =======  ==============  ====  ===============================================
+Node       Address  Name            Type  Use
+=========  =======  ==============  ====  ===============================================
+top        0x07     CONFIRM_WINDOW  rw    window in ``clk`` cycles, 0 to 64, 64 after a
+                                          ring reset
+top        0x08     REREADS         ro    rereads issued
+partition  0x05     HELD            ro    entries held for confirmation
+partition  0x06     KEPT            ro    held entries kept by a hit or a learn
+=========  =======  ==============  ====  ===============================================
+
+A write of CONFIRM_WINDOW above 64 returns the error bit and changes
+nothing. In the drop EXPIRED counts only the bits of code 1 and code 2
+masks, which go to the delete queue, so its sum over the partitions still
+equals DELETES plus CANCELS once no delete is left in the top. With
+confirmation on since the main reset, HELD equals EXPIRED plus KEPT in each
+partition once no word waits. The new counters are 16-bit and wrap, as in
+section 6.
+
+9.4 Deletes
+-----------
+
+Deletes of held entries are offered in the order of the rereads that
+confirm them and in ascending order of e[5:0] within a word, which is no
+longer the sweep order. The learn filter and the order rule of section 5
+hold for them with the reread in place of the sweep. The delete figures of
+the two revisions are compared below, with W the window in ``clk`` cycles.
+
+=====================================  ==================  ======================================
+Figure                                 Base                Final drop
+=====================================  ==================  ======================================
+first delete of a word loaded into     E10 of its sweep    E(W + 18) of its clearing for a held
+notify, at the earliest                                    entry
+added delay of a delete, least         none                W + 8 cycles, 72 at W = 64
+added delay of a delete, most while    none                about W + 1,368 cycles, 1,432 at
+every pass ends within 1,280 cycles                        W = 64
+pass length without back-pressure      1,024 cycles        1,024 cycles plus one for each reread
+                                                           and each idle edge
+=====================================  ==================  ======================================
+
+The maximum holds while every pass ends within 1,280 cycles. Some
+alignments of expiring words make a pass longer, up to 1,335 cycles found,
+and add the excess to the delay. Back-pressure at the notify port adds to
+every figure, as in the base. Stopping the sweep adds nothing, because a
+waiting word is still reread at its due edge. The figures are derived in
+section 12.6 of the Design Plan, and the pass lengths in section 12.5.
+
+9.5 Partition sweep port
+------------------------
+
+The drop's partition takes sweep code 3, a clearing read whose expiries it
+holds, and an owned code 2 command confirms its oldest waiting word. The top
+issues every clearing with code 3 while the window is not 0 and with code 1
+while it is 0. The base partition takes code 3 as a broken port rule and
+ignores it, which is a further reason to keep each top with the partitions
+of its revision. The port rules of the drop's partition are given in
+section 8.10 of the Interface Specification.

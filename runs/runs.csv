@@ -39,3 +39,13 @@ top_route_13,age_engine,sign-off,-1.9,-1.9,7.9,0,0,2316,top_route_2.rst
 top_route_14,age_engine,sign-off,9.7,0.0,7.1,0,0,2424,top_route_2.rst
 signoff_full_1,age_partition,sign-off,32.2,0.0,11.8,0,0,4704,signoff_full_1.rst
 signoff_full_1,age_engine,sign-off,9.7,0.0,7.1,0,0,2424,signoff_full_1.rst
+partition_close_7,age_partition,sign-off,68.7,0.0,11.8,0,0,4682,outline_1.rst
+top_route_15,age_engine,sign-off,12.6,0.0,4.2,0,0,2258,outline_1.rst
+partition_close_8,age_partition,sign-off slack,53.9,0.0,12.3,,,,outline_1.rst
+top_route_16,age_engine,final report,-0.3,,,0,,,outline_1.rst
+top_route_20,age_engine,sign-off slack,3.4,0.0,3.0,,,,outline_1.rst
+confirm_partition_1,age_partition_confirm,final report,35.6,,12.2,0,0,5152,drop_layout_1.rst
+confirm_top_1,age_engine_confirm,final report,-90.7,,4.2,0,0,,drop_layout_1.rst
+confirm_top_3,age_engine_confirm,final report,-71.4,,,0,,,drop_layout_1.rst
+confirm_top_4,age_engine_confirm,final report,-58.0,,5.7,0,,,drop_layout_1.rst
+confirm_top_5,age_engine_confirm,final report,-104.5,,-6.4,0,,,drop_layout_1.rst

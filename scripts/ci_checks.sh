@@ -39,6 +39,52 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" --out '"$results/$name"' | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"' _ "$@"
 }
 
+# One named sign-off step in the background, whose verdict is read at the
+# end by collect
+background_signoff_step() {
+    local name=$1
+    shift
+    (
+        start=$SECONDS
+        if signoff run "$@" --out "$results/$name" > "$results/$name.log" 2>&1 \
+            && tail -1 "$results/$name.log" | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"; then
+            echo "pass $((SECONDS - start))" > "$results/$name.status"
+        else
+            echo "FAIL $((SECONDS - start))" > "$results/$name.status"
+        fi
+    ) &
+    background+=("$name")
+}
+
+collect() {
+    wait
+    local name verdict seconds
+    for name in "${background[@]}"; do
+        read -r verdict seconds < "$results/$name.status" || verdict=FAIL
+        if [ "$verdict" = pass ]; then
+            passed=$((passed + 1))
+            echo "pass  $name  ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL  $name  (${seconds:-?} s), last lines of $results/$name.log:"
+            tail -25 "$results/$name.log" | sed 's/^/      /'
+        fi
+    done
+}
+background=()
+
+# ----------------------------------------------------------------------------
+# Function of the final drop, beside the base's
+# ----------------------------------------------------------------------------
+
+# The drop's sources are the base's with its patch applied, in a copy
+step confirm_sources make BUILD_DIR="$build" confirm-src
+background_signoff_step confirm_partition_function signoff/age_partition_confirm.toml \
+    -D build="$build/confirm" --only lock,design,bench,coverage,mutants
+background_signoff_step confirm_top_function signoff/age_engine_confirm.toml \
+    -D build="$build/confirm" --only lock,design,bench,coverage,mutants
+
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
@@ -67,6 +113,8 @@ signoff_step top_early       signoff/age_engine.toml    --early "$build/age_engi
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
+
+collect
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
