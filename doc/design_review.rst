@@ -174,3 +174,26 @@ R3-15  The top adds about 2,680 cells against the  low       Stated as a known d
        synthesis would reach about 13,619 cells              rows are 10.6% full and have room.
        against 13,000.
 =====  ==========================================  ========  ==========================================  ==================================
+
+2. Coverage of the drop's cases
+===============================
+
+The drop's testbenches were run after the table above was written
+(``runs/drop_verification_1.rst``), and its layout was built
+(``runs/drop_layout_1.rst``). The state of the cases named in the column
+"Covered by" is given below.
+
+==========================================  ==================================================
+Named case                                  State
+==========================================  ==================================================
+test=confirm_aligned                        run as top test=confirm, 1,280 cycles, passes
+test=confirm_spread                         run as top test=sparse, 1,264 cycles; fails from
+                                            some random starts on a fault of the bench's model
+partition test=confirm_slot_free            runs and passes; not seen to fail on a bad RTL
+test=confirm_late, test=confirm_sweep_stop  not written
+test=confirm_window                         not written; the window's return to 64 after a
+                                            ring reset is checked in the top's register runs,
+                                            writes above 64 are not
+drop's synthesis and placement              done: partition 34,764 cells and 59.9% placed
+                                            (R3-2, R3-14), top about 15,400 cells (R3-15)
+==========================================  ==================================================
