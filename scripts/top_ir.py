@@ -602,7 +602,7 @@ def arguments():
     parser.add_argument("--def", dest="def_file", default="build/age_engine/8_final.def")
     parser.add_argument("--lef", default="build/age_partition/views/age_partition.lef")
     parser.add_argument("--macro", default="age_partition")
-    parser.add_argument("--feeds", default="signoff/age_engine.toml")
+    parser.add_argument("--feeds", default="signoff/age_engine.common.toml")
     parser.add_argument("--figures", default="runs/signoff.csv")
     parser.add_argument("--partition-mw", type=float)
     parser.add_argument("--top-mw", type=float)
