@@ -11,7 +11,7 @@ CONFIRM_PATCH   = eco/confirm/confirm.patch
 CONFIRM_DIR     = $(BUILD_DIR)/confirm
 CONFIRM_SRC     = $(CONFIRM_DIR)/src
 CONFIRM_STAMP   = $(CONFIRM_DIR)/src.sha256
-CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools
+CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools signoff
 # Settings of the drop's own. It may fill its partition's core up to 56%,
 # where the base sits at 52%. Its sequencer holds the eight reread lists,
 # about 3,200 cells, which in the box at the middle of the spine filled it
