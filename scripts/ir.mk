@@ -20,7 +20,7 @@ TOP_IR_MACRO_MW    = signoff/age_partition.limits.toml
 TOP_IR_CELLS       = $(TOP_IR_CELL_POWER) $(TOP_IR_CELL_DEF) $(TOP_IR_MACRO_MW)
 
 TOP_IR_RUN = python3 $(TOP_IR_SCRIPT) --def $(TOP_IR_DEF) --lef $(TOP_IR_LEF) \
-             --feeds signoff/age_engine.common.toml --figures runs/signoff.csv --limit-pct $(TOP_IR_LIMIT_PCT) \
+             --feeds signoff/age_engine.common.toml --signoff-dir $(TOP_IR_SIGNOFF) --limit-pct $(TOP_IR_LIMIT_PCT) \
              --cell-power $(TOP_IR_CELL_POWER) --cell-def $(TOP_IR_CELL_DEF) \
              --cell-lef $(TOP_IR_CELL_LEFS) --macro-power $(TOP_IR_MACRO_MW)
 

@@ -7,6 +7,7 @@
 import argparse
 import csv
 import math
+import json
 import os
 import re
 import sys
@@ -177,7 +178,16 @@ def read_feeds(path):
     return feeds
 
 
-def read_power(path, name):
+def read_power(path, name, signoff_dir=None):
+    # A whole sign-off run's own report, where one is given, names the power
+    # of the revision that it judged
+    if signoff_dir:
+        report = os.path.join(signoff_dir, name, "report.json")
+        if not os.path.exists(report):
+            return None
+        with open(report) as handle:
+            figure = json.load(handle).get("figures", {}).get("power_mw")
+        return float(figure["value"]) if isinstance(figure, dict) else None
     if not os.path.exists(path):
         return None
     with open(path, newline="") as handle:
@@ -604,6 +614,7 @@ def arguments():
     parser.add_argument("--macro", default="age_partition")
     parser.add_argument("--feeds", default="signoff/age_engine.common.toml")
     parser.add_argument("--figures", default="runs/signoff.csv")
+    parser.add_argument("--signoff-dir", help="folder of the levels' whole sign-off runs, read in place of --figures")
     parser.add_argument("--partition-mw", type=float)
     parser.add_argument("--top-mw", type=float)
     parser.add_argument("--supply", type=float, default=0.7)
@@ -643,9 +654,9 @@ def run(options, out):
 
     partition_mw = options.partition_mw
     if partition_mw is None:
-        partition_mw = read_power(options.figures, options.macro)
+        partition_mw = read_power(options.figures, options.macro, options.signoff_dir)
         if partition_mw is None:
-            raise InputError(f"no {options.macro} power_mw in {options.figures}")
+            raise InputError(f"no {options.macro} power_mw in {options.signoff_dir or options.figures}")
 
     units, die, parts, via_defs, wires, placed = read_def(options.def_file, options.macro)
     size, origin, pins = read_lef(options.lef, options.macro)
@@ -668,7 +679,7 @@ def run(options, out):
     top_mw = options.top_mw
     top_source = "argument"
     if top_mw is None:
-        chip_mw = read_power(options.figures, "age_engine")
+        chip_mw = read_power(options.figures, "age_engine", options.signoff_dir)
         if chip_mw is None:
             top_mw, top_source = 5.6, "default"
         else:
