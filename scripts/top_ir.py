@@ -187,7 +187,9 @@ def read_power(path, name, signoff_dir=None):
             return None
         with open(report) as handle:
             figure = json.load(handle).get("figures", {}).get("power_mw")
-        return float(figure["value"]) if isinstance(figure, dict) else None
+        if isinstance(figure, dict):
+            figure = figure.get("value")
+        return float(figure) if isinstance(figure, (int, float)) else None
     if not os.path.exists(path):
         return None
     with open(path, newline="") as handle:
