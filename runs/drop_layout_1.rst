@@ -100,5 +100,9 @@ so needs the specification's agreement.
 3. What was not checked
 =======================
 
-The figures above come from the flow's own final reports. The sign-off
-figures of the drop are in ``runs/signoff_full_2.rst``.
+The figures above come from the flow's own final reports. In the whole
+sign-off of ``runs/signoff_full_2.rst`` the drop's top (run 5, rebuilt from
+a clean checkout) reads -89.5 ps of setup at SS over 119 ends, -4.7 ps of
+hold, and misses the port-register skew (56.6 ps against 44.4 ps) and the
+clock slew at TT (61.8 ps against 60 ps). Its partition passes every check
+of the sign-off command.

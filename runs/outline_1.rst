@@ -142,3 +142,30 @@ change. This is a plan and has not been tried.
 The second rebuild's own checks other than the clock, port-register and
 flat timing checks were not run on it before the clean-checkout run of
 ``runs/signoff_full_2.rst``, which runs them all.
+
+6. Findings of a reading of the landed design
+=============================================
+
+Seven findings on the landed base were worked with this closure. Each is
+listed below with the place that holds its fix.
+
+====  ============================================  ============================================
+No.   Finding                                       Fix and record
+====  ============================================  ============================================
+1     an exception claimed a retiming of two        the arrays are packed vectors in the RTL
+      one-bit arrays that nothing moved             (commit ad46d32); the entry is gone and the
+                                                    rtl check passes on both levels
+2     the top's ir row overstated what the          the row gives the 21 nodes and their
+      command does                                  currents read from its own output
+                                                    (``runs/top_ir_2.rst``, part A)
+3     the own IR check spread the current evenly    each cell is drawn at its nearest crossing
+                                                    from the partition's power run
+                                                    (``runs/top_ir_2.rst``, part B)
+4     flat timing explained its worst end away      the flat session takes the top's own port
+                                                    reference (``runs/flat_timing_2.rst``)
+5     the planned size was not corrected            Design Plan section 3.4, ``runs/size_1.rst``
+6     the top's thinnest setup path                 section 4 above, and the drop's result in
+                                                    ``runs/drop_layout_1.rst``
+7     the partition's design file listed only its   ``designs/age_partition.json`` lists the
+      functional constraints                        shift constraints too (commit 29cae99)
+====  ============================================  ============================================

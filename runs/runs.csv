@@ -49,3 +49,7 @@ confirm_top_1,age_engine_confirm,final report,-90.7,,4.2,0,0,,drop_layout_1.rst
 confirm_top_3,age_engine_confirm,final report,-71.4,,,0,,,drop_layout_1.rst
 confirm_top_4,age_engine_confirm,final report,-58.0,,5.7,0,,,drop_layout_1.rst
 confirm_top_5,age_engine_confirm,final report,-104.5,,-6.4,0,,,drop_layout_1.rst
+signoff_full_2,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_2.rst
+signoff_full_2,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_2.rst
+signoff_full_2,age_partition_confirm,sign-off,48.1,0.0,11.8,0,0,5417,signoff_full_2.rst
+signoff_full_2,age_engine_confirm,sign-off,-89.5,-3926,-4.7,0,0,3299,signoff_full_2.rst

@@ -1,33 +1,68 @@
 name,figure,value
 age_engine,bench_cycles,3072
 age_engine,bench_pass_cycles,1024
-age_engine,cell_area_um2,2423.62
-age_engine,core_area_um2,145877
-age_engine,die_area_um2,145877
+age_engine,cell_area_um2,2373.23
+age_engine,core_area_um2,146400
+age_engine,die_area_um2,146400
 age_engine,excepted_endpoints,412
 age_engine,exceptions,16
-age_engine,hold_slack_ns,0.007091
+age_engine,hold_slack_ns,0.003001
 age_engine,max_delays_ns,10.8888
 age_engine,period_ns,0.8888
-age_engine,power_mw,673.511
-age_engine,setup_slack_ns,0.009743
-age_engine,synth_cells,10939
+age_engine,power_mw,669.76
+age_engine,setup_slack_ns,0.003436
+age_engine,synth_cells,10987
 age_engine,timed_endpoints,13056
-age_engine,wire_length_um,368850
+age_engine,wire_length_um,369687
+age_engine_confirm,bench_confirm_pass_cycles,1280
+age_engine_confirm,bench_cycles,3375
+age_engine_confirm,bench_pass_cycles,1024
+age_engine_confirm,bench_spread_pass_cycles,1264
+age_engine_confirm,bench_workload_pass_cycles,1102
+age_engine_confirm,cell_area_um2,3299.05
+age_engine_confirm,core_area_um2,146400
+age_engine_confirm,die_area_um2,146400
+age_engine_confirm,excepted_endpoints,508
+age_engine_confirm,exceptions,16
+age_engine_confirm,hold_slack_ns,-0.00468
+age_engine_confirm,max_delays_ns,10.8888
+age_engine_confirm,period_ns,0.8888
+age_engine_confirm,power_mw,672.054
+age_engine_confirm,setup_slack_ns,-0.089543
+age_engine_confirm,synth_cells,14844
+age_engine_confirm,timed_endpoints,18616
+age_engine_confirm,wire_length_um,418871
 age_partition,bench_cycles,4199
 age_partition,bench_hit_drops,484
 age_partition,bench_hits_offered,16796
 age_partition,bench_pass_cycles,1024
-age_partition,cell_area_um2,4704.34
-age_partition,core_area_um2,13832.3
-age_partition,die_area_um2,14408.8
+age_partition,cell_area_um2,4615.31
+age_partition,core_area_um2,13956.2
+age_partition,die_area_um2,14533.3
 age_partition,excepted_endpoints,236
 age_partition,exceptions,16
-age_partition,hold_slack_ns,0.011795
+age_partition,hold_slack_ns,0.012282
 age_partition,max_delays_ns,0.8888
 age_partition,period_ns,0.8888
-age_partition,power_mw,83.4155
-age_partition,setup_slack_ns,0.032246
-age_partition,synth_cells,32210
-age_partition,timed_endpoints,23342
-age_partition,wire_length_um,365641
+age_partition,power_mw,82.964
+age_partition,setup_slack_ns,0.053859
+age_partition,synth_cells,32428
+age_partition,timed_endpoints,23330
+age_partition,wire_length_um,362954
+age_partition_confirm,bench_cycles,4199
+age_partition_confirm,bench_hit_drops,515
+age_partition_confirm,bench_hits_offered,16796
+age_partition_confirm,bench_pass_cycles,1078
+age_partition_confirm,cell_area_um2,5417.02
+age_partition_confirm,core_area_um2,13956.2
+age_partition_confirm,die_area_um2,14533.3
+age_partition_confirm,excepted_endpoints,364
+age_partition_confirm,exceptions,16
+age_partition_confirm,hold_slack_ns,0.011842
+age_partition_confirm,max_delays_ns,0.8888
+age_partition_confirm,period_ns,0.8888
+age_partition_confirm,power_mw,83.1961
+age_partition_confirm,setup_slack_ns,0.048086
+age_partition_confirm,synth_cells,34754
+age_partition_confirm,timed_endpoints,28628
+age_partition_confirm,wire_length_um,388876
