@@ -201,8 +201,12 @@ hold per-row overflow flags. Without their 8,755 cells the partition is
 23,465 cells, within 2% of it. The depth stays at 4, since each step adds
 about 3,500 cells, and the outline is sized from the placed netlist as
 section 9.1 shows. Repair resizes, merges and removes some cells of the
-units, so the layout rows of either table do not add up exactly. The top is 2,061 cells below its estimate, which leaves
-room for the 2,000 cells that the final drop adds to it.
+units, so the layout rows of either table do not add up exactly. The
+tables were taken on the base before the partition grew to its outline of
+section 9.1, whose placement holds 4,504 um2. The top is 2,061 cells below
+its estimate. The final drop adds about 3,860 cells to it after synthesis
+(14,844 against 10,987), well above the 2,000 that the specification
+expected, as section 12.9 records.
 
 4. Sweep pipeline
 =================
