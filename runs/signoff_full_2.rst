@@ -102,3 +102,15 @@ target check fails on its utilization. The drop's top is not signed off: it
 misses setup, hold and two clock targets, three of its bench runs fail on
 faults of the bench's reference model, and its flat timing did not run.
 Each item stands in ``signoff/pending`` with its figure and cause.
+
+4. Base revision again, in one run
+==================================
+
+``make signoff-base`` was run once more from a clean checkout of commit
+0b2ad54, which holds the IR check's fixes, to show the base's level runs and
+own checks in one run (45.3 minutes, 2,716 s, with a CI run beside it for 23
+minutes). Both final DEFs equal, byte for byte, those of the run above. The
+partition ended SIGNOFF PASS (setup +53.9 ps, hold +12.3 ps), the top
+SIGNOFF OPEN on its ir row alone (setup +3.4 ps, hold +3.0 ps), and all 14
+own checks passed, the top's IR check and the hand-off views included
+(``runs/signoff_full_2_base_rerun.txt``). The drop was not run again.
