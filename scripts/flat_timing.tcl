@@ -26,14 +26,35 @@ foreach partition $partitions {
     read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
 }
 
-# A SPEF that misses nets leaves them without wires, which hides setup misses
-with_output_to_variable annotation { report_parasitic_annotation }
+# A SPEF that misses nets leaves them without wires, which hides setup misses.
+# A driver whose net has no load (the unused output of a full adder) has no
+# wire to miss, and is listed but not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     puts "FAIL: the parasitic annotation could not be read"
     exit 1
 }
-if {$unannotated} {
-    puts "FAIL: $unannotated drivers have no parasitics"
+set listed [regexp -all -inline -line {^ (\S+)$} \
+    [lindex [regexp -inline {Found \d+ unannotated drivers\.\n((?: \S+\n)*)} $annotation] 1]]
+set missing 0
+foreach {- name} $listed {
+    set port [get_ports -quiet $name]
+    set net [get_nets -quiet -of_objects [expr {[llength $port] ? $port : [get_pins $name]}]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $ports] == 0} {
+        puts "no parasitics, no load: $name"
+    } else {
+        puts "no parasitics: $name"
+        incr missing
+    }
+}
+if {[llength $listed] / 2 != $unannotated} {
+    puts "FAIL: $unannotated drivers have no parasitics, but [expr {[llength $listed] / 2}] were listed"
+    exit 1
+}
+if {$missing} {
+    puts "FAIL: $missing drivers with loads have no parasitics"
     exit 1
 }
 

@@ -314,6 +314,22 @@ top-flat-timing: $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef scripts/flat_timin
 	$(call top_flat_timing,FF,fast,shift) || status=1; \
 	cat $(TOP_DIR)/reports/flat_*.txt; exit $$status
 
+# The learn_valid port's net loses its parasitics in a copy of the top's SPEF.
+# Flat timing must fail on it.
+FLAT_CUT_SPEF = $(TOP_DIR)/reports/flat_cut.spef
+
+top-flat-timing-cut: $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef scripts/flat_timing.tcl scripts/spef_drop_net.py
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	python3 scripts/spef_drop_net.py $(TOP_DIR)/8_final.spef $(FLAT_CUT_SPEF) learn_valid
+	! LIB_FILES="$(call top_flat_libs,SS,slow)" FLAT_CORNER=slow FLAT_MODES=func \
+	    TOP_NETLIST=$(TOP_DIR)/8_final.v TOP_SPEF=$(FLAT_CUT_SPEF) \
+	    PARTITION_NETLIST=$(TOP_PARTITION_VIEWS)/age_partition.v PARTITION_SPEF=$(TOP_PARTITION_VIEWS)/age_partition.spef \
+	    FLAT_REPORT=$(TOP_DIR)/reports/flat_cut.txt \
+	    $(PNR_RUN) -log $(TOP_DIR)/logs/flat_cut.log scripts/flat_timing.tcl
+	grep 'no parasitics: learn_valid' $(TOP_DIR)/logs/flat_cut.log
+	grep -q '^FAIL: 1 drivers with loads have no parasitics' $(TOP_DIR)/logs/flat_cut.log
+	rm -f $(FLAT_CUT_SPEF)
+
 # Insertion delay and the port registers' offset from their clock's mean on
 # the routed layout, one corner a session, against sign-off's 30 ps
 TOP_PORT_SPREAD_LIMIT_PS ?= 30
