@@ -22,9 +22,12 @@ CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools sig
 # and its paths into the delete queue's gates began 305 ps late.
 CONFIRM_MIDDLE  = u_sequencer.[a-fh-z_]* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.* \
                   u_learn_fifo.*
+# The top's repair on its routed database runs twice. One round left a few
+# nets that it had buffered across the crowded middle of the spine over the
+# slew limit, and ends 5 to 10 ps short, once extracted.
 CONFIRM_PINS    = $(CONFIRM_DIR)/pins
 CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
-                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' \
+                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 \
                   PARTITION_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_partition.tcl) \
                   TOP_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_engine.tcl)
 

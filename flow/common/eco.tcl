@@ -7,7 +7,8 @@
 # and only the cells that the repair added or changed move. Their nets lose
 # their wires and are routed again over the rest, and the result is saved as
 # ECO_TO. ECO_DESIGN_REPAIR = 1 also mends slew and load misses, before and
-# after the timing repair.
+# after the timing repair. ECO_ROUNDS > 1 repeats the repair on the newly
+# extracted parasitics of the round before.
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage.tcl]
@@ -72,20 +73,6 @@ proc cell_state {} {
     return $state
 }
 
-remove_fillers
-global_route -start_incremental
-set before [cell_state]
-
-# Cells that stand stay where they are; new and resized cells find room in
-# the space the fill left.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held [$inst getName]
-    }
-}
-
 # Register groups whose clock, extracted, comes more than ECO_CLOCK_EARLY_PS
 # ahead of their clock's mean get one delay buffer ahead of their leaf
 # buffer. Estimates before routing left a few of them outside the 30 ps
@@ -101,56 +88,6 @@ proc register_clock_pins {} {
     }
     return $pins
 }
-
-set clock_delays 0
-if {$::env(ECO_CLOCK_EARLY_PS) > 0} {
-    set sums {}
-    set groups {}
-    foreach pin [register_clock_pins] {
-        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-        set arrival [get_property $pin arrival_max_rise]
-        dict lappend sums $clock $arrival
-        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-        dict lappend groups [list $clock [get_full_name $driver]] $arrival
-    }
-    dict for {key arrivals} $groups {
-        lassign $key clock driver
-        set all [dict get $sums $clock]
-        set clock_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-        set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {$clock_mean - $group_mean <= $::env(ECO_CLOCK_EARLY_PS)} continue
-        set cell [get_cells -of_objects [get_pins $driver]]
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV)} $master]} {
-            set input A
-        } elseif {[string match ICG* $master]} {
-            set input CLK
-        } else {
-            puts "eco clock group behind $driver ($master) left early"
-            continue
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        lassign [$inst getLocation] x y
-        # The tree's cells are kept from repair, so the keep is lifted
-        # around the insertion
-        set kept [$inst isDoNotTouch]
-        if {$kept} {
-            unset_dont_touch $cell
-        }
-        insert_buffer -load_pins [get_pins "[get_full_name $cell]/$input"] \
-            -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_clock_delay_$clock_delays -net_name eco_clock_delay_$clock_delays
-        if {$kept} {
-            set_dont_touch $cell
-        }
-        puts [format "eco clock delay ahead of %s: %d registers %.1f ps early" $driver [llength $arrivals] \
-            [expr {$clock_mean - $group_mean}]]
-        incr clock_delays
-    }
-}
-puts "eco clock delay buffers: $clock_delays"
 
 # Hold cells of earlier stages that now sit on late paths, where the hold
 # they bought is no longer needed, are taken out one at a time while hold
@@ -168,94 +105,6 @@ proc pin_delay {from to} {
     return $delay
 }
 
-set unpadded {}
-set candidates {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match hold* $name] || [$inst isDoNotTouch]} continue
-    set setup [get_property [get_pins $name/Y] slack_max]
-    if {$setup ne "" && $setup < $::env(ECO_SETUP_MARGIN)} {
-        lappend candidates [list $name $setup]
-    }
-}
-foreach candidate [lsort -real -index 1 $candidates] {
-    set name [lindex $candidate 0]
-    set setup [get_property [get_pins $name/Y] slack_max]
-    set hold  [get_property [get_pins $name/Y] slack_min]
-    if {$setup eq "" || $hold eq "" || $setup >= $::env(ECO_SETUP_MARGIN)} continue
-    if {$hold - [pin_delay $name/A $name/Y] < $::env(ECO_HOLD_MARGIN)} continue
-    remove_buffers $name
-    lappend unpadded $name
-}
-puts "eco hold cells taken off late paths: [llength $unpadded]"
-
-if {$::env(ECO_DESIGN_REPAIR)} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
-        {*}$::env(REPAIR_TOOL_ARGS)
-}
-# Setup repair buffers long nets, and with the weakest inverters it left
-# INVx1 pairs across 100 um of the top's spine, whose edges broke the slew
-# limit once routed. ECO_SETUP_DONT_USE names the cells it may not take.
-set setup_dont_use [concat $::env(HOLD_DELAY_CELLS) $::env(ECO_SETUP_DONT_USE)]
-set_dont_use $setup_dont_use
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
-unset_dont_use $setup_dont_use
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
-    {*}$::env(ECO_TOOL_ARGS)
-
-# New nets are judged on placement estimates, so the design rules are
-# mended again after the timing repair.
-if {$::env(ECO_DESIGN_REPAIR)} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
-        {*}$::env(REPAIR_TOOL_ARGS)
-}
-
-detailed_placement
-foreach name $held {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing of what changed
-# ----------------------------------------------------------------------------
-
-# Every net on a cell that is new, resized or moved loses its wires, so
-# that the router takes it afresh from the new guides.
-set after   [cell_state]
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-set removed 0
-dict for {name state} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco cells added or changed: $changed, removed: $removed, nets rerouted: [dict size $touched]"
-
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
 proc route_faults {report} {
     set count 0
     set file [open $report]
@@ -268,29 +117,189 @@ proc route_faults {report} {
     return $count
 }
 
-for {set call 1} {$call <= $::env(DETAILED_ROUTE_CALLS)} {incr call} {
-    detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
-        -or_seed              $::env(DETAILED_ROUTE_SEED) \
-        -output_drc           $reports/eco_drc.rpt \
-        -verbose 1
-    set faults [route_faults $reports/eco_drc.rpt]
-    puts "eco detailed route call $call: $faults faults"
-    if {$faults == 0} break
-}
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    puts "eco round $round of $rounds"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+    remove_fillers
+    global_route -start_incremental
+    set before [cell_state]
+
+    # Cells that stand stay where they are; new and resized cells find room in
+    # the space the fill left.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held [$inst getName]
+        }
+    }
+
+    # Early register groups, once
+    set clock_delays 0
+    if {$round == 1 && $::env(ECO_CLOCK_EARLY_PS) > 0} {
+        set sums {}
+        set groups {}
+        foreach pin [register_clock_pins] {
+            set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+            set arrival [get_property $pin arrival_max_rise]
+            dict lappend sums $clock $arrival
+            set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            dict lappend groups [list $clock [get_full_name $driver]] $arrival
+        }
+        dict for {key arrivals} $groups {
+            lassign $key clock driver
+            set all [dict get $sums $clock]
+            set clock_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+            set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$clock_mean - $group_mean <= $::env(ECO_CLOCK_EARLY_PS)} continue
+            set cell [get_cells -of_objects [get_pins $driver]]
+            set inst [sta::sta_to_db_inst $cell]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set input A
+            } elseif {[string match ICG* $master]} {
+                set input CLK
+            } else {
+                puts "eco clock group behind $driver ($master) left early"
+                continue
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            lassign [$inst getLocation] x y
+            # The tree's cells are kept from repair, so the keep is lifted
+            # around the insertion
+            set kept [$inst isDoNotTouch]
+            if {$kept} {
+                unset_dont_touch $cell
+            }
+            insert_buffer -load_pins [get_pins "[get_full_name $cell]/$input"] \
+                -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_clock_delay_$clock_delays -net_name eco_clock_delay_$clock_delays
+            if {$kept} {
+                set_dont_touch $cell
+            }
+            puts [format "eco clock delay ahead of %s: %d registers %.1f ps early" $driver [llength $arrivals] \
+                [expr {$clock_mean - $group_mean}]]
+            incr clock_delays
+        }
+    }
+    puts "eco clock delay buffers: $clock_delays"
+
+    # Hold cells on late paths
+    set unpadded {}
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || [$inst isDoNotTouch]} continue
+        set setup [get_property [get_pins $name/Y] slack_max]
+        if {$setup ne "" && $setup < $::env(ECO_SETUP_MARGIN)} {
+            lappend candidates [list $name $setup]
+        }
+    }
+    foreach candidate [lsort -real -index 1 $candidates] {
+        set name [lindex $candidate 0]
+        set setup [get_property [get_pins $name/Y] slack_max]
+        set hold  [get_property [get_pins $name/Y] slack_min]
+        if {$setup eq "" || $hold eq "" || $setup >= $::env(ECO_SETUP_MARGIN)} continue
+        if {$hold - [pin_delay $name/A $name/Y] < $::env(ECO_HOLD_MARGIN)} continue
+        remove_buffers $name
+        lappend unpadded $name
+    }
+    puts "eco hold cells taken off late paths: [llength $unpadded]"
+
+    if {$::env(ECO_DESIGN_REPAIR)} {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
+            {*}$::env(REPAIR_TOOL_ARGS)
+    }
+    # Setup repair buffers long nets, and with the weakest inverters it left
+    # INVx1 pairs across 100 um of the top's spine, whose edges broke the slew
+    # limit once routed. ECO_SETUP_DONT_USE names the cells it may not take.
+    set setup_dont_use [concat $::env(HOLD_DELAY_CELLS) $::env(ECO_SETUP_DONT_USE)]
+    set_dont_use $setup_dont_use
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
+    unset_dont_use $setup_dont_use
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+        {*}$::env(ECO_TOOL_ARGS)
+
+    # New nets are judged on placement estimates, so the design rules are
+    # mended again after the timing repair.
+    if {$::env(ECO_DESIGN_REPAIR)} {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
+            {*}$::env(REPAIR_TOOL_ARGS)
+    }
+
+    detailed_placement
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    # ------------------------------------------------------------------------
+    # Routing of what changed
+    # ------------------------------------------------------------------------
+
+    # Every net on a cell that is new, resized or moved loses its wires, so
+    # that the router takes it afresh from the new guides.
+    set after   [cell_state]
+    set changed 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    set removed 0
+    dict for {name state} $before {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco cells added or changed: $changed, removed: $removed, nets rerouted: [dict size $touched]"
+
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+    for {set call 1} {$call <= $::env(DETAILED_ROUTE_CALLS)} {incr call} {
+        detailed_route \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+            -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
+            -or_seed              $::env(DETAILED_ROUTE_SEED) \
+            -output_drc           $reports/eco_drc.rpt \
+            -verbose 1
+        set faults [route_faults $reports/eco_drc.rpt]
+        puts "eco detailed route call $call: $faults faults"
+        if {$faults == 0} break
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    eco_extract eco_after
+    eco_report "after repair round $round"
+}
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-eco_extract eco_after
-eco_report "after repair"
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold_after.rpt
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/eco_setup_after.rpt
 

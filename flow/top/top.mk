@@ -150,6 +150,10 @@ $(TOP_TARGETS): export ECO_SLEW_MARGIN       = 10
 # buffer, which keeps port registers inside sign-off's 30 ps
 $(TOP_TARGETS): export ECO_CLOCK_EARLY_PS   = 22
 $(TOP_TARGETS): export ECO_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Rounds of repair on the routed database, each judged on the parasitics
+# that the round before extracted
+TOP_ECO_ROUNDS ?= 1
+$(TOP_TARGETS): export ECO_ROUNDS = $(TOP_ECO_ROUNDS)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -263,7 +267,8 @@ $(TOP_DIR)/7_route.odb: $(TOP_STAMPS)/route.sha256
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha256, \
     $(TOP_DIR)/7_route.odb flow/common/eco.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
-    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
+    ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS \
+    ECO_ROUNDS))
 $(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	ECO_FROM=7_route.odb ECO_TO=7_eco.odb $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log flow/common/eco.tcl
