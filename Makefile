@@ -19,6 +19,7 @@ include flow/common/gate.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/checks.mk
+include tests/directed.mk
 include flow/common/handoff.mk
 include flow/common/confirm.mk
 include scripts/floorplan.mk
@@ -54,7 +55,7 @@ SIGNOFF_BUILD  = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTI
 # The project's own checks after sign-off of both levels, the hand-off views
 # of both levels last
 SIGNOFF_CHECKS = top-fourstate partition-scan-shift top-scan-shift partition-check \
-                 partition-gate top-gate partition-clock-check top-clock-check top-flat-timing \
+                 partition-gate top-gate partition-clock-check top-clock-check top-flat-timing top-flat-timing-cut \
                  top-ir-check top-ir-sources vt-share-check handoff-check
 
 # Each check runs in a make call of its own, named through this variable so
@@ -106,6 +107,8 @@ signoff-confirm: $(CONFIRM_SRC)/.patched $(PARTITION_DIR)/frozen_start.def $(TOP
 	$(call signoff_checks,$(CONFIRM_MAKE),$(CONFIRM_SIGNOFF),$(CONFIRM_SIGNOFF)/summary.txt,confirm-)
 	$(call confirm_floorplan,partition,$(PARTITION_DIR))
 	$(call confirm_floorplan,top,$(TOP_DIR))
+	if $(CONFIRM_MAKE) directed > $(CONFIRM_SIGNOFF)/directed.log 2>&1; then echo "pass  confirm-directed"; \
+	else echo "FAIL  confirm-directed"; fi | tee -a $(CONFIRM_SIGNOFF)/summary.txt
 
 # The drop's final layout of each level against the base's frozen start
 # $(call confirm_floorplan,LEVEL,BASE_LEVEL_DIR)
