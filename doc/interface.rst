@@ -935,7 +935,10 @@ clearing, and not seen by the clearing read
 hit sampled later, at or before E2 of the reread              kept at FULL, never deleted
 hit sampled after E2 of the reread                            deleted, the hit is ignored
                                                               (section 6.8)
-hit of the row dropped after the clearing read                kept at FULL, never deleted
+hit of the row dropped after the clearing read, its flag set  kept at FULL, never deleted
+during C2 of the reread (section 6.6)
+hit of the row dropped later                                  deleted; the row's flag stays
+                                                              set for its next clearing
 learn of e accepted at or before the edge that would load     kept, never deleted (KEPT, or
 its delete and ordered after the clearing                     CANCELS when ordered after the
                                                               reread)

@@ -949,6 +949,16 @@ due is compared with the edge counter. That word lies at most 64 edges
 before its due edge and at most 63 after it, so the 7-bit compare cannot
 wrap. The lists mirror the owners' slots entry for entry.
 
+Each list also keeps in registers its oldest word's row, flags of its count
+(empty, any word due, and at least 8, 9 and 10 words) and the result of
+comparing the oldest row with the row of the next clearing. Each of them is
+loaded from its next value, chosen at the end of the cycle by the reread and
+the clearing that the sequencer issues, so the issue choice reads registers
+only. They add 104 flops and change nothing that is issued. The learn FIFO
+of the drop loads its entries by enable rather than behind clock gates,
+because a gate takes its clock well ahead of the registers' mean, from which
+the budgets of learn_valid and learn_index count.
+
 Each edge the sequencer issues a forced reread, a due reread, the next
 clearing or nothing, in that order of priority. The exact conditions are
 given in section 8.6 of the Interface Specification, and the choices behind
