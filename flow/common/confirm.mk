@@ -22,12 +22,16 @@ CONFIRM_SOURCES = Makefile rtl tb model tests constraints flow scripts tools sig
 # and its paths into the delete queue's gates began 305 ps late.
 CONFIRM_MIDDLE  = u_sequencer.[a-fh-z_]* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.* \
                   u_learn_fifo.*
+# The buffers that the top's tree and repairs add join the region of the
+# cells that they serve (TOP_REGION_BUFFERS). Outside it, the leaf buffers
+# of the middle box's registers stood at its edges, and 28 clock pins of the
+# delete queue saw up to 78 ps of slew at TT against 60 ps.
 # The top's repair on its routed database runs twice. One round left a few
 # nets that it had buffered across the crowded middle of the spine over the
 # slew limit, and ends 5 to 10 ps short, once extracted.
 CONFIRM_PINS    = $(CONFIRM_DIR)/pins
 CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
-                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 \
+                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 TOP_REGION_BUFFERS=1 \
                   PARTITION_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_partition.tcl) \
                   TOP_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_engine.tcl)
 

@@ -229,6 +229,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             {*}$::env(REPAIR_TOOL_ARGS)
     }
 
+    join_regions
     detailed_placement
     foreach name $held {
         set inst [$block findInst $name]

@@ -265,6 +265,7 @@ foreach inst [$block getInsts] {
     incr upsized
 }
 puts "leaf drivers upsized: $upsized"
+join_regions
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -472,6 +473,7 @@ foreach port {clk clk_ring} {
     }
 }
 close $balance
+join_regions
 detailed_placement
 
 # Repair took delay buffers out of the gated branches to win setup, which
@@ -507,6 +509,7 @@ unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
+join_regions
 detailed_placement
 check_placement -verbose
 

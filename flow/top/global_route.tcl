@@ -37,6 +37,7 @@ proc repair_on_routes {round} {
     repair_timing -hold -hold_margin $::env(GROUTE_HOLD_SLACK_MARGIN) {*}$::env(HOLD_TOOL_ARGS)
     set_dont_use $::env(HOLD_DELAY_CELLS)
 
+    join_regions
     detailed_placement
     check_placement -verbose
 

@@ -88,6 +88,10 @@ $(TOP_TARGETS): export SPINE_MIDDLE_WIDTH    = 100
 $(TOP_TARGETS): export COLUMN_NODE_WIDTH     = 30
 $(TOP_TARGETS): export COLUMN_NODE_PATTERN   = g_column*%d*.u_column.*
 $(TOP_TARGETS): export SPINE_MIDDLE_PATTERNS = u_sequencer.* u_merge.* u_delete_queue.* u_notify.* u_learn_filter.*
+# With 1, the buffers that the tree and the repairs add join the region of
+# the cells that they connect (join_regions in flow/common/stage.tcl)
+TOP_REGION_BUFFERS ?= 0
+$(TOP_TARGETS): export REGION_BUFFERS = $(TOP_REGION_BUFFERS)
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -245,14 +249,14 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha256, \
     CORNERS DONT_USE_CELLS CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TAP_BUFFER CTS_BUFFERS \
     CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW_PS CTS_LEAF_SIZES \
     CTS_TOOL_ARGS CTS_DELAY_BUFFER CTS_GATE_CELL CTS_BALANCE_STEP \
-    CTS_BALANCE_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_TOOL_ARGS))
+    CTS_BALANCE_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_TOOL_ARGS REGION_BUFFERS))
 $(TOP_DIR)/5_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/cts.tcl)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/global_route.sha256, \
     $(TOP_DIR)/5_cts.odb $(TOP_SCRIPTS)/global_route.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
     CORNERS DONT_USE_CELLS GROUTE_ADJUSTMENT GROUTE_HOLD_SLACK_MARGIN GROUTE_SETUP_SLACK_MARGIN \
-    GROUTE_REPAIR_ROUNDS HOLD_DELAY_CELLS HOLD_TOOL_ARGS REPAIR_TOOL_ARGS))
+    GROUTE_REPAIR_ROUNDS HOLD_DELAY_CELLS HOLD_TOOL_ARGS REPAIR_TOOL_ARGS REGION_BUFFERS))
 $(TOP_DIR)/6_groute.odb: $(TOP_STAMPS)/global_route.sha256
 	$(call top_stage,$(TOP_SCRIPTS)/global_route.tcl)
 
@@ -268,7 +272,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha256, \
     $(TOP_DIR)/7_route.odb flow/common/eco.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
     ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS \
-    ECO_ROUNDS))
+    ECO_ROUNDS REGION_BUFFERS))
 $(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	ECO_FROM=7_route.odb ECO_TO=7_eco.odb $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log flow/common/eco.tcl
