@@ -28,10 +28,13 @@ CONFIRM_MIDDLE  = u_sequencer.[a-fh-z_]* u_merge.* u_delete_queue.* u_notify.* u
 # delete queue saw up to 78 ps of slew at TT against 60 ps.
 # The top's repair on its routed database runs twice. One round left a few
 # nets that it had buffered across the crowded middle of the spine over the
-# slew limit, and ends 5 to 10 ps short, once extracted.
+# slew limit, and ends 5 to 10 ps short, once extracted. The partition's
+# runs twice as well: the top closed against the views of a partition so
+# repaired, and missed by 44 ps against those of one round
+# (runs/drop_layout_2.rst).
 CONFIRM_PINS    = $(CONFIRM_DIR)/pins
 CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
-                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 TOP_REGION_BUFFERS=1 \
+                  PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 PARTITION_ECO_ROUNDS=2 TOP_REGION_BUFFERS=1 \
                   PARTITION_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_partition.tcl) \
                   TOP_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_engine.tcl)
 

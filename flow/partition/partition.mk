@@ -171,6 +171,12 @@ $(PARTITION_TARGETS): export ECO_HOLD_SETUP_MARGIN = 0
 $(PARTITION_TARGETS): export ECO_SLEW_MARGIN       = 0
 $(PARTITION_TARGETS): export ECO_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 $(PARTITION_TARGETS): export ECO_SETUP_DONT_USE   =
+# Rounds of repair on the routed database (eco.tcl). Set here, because a
+# partition built as a prerequisite of a top target would otherwise inherit
+# the top's values.
+PARTITION_ECO_ROUNDS ?= 1
+$(PARTITION_TARGETS): export ECO_ROUNDS           = $(PARTITION_ECO_ROUNDS)
+$(PARTITION_TARGETS): export REGION_BUFFERS       = 0
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -292,7 +298,7 @@ $(eval $(call content_stamp,$(PARTITION_STAMPS)/eco.sha256, \
     $(PARTITION_DIR)/9_route.odb flow/common/eco.tcl $(PARTITION_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
     ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE \
-    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS))
+    DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS ECO_ROUNDS REGION_BUFFERS))
 $(PARTITION_DIR)/9_eco.odb: $(PARTITION_STAMPS)/eco.sha256
 	@mkdir -p $(PARTITION_DIR)/logs $(PARTITION_DIR)/reports
 	ECO_FROM=9_route.odb ECO_TO=9_eco.odb $(PNR_RUN) -log $(PARTITION_DIR)/logs/eco.log flow/common/eco.tcl
