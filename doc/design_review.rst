@@ -179,21 +179,26 @@ R3-15  The top adds about 2,680 cells against the  low       Stated as a known d
 ===============================
 
 The drop's testbenches were run after the table above was written
-(``runs/drop_verification_1.rst``), and its layout was built
-(``runs/drop_layout_1.rst``). The state of the cases named in the column
+(``runs/drop_verification_1.rst`` and ``runs/drop_verification_2.rst``),
+and its layout was built (``runs/drop_layout_1.rst`` and
+``runs/drop_layout_2.rst``). The state of the cases named in the column
 "Covered by" is given below.
 
 ==========================================  ==================================================
 Named case                                  State
 ==========================================  ==================================================
 test=confirm_aligned                        run as top test=confirm, 1,280 cycles, passes
-test=confirm_spread                         run as top test=sparse, 1,264 cycles; fails from
-                                            some random starts on a fault of the bench's model
+test=confirm_spread                         run as top test=sparse, 1,264 cycles, passes from
+                                            every start state
 partition test=confirm_slot_free            runs and passes; not seen to fail on a bad RTL
-test=confirm_late, test=confirm_sweep_stop  not written
-test=confirm_window                         not written; the window's return to 64 after a
-                                            ring reset is checked in the top's register runs,
-                                            writes above 64 are not
+test=confirm_late                           written as a directed run; fails with 1,332 and
+                                            1,324 cycles against 1,280 (R3-1, listed miss)
+test=confirm_sweep_stop                     written as a directed run, passes
+test=confirm_window                         written as a directed run, passes; writes of 65
+                                            and 0x0080 are refused
+cases C1 to C7 and R1 to R5                 written as directed runs, pass; R4 found the port
+                                            checker without the word spacings of Interface
+                                            8.10, which it now checks
 drop's synthesis and placement              done: partition 34,764 cells and 59.9% placed
-                                            (R3-2, R3-14), top about 15,400 cells (R3-15)
+                                            (R3-2, R3-14), top 15,943 cells (R3-15)
 ==========================================  ==================================================

@@ -204,9 +204,11 @@ section 9.1 shows. Repair resizes, merges and removes some cells of the
 units, so the layout rows of either table do not add up exactly. The
 tables were taken on the base before the partition grew to its outline of
 section 9.1, whose placement holds 4,504 um2. The top is 2,061 cells below
-its estimate. The final drop adds about 3,860 cells to it after synthesis
-(14,844 against 10,987), well above the 2,000 that the specification
-expected, as section 12.9 records.
+its estimate. The final drop adds about 4,950 cells to it after synthesis
+(15,943 against 10,995), well above the 2,000 that the specification
+expected, as section 12.9 records. About 1,100 of them are the registers of
+the issue choice (section 12.5) and the learn FIFO's entries loaded by
+enable, which closed the drop's timing.
 
 4. Sweep pipeline
 =================

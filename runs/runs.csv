@@ -53,3 +53,13 @@ signoff_full_2,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_2.rst
 signoff_full_2,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_2.rst
 signoff_full_2,age_partition_confirm,sign-off,48.1,0.0,11.8,0,0,5417,signoff_full_2.rst
 signoff_full_2,age_engine_confirm,sign-off,-89.5,-3926,-4.7,0,0,3299,signoff_full_2.rst
+confirm_top_6,age_engine_confirm,final report,-31.5,-314.7,,,,,drop_layout_2.rst
+confirm_top_7,age_engine_confirm,final report,-5.2,-7.6,,,,,drop_layout_2.rst
+confirm_top_7,age_engine_confirm,sign-off slack,-10.5,-35.4,6.5,,,,drop_layout_2.rst
+confirm_top_8,age_engine_confirm,final report,-34.0,-487.9,,,,,drop_layout_2.rst
+confirm_top_9,age_engine_confirm,final report,10.0,0.0,,,,,drop_layout_2.rst
+confirm_top_9,age_engine_confirm,sign-off slack,14.6,0.0,7.1,,,,drop_layout_2.rst
+confirm_top_10,age_engine_confirm,final report,21.1,0.0,,,,,drop_layout_2.rst
+confirm_top_10,age_engine_confirm,sign-off slack,18.5,0.0,2.4,,,,drop_layout_2.rst
+confirm_top_11,age_engine_confirm,final report,-43.7,-197.3,,,,,drop_layout_2.rst
+confirm_top_12,age_engine_confirm,final report,21.1,0.0,,,,,drop_layout_2.rst
