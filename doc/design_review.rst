@@ -200,5 +200,5 @@ cases C1 to C7 and R1 to R5                 written as directed runs, pass; R4 f
                                             checker without the word spacings of Interface
                                             8.10, which it now checks
 drop's synthesis and placement              done: partition 34,764 cells and 59.9% placed
-                                            (R3-2, R3-14), top 15,943 cells (R3-15)
+                                            (R3-2, R3-14), top 15,935 cells (R3-15)
 ==========================================  ==================================================

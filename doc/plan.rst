@@ -205,7 +205,7 @@ units, so the layout rows of either table do not add up exactly. The
 tables were taken on the base before the partition grew to its outline of
 section 9.1, whose placement holds 4,504 um2. The top is 2,061 cells below
 its estimate. The final drop adds about 4,950 cells to it after synthesis
-(15,943 against 10,995), well above the 2,000 that the specification
+(15,935 against 10,987), well above the 2,000 that the specification
 expected, as section 12.9 records. About 1,100 of them are the registers of
 the issue choice (section 12.5) and the learn FIFO's entries loaded by
 enable, which closed the drop's timing.

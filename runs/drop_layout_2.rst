@@ -85,8 +85,9 @@ Run   RTL         Placement    Global       Final         Sign-off
       regions
 11    as 10, the  n/a          -45.4        -43.7 (-197)  not run
       partition
-      repaired in
-      one round
+      repaired
+      in one
+      round
 12    as 10       n/a          n/a          +21.1 (0)     the same layout as run 10,
                                                           byte for byte
 ====  ==========  ===========  ===========  ============  ===========================
@@ -131,4 +132,6 @@ The figures of runs 7, 9 and 10 come from the sign-off command's slack,
 electrical and clocks groups on those layouts. The TT clock slews of runs 9
 and 10 were also read by a short session of the analyser on the routed
 netlist and parasitics (73 and 54 ps at worst). The whole sign-off of the
-drop is recorded in the clean-checkout run of ``runs/signoff_full_3.rst``.
+drop is recorded in the clean-checkout run of ``runs/signoff_full_3.rst``,
+which rebuilt run 10's top byte for byte; ``runs/drop_top_route.png`` shows
+that layout, made by ``make confirm-top-route-picture`` in the same build.

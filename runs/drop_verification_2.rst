@@ -117,30 +117,36 @@ With every run passing, the sign-off's mutation check of the drop's top
 caught 25 of the 30 mutants of its all draw (83.3% against 85%) and 17 of
 the 20 of its control draw. The bench's test=confirm then learned an entry
 of each of its directed words during that word's own clearing, which caught
-survivor 93 (control, 18 of 20). The survivors are listed below.
+survivor 93 (control, 18 of 20). With the start-state fix of section 2 as
+well, the clean-checkout run (``runs/signoff_full_3.rst``) caught 24 of 30
+(80%) and 18 of 20 (90%): the three reset-related runs lost a stray draw of
+stimulus, and with it mutant 12. The survivors of that run are listed
+below.
 
-======  =============================================================  ==========================================
-Number  Change                                                         State
-======  =============================================================  ==========================================
-2       overflow_flags.sv:105, the flag seen during a clearing of the   open: needs a case in partition 5 with a
-        same word, stuck at 0                                          drop during a clearing
-13      bitmap_return.sv:45, a lane's hits left out of the arriving     open: needs hits in partition 5's ingress
-        word                                                           register at a reread
-21      clock_gate.sv:13, scan enable stuck at 0 at one gate's SE pin  cannot change the ports: scan_en is 0 in
-                                                                       functional mode and scan_out is 0 in the
-                                                                       RTL
-25      sweep_merge.sv:32, the second tracked valid stuck at 1         most likely cannot change the ports: a
-                                                                       partition reads merged_valid only at its
-                                                                       own command's stage 4, where it is 1; the
-                                                                       port checker sees it
-26      column_node.sv:18, one bit of column 1's gate enable inverted  open, not traced
-94      notify_interface.sv:150, the stage's last flag reset to 1      cannot change the ports: the flag is read
-                                                                       only under its valid bit, which resets in
-                                                                       the same branch
-104     sweep_sequencer.sv:338, last_reread without its reset          open: needs two partitions due at one edge
-                                                                       just after a main reset (Interface 8.6,
-                                                                       rule 2)
-======  =============================================================  ==========================================
+======  ============================================  ============================================
+Number  Change                                        State
+======  ============================================  ============================================
+2       overflow_flags.sv:105, the flag seen during   open: needs a case in partition 5 with a
+        a clearing of the same word, stuck at 0       drop during a clearing
+12      delete_queue.sv:211, bit 48 of the second     open: needs a delete of entry 48 that waits
+        entry's mask stuck at 0                       in the queue's second entry
+13      bitmap_return.sv:45, a lane's hits left out   open: needs hits in partition 5's ingress
+        of the arriving word                          register at a reread
+21      clock_gate.sv:13, scan enable stuck at 0 at   cannot change the ports: scan_en is 0 in
+        one gate's SE pin                             functional mode and scan_out is 0 in the RTL
+25      sweep_merge.sv:32, the second tracked valid   most likely cannot change the ports: a
+        stuck at 1                                    partition reads merged_valid only at its own
+                                                      command's stage 4, where it is 1; the port
+                                                      checker sees it
+26      column_node.sv:18, one bit of column 1's      open, not traced
+        gate enable inverted
+94      notify_interface.sv:150, the stage's last     cannot change the ports: the flag is read
+        flag reset to 1                               only under its valid bit, which resets in
+                                                      the same branch
+104     sweep_sequencer.sv:338, last_reread without   open: needs two partitions due at one edge
+        its reset                                     just after a main reset (Interface 8.6, rule
+                                                      2)
+======  ============================================  ============================================
 
 The miss stands in ``signoff/pending``. No mutant was taken as equivalent.
 

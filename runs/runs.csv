@@ -63,3 +63,7 @@ confirm_top_10,age_engine_confirm,final report,21.1,0.0,,,,,drop_layout_2.rst
 confirm_top_10,age_engine_confirm,sign-off slack,18.5,0.0,2.4,,,,drop_layout_2.rst
 confirm_top_11,age_engine_confirm,final report,-43.7,-197.3,,,,,drop_layout_2.rst
 confirm_top_12,age_engine_confirm,final report,21.1,0.0,,,,,drop_layout_2.rst
+signoff_full_3,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_3.rst
+signoff_full_3,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_3.rst
+signoff_full_3,age_partition_confirm,sign-off,43.5,0.0,11.8,0,0,5424,signoff_full_3.rst
+signoff_full_3,age_engine_confirm,sign-off,18.5,0.0,2.4,0,0,3175,signoff_full_3.rst

@@ -19,19 +19,19 @@ age_engine_confirm,bench_cycles,3375
 age_engine_confirm,bench_pass_cycles,1024
 age_engine_confirm,bench_spread_pass_cycles,1264
 age_engine_confirm,bench_workload_pass_cycles,1102
-age_engine_confirm,cell_area_um2,3299.05
+age_engine_confirm,cell_area_um2,3174.65
 age_engine_confirm,core_area_um2,146400
 age_engine_confirm,die_area_um2,146400
 age_engine_confirm,excepted_endpoints,508
 age_engine_confirm,exceptions,16
-age_engine_confirm,hold_slack_ns,-0.00468
+age_engine_confirm,hold_slack_ns,0.002406
 age_engine_confirm,max_delays_ns,10.8888
 age_engine_confirm,period_ns,0.8888
-age_engine_confirm,power_mw,672.054
-age_engine_confirm,setup_slack_ns,-0.089543
-age_engine_confirm,synth_cells,14844
-age_engine_confirm,timed_endpoints,18616
-age_engine_confirm,wire_length_um,418871
+age_engine_confirm,power_mw,672.061
+age_engine_confirm,setup_slack_ns,0.01853
+age_engine_confirm,synth_cells,15935
+age_engine_confirm,timed_endpoints,18808
+age_engine_confirm,wire_length_um,396312
 age_partition,bench_cycles,4199
 age_partition,bench_hit_drops,484
 age_partition,bench_hits_offered,16796
@@ -53,7 +53,7 @@ age_partition_confirm,bench_cycles,4199
 age_partition_confirm,bench_hit_drops,515
 age_partition_confirm,bench_hits_offered,16796
 age_partition_confirm,bench_pass_cycles,1078
-age_partition_confirm,cell_area_um2,5417.02
+age_partition_confirm,cell_area_um2,5423.61
 age_partition_confirm,core_area_um2,13956.2
 age_partition_confirm,die_area_um2,14533.3
 age_partition_confirm,excepted_endpoints,364
@@ -61,8 +61,8 @@ age_partition_confirm,exceptions,16
 age_partition_confirm,hold_slack_ns,0.011842
 age_partition_confirm,max_delays_ns,0.8888
 age_partition_confirm,period_ns,0.8888
-age_partition_confirm,power_mw,83.1961
-age_partition_confirm,setup_slack_ns,0.048086
+age_partition_confirm,power_mw,83.1977
+age_partition_confirm,setup_slack_ns,0.043467
 age_partition_confirm,synth_cells,34754
 age_partition_confirm,timed_endpoints,28628
-age_partition_confirm,wire_length_um,388876
+age_partition_confirm,wire_length_um,388990
