@@ -257,8 +257,10 @@ VSS    0.789%                      1.773%
 With each cell at its crossing the margin is 0.19% (VDD), and the figure
 depends on how each macro's current reaches the strips. With one feed point
 in ten the check fails, as it must, and reads 14.4% (VDD) with the current
-along the strips. That run was not repeated on a rebuilt layout, and no IR
-figure of the final drop is recorded.
+along the strips. In the clean-checkout sign-off of release 1.0 the check
+read 0.79% and 1.84% on the base's top and 0.79% and 1.83% on the final
+drop's (``runs/signoff_full_3.rst``); the run with one feed point in ten was
+not repeated on those layouts.
 
 The sign-off command's ir check of the top stays open for a reason of the
 tool, and is listed among the sign-off's pending rows. It draws each
@@ -372,8 +374,9 @@ pass length without back-pressure      1,024 cycles        1,024 cycles plus one
 =====================================  ==================  ======================================
 
 The maximum holds while every pass ends within 1,280 cycles. Some
-alignments of expiring words make a pass longer, up to 1,335 cycles found,
-and add the excess to the delay. Back-pressure at the notify port adds to
+alignments of expiring words make a pass longer, up to 1,335 cycles found
+in the plan and 1,332 measured (test=confirm_late), and add the excess to
+the delay. Back-pressure at the notify port adds to
 every figure, as in the base. Stopping the sweep adds nothing, because a
 waiting word is still reread at its due edge. The figures are derived in
 section 12.6 of the Design Plan, and the pass lengths in section 12.5.
