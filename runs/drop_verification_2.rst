@@ -4,11 +4,11 @@
 
 These runs completed the verification of the final drop that
 ``runs/drop_verification_1.rst`` left open: the top bench's reset runs, its
-dependence on the start state, the directed runs of the Design Plan
-(section 12.10) and of the directed cases (``tests/cases/confirm_cases.rst``),
-and the mutation and coverage checks. The benches were written and mended
-from the specification by authors other than the RTL's. Every change is in
-the drop's patch.
+dependence on the start state, the directed runs of the Design Plan (section
+12.10) and of the directed cases (``tests/cases/confirm_cases.rst``), and
+the mutation and coverage checks. Each expected outcome of the benches is
+taken from the specification, never from the RTL. Every change is in the
+drop's patch.
 
 1. Reset runs
 =============
