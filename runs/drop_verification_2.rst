@@ -121,15 +121,22 @@ survivor 93 (control, 18 of 20). With the start-state fix of section 2 as
 well, the clean-checkout run (``runs/signoff_full_3.rst``) caught 24 of 30
 (80%) and 18 of 20 (90%): the three reset-related runs lost a stray draw of
 stimulus, and with it mutant 12. The survivors of that run are listed
-below.
+below. After the release, the back-pressure run learned entry 48 of each
+of words 300 to 999, so that every entry of the delete queue is written
+with bit 48 set while notify is held low, which caught mutant 12: the
+mutation check on that bench, in a copy of the sources with the drop's
+patch of commit ``59c7bfb`` applied, caught 25 of 30 (83.3%) and
+18 of 20 (90%; survivors 94 and 104). A case with all three late hits of
+a reread from partition 5's pipe caught mutant 13 in the simulator, but not
+in the sign-off's build of the bench, and was left out.
 
 ======  ============================================  ============================================
 Number  Change                                        State
 ======  ============================================  ============================================
 2       overflow_flags.sv:105, the flag seen during   open: needs a case in partition 5 with a
         a clearing of the same word, stuck at 0       drop during a clearing
-12      delete_queue.sv:211, bit 48 of the second     open: needs a delete of entry 48 that waits
-        entry's mask stuck at 0                       in the queue's second entry
+12      delete_queue.sv:211, bit 48 of the second     caught after the release: the back-pressure
+        entry's mask stuck at 0                       run learns entry 48
 13      bitmap_return.sv:45, a lane's hits left out   open: needs hits in partition 5's ingress
         of the arriving word                          register at a reread
 21      clock_gate.sv:13, scan enable stuck at 0 at   cannot change the ports: scan_en is 0 in
