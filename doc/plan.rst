@@ -1056,6 +1056,19 @@ each further clearing of that partition forces a reread, and the 55 forced
 rereads add one cycle each. More slots would not remove the miss, because
 partition 0 would need 65 of them before no reread is forced.
 
+For the last row no other order of rereads within pass k+1 does better. The
+64 words carried in must each be reread before their next clearing, which
+falls in pass k+1, and at its end only the 20 slots of partitions 0 and 4
+can hold its own words. Pass k+1 therefore rereads at least
+64 + 256 - 20 = 300 words and takes at least 1,324 cycles under any issue
+rule. Meeting the bound there needs pass k to end with at most 20 words
+waiting, where the rules above leave 64. Clearing the late words of pass k
+without rereads between them and rereading them all after word 1023 would
+leave none in that alignment, but a pass whose expiring words lie in two
+partitions then waits for its last words, because two rereads of one
+partition must be 6 cycles apart. No issue rule has been shown to meet
+1,280 cycles for every alignment with 10 slots.
+
 These passes are a known miss of the specification's target of 1,280
 cycles, with the figures of the table. Confirmation itself holds in them.
 An entry hit since its sweep is never deleted, and no clearing is issued
