@@ -257,10 +257,10 @@ VSS    0.789%                      1.773%
 With each cell at its crossing the margin is 0.19% (VDD), and the figure
 depends on how each macro's current reaches the strips. With one feed point
 in ten the check fails, as it must, and reads 14.4% (VDD) with the current
-along the strips. In the clean-checkout sign-off of release 1.0 the check
-read 0.79% and 1.84% on the base's top and 0.79% and 1.83% on the final
-drop's (``runs/signoff_full_3.rst``); the run with one feed point in ten was
-not repeated on those layouts.
+along the strips. In the clean-checkout sign-offs of releases 1.0 and 1.1
+the check read 0.79% and 1.84% on the base's top and 0.79% and 1.83% on the
+final drop's (``runs/signoff_full_3.rst``, ``runs/signoff_full_4.rst``). The
+run with one feed point in ten was not repeated on those layouts.
 
 The sign-off command's ir check of the top stays open for a reason of the
 tool, and is listed among the sign-off's pending rows. It draws each
