@@ -7,7 +7,7 @@ The mutation check of the drop's top missed its bar in release 1.0 (24 of
 ``runs/drop_verification_2.rst``, section 4). Three cases were added to
 test=confirm of the drop's top bench. Each expected outcome is taken from
 the specification, and the RTL did not change. Every change is in the
-drop's patch (commits ``c855c6b`` and ``e07948b``).
+drop's patch (commits ``c855c6b``, ``e07948b`` and ``3d6d76f``).
 
 1. Ingress lanes at a reread
 ============================
@@ -47,6 +47,16 @@ window values, so that partition 1 must go first (Interface Specification,
 section 8.6). A guard fails the run if the reference model does not see
 both due at that edge.
 
+After release 1.1 the open-row case was widened to every partition
+(commit ``3d6d76f``). It learns into 14 groups of eight consecutive
+words, one word a partition, 40 words apart, so that every owner samples
+the learn at each of E1 to E7 of a clearing on both age macros in one
+pass. The case checks in the model that each learn was taken at its
+planned offset from its word's clearing. With the match forced to 0 in
+one partition at a time, test=confirm failed for each of the eight, first
+on the RTL's own assertion of an open-row entry and, with assertions made
+non-fatal, on 120 missing or extra deletes.
+
 3. Results
 ==========
 
@@ -63,12 +73,14 @@ release 1.0 (3beda5b)       24 of 30      18 of 20      16 of 16
 commit 59c7bfb              25 of 30      18 of 20      16 of 16
 lanes case (c855c6b)        26 of 30      17 of 20      16 of 16
 both cases (e07948b)        26 of 30      19 of 20      16 of 16
+open rows (3d6d76f)         26 of 30      19 of 20      16 of 16
 ==========================  ============  ============  ===========
 
 The twelve runs printed the same FIGURE lines as before (confirm_pass_cycles
 1,280, pass_cycles 1,024, workload_pass_cycles 1,102, spread_pass_cycles
-1,264) and took 10.6 s of wall time together. The whole sign-off of the
-release (``runs/signoff_full_4.rst``) repeats the figures of the last row.
+1,264) and took 10.6 s of wall time together at e07948b and 12.0 s at
+3d6d76f. The whole sign-off of release 1.1 (``runs/signoff_full_4.rst``)
+repeats the figures of the row of e07948b.
 
 The survivors of the all draw and the control draw are listed below. None
 of them was taken as equivalent by the sign-off.
@@ -100,10 +112,11 @@ Number  Change                                        Reason it survives
 4. What stays weak
 ==================
 
-- The open-row case covers partition 6 only. The other partitions have no
-  deterministic learn at each edge of an open row, and only learns sampled
-  at E1 to E4 can show the mutant, since one queued at E5 to E7 gives the
-  same ages.
+- The open-row case learns entry 5 only, and learns into the open row of
+  a reread have no deterministic case. The edge at which the owner samples
+  each learn is inferred from the edge at which the model takes it, not
+  read from the owner's stage register. Only learns sampled at E1 to E4
+  can show the mutant, since one queued at E5 to E7 gives the same ages.
 - Lane 3 of the ingress register is checked at a reread only for pipes 1
   and 5, where the old E2 hit of entry 2 also stands.
 - Pipe 5's lanes are checked by one word of the confirm run.
