@@ -40,6 +40,13 @@ ci:
 model:
 	$(MAKE) -C model/murphi model
 
+# Pass lengths of the drop's reread issue rules against those of release
+# 1.1, edge by edge (Plan, section 12.5), on eight processes
+.PHONY: pass-study
+pass-study:
+	python3 model/pass/reread_issue.py --rules due
+	python3 model/pass/reread_issue.py --rules early --chains 48 --processes 8
+
 # ----------------------------------------------------------------------------
 # Full sign-off, outside continuous integration
 # ----------------------------------------------------------------------------
