@@ -97,12 +97,16 @@ M-1    A learn accepted at the edge that loads     high      A learn accepted at
        see the delete, takes the delete as the               (Plan, section 5.3).
        later one and drops the entry, which the
        owner keeps live at full age.
-R3-1   Pass k has an expiry in each of words 768   high      None for the bound. Confirmation is kept,   test=confirm_late (listed miss),
-       to 1023, and pass k+1 in words 0 to 191               no clearing falls back to code 1, and       test=confirm_aligned, drop
-       and the last 64 words of partition 0. Pass            these passes are listed as a known miss     testbench, not yet run
-       k+1 takes 1,335 cycles with 55 forced                 with their figures (Plan, section 12.5).
-       rereads, above the 1,280 of the target,               Partition 0 would need 65 slots before no
-       and no pass test held such an alignment.              reread is forced.
+R3-1   Pass k has an expiry in each of words 768   high      None in this release. Confirmation is       test=confirm_late (listed miss),
+       to 1023, and pass k+1 in words 0 to 191               kept, no clearing falls back to code 1,     test=confirm_aligned, drop
+       and the last 64 words of partition 0. Pass            and these passes are listed as a known      testbench, not yet run; edge
+       k+1 takes 1,335 cycles with 55 forced                 miss with their figures (Plan, section      model of the issue rules (make
+       rereads, above the 1,280 of the target,               12.5). Partition 0 would need 65 slots      pass-study)
+       and no pass test held such an alignment.              before no reread is forced. A second set
+                                                             of issue rules, which holds words until
+                                                             their partition fills or the pass ends,
+                                                             meets the bound in the edge model and is
+                                                             not built (Plan, section 12.5).
 R3-2   The drop's cells fill about 61 to 63% of    high      None within the architecture, which holds   drop's synthesis and placement,
        the frozen core against the 56% of the                the masks in the owners. The estimate is    not yet run
        specification. The held masks alone place             stated as a known miss with its cause, and

@@ -893,7 +893,8 @@ f      for the clearing of n, no reread for partition p and macro n[3] was
 =====  ===================================================================
 
 A slot of partition p is reserved from the issue of a code 3 command of p
-until the arrival of its mask if that is 0, or else until the issue of the
+until the edge after the arrival of its mask if that is 0, because the
+sequencer learns there that the mask is zero, or else until the issue of the
 word's reread. Every reread, forced or not, counts toward the 256 of step
 2, and a due reread that is not forced waits while they are spent. The pass
 is counted between clearings of word 0, so a reread of word 0 neither starts

@@ -860,9 +860,10 @@ so a reread always finds its word in the oldest slot, and the owner checks
 the row against sweep_word.
 
 The top keeps a count of reserved slots for each partition, 0 to 10. The
-count rises at the issue of each code 3 command of the partition. It falls at
-the arrival (E8) of a zero mask of such a command, and at the issue of a
-reread of the partition. A code 3 command is issued only while the count of
+count rises at the issue of each code 3 command of the partition. It falls
+one edge after the arrival (E8) of a zero mask of such a command, when the
+top has registered that the mask is zero, and at the issue of a reread of
+the partition. A code 3 command is issued only while the count of
 its partition is below 10. The owner writes a slot seven edges after the
 count rose and frees one seven edges after it fell, so a clearing issued
 after a reread writes its slot after the reread has freed one. The store
@@ -1066,14 +1067,94 @@ waiting, where the rules above leave 64. Clearing the late words of pass k
 without rereads between them and rereading them all after word 1023 would
 leave none in that alignment, but a pass whose expiring words lie in two
 partitions then waits for its last words, because two rereads of one
-partition must be 6 cycles apart. No issue rule has been shown to meet
-1,280 cycles for every alignment with 10 slots.
+partition must be 6 cycles apart.
 
-These passes are a known miss of the specification's target of 1,280
-cycles, with the figures of the table. Confirmation itself holds in them.
-An entry hit since its sweep is never deleted, and no clearing is issued
-with code 1 while the window is not 0. The runs that measure the passes are
-listed in section 12.10.
+A second set of issue rules was derived for these alignments and checked in
+an edge model of the sequencer (make pass-study, ``runs/pass_study_1.rst``).
+It keeps rules a to f, the slots, the lists and the forced reread, and
+changes three things.
+
+1. The budget counts every edge of the pass without a clearing, rereads and
+   empty edges alike, up to 256, so a pass ends within 1,280 cycles unless
+   a reread is forced or an edge stays empty after the budget is spent.
+2. The due reread becomes an early reread. The oldest due word of a
+   partition is a candidate only when all 10 slots of the partition are
+   reserved, when the word is one of the next nine words of the sweep (n to
+   n + 8), when the budget is open and 8 words of the partition wait, or
+   while CONTROL.sweep_enable is 0.
+3. While n is word 0, the budget is open and a word waits, the clearing of
+   word 0 waits and the rest of the budget goes to the waiting words, round
+   robin over those that rules a, b, d and e allow. Partition 0 is passed
+   over in the last 5 or 6 edges of the budget when its oldest word has
+   macro 0 or is word 0, so that rule f cannot hold word 0 past 1,280
+   cycles.
+
+The lists then stay nearly full of old words, and a pass carries into the
+next only the words cleared in its last edges and those that its own budget
+could not reread. The model follows the sequencer edge by edge, with the
+arriving word seen one edge after E8 as the RTL sees it. Under the rules
+above it reproduces every figure of the table above, the 46 forced rereads
+of the last rows included (45 in pass k+1 and one in pass k+2), and the
+longest waits of 909 and 948 cycles of section 12.6. Under the second set,
+every row ends within 1,280 cycles and no reread is forced, as listed below.
+Waits are from a word's clearing to its reread.
+
+=====================================================  ========  ========  ========
+Expiring words in each pass, second set of rules       Longest   Forced    Longest
+                                                       pass      rereads   wait
+                                                       (cycles)            (cycles)
+=====================================================  ========  ========  ========
+none                                                   1,024     0         0
+every fourth word (partitions 0 and 4)                 1,280     0         1,033
+every word of partitions 0 and 1                       1,280     0         1,032
+every word of partition 0 (128 words)                  1,208     0         73
+256 words at random                                    1,280     0         1,092
+64 words at the start of each quarter of the table     1,280     0         321
+worst alignment over all partitions                    1,280     0         1,080
+worst alignment over partitions 0 to 3                 1,280     0         1,052
+pass k+1 holding words 0 to 191 and the last 64        1,280     0         1,142
+words of partition 0
+pass k+1 holding words 0 to 199 and the last 56        1,280     0         1,134
+words of partition 0
+pass k+1 holding words 0 to 191 and the last 64        1,280     0         1,074
+words of partitions 0 and 1
+pass k+1 holding every word of partitions 0 and 4      1,280     0         1,322
+=====================================================  ========  ========  ========
+
+The model also ran 7,200 chains of two to seven passes drawn from 254
+distributions of at most 256 expiring words, most of them held in two to
+four partitions or at the end of a pass. Under the second set no pass of
+them took more than 1,280 cycles, and the longest wait was 1,372 cycles.
+Under the rules of this release, 3,118 of the chains held a pass above
+1,280 cycles, up to 1,341. In a larger draw of 30,000 chains, 2 chains held
+a pass above 1,280 cycles under the second set, the longest 1,283 cycles,
+each after a run of passes with 256 expiring words. The price of the second set is the wait: a held
+entry's delete comes about one pass after its clearing instead of about the
+window after it. The chains are a sample, not a proof. In a run of passes
+that each hold 256 expiring words the bound has no margin, because each
+such pass rereads the words carried in plus its own less those it carries
+out. Every edge on which nothing can be issued then raises the carry by
+one, and a later pass whose words lie in two partitions can carry out only
+20. No issue rule has been shown to meet 1,280 cycles for every sequence of
+passes with 10 slots.
+
+The second set was tried in the drop's RTL, top testbench and top layout
+(``runs/pass_study_1.rst``). In simulation of its RTL, test=confirm_late
+took 1,280 cycles in both alignments, against 1,332 and 1,324 with the
+rules of this release, and every run and the mutation check of the drop's
+top bench passed. The
+drop's top did not close with it: the layout missed setup by up to 15.5 ps
+in the flow's own timing, on the learn port's input and on the arriving
+mask's flag into the sequencer's choice, and it was not signed off. The
+second set is therefore not in this release, and section 8.6 of the
+Interface Specification gives the rules above.
+
+With the rules of this release, the passes of the last four rows are a
+known miss of the specification's target of 1,280 cycles, with the figures
+of the table. Confirmation itself holds in them. An entry hit since its
+sweep is never deleted, and no clearing is issued with code 1 while the
+window is not 0. The runs that measure the passes are listed in section
+12.10.
 
 12.6 Delete delay
 -----------------
