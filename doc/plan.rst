@@ -1125,28 +1125,26 @@ The model also ran 7,200 chains of two to seven passes drawn from 254
 distributions of at most 256 expiring words, most of them held in two to
 four partitions or at the end of a pass. Under the second set no pass of
 them took more than 1,280 cycles, and the longest wait was 1,372 cycles.
-Under the rules of this release, 3,118 of the chains held a pass above
-1,280 cycles, up to 1,341. In a larger draw of 30,000 chains, 2 chains held
-a pass above 1,280 cycles under the second set, the longest 1,283 cycles,
-each after a run of passes with 256 expiring words. The price of the second set is the wait: a held
-entry's delete comes about one pass after its clearing instead of about the
-window after it. The chains are a sample, not a proof. In a run of passes
-that each hold 256 expiring words the bound has no margin, because each
-such pass rereads the words carried in plus its own less those it carries
-out. Every edge on which nothing can be issued then raises the carry by
-one, and a later pass whose words lie in two partitions can carry out only
-20. No issue rule has been shown to meet 1,280 cycles for every sequence of
-passes with 10 slots.
+Under the rules of this release, 3,118 of the chains held a pass above 1,280
+cycles, up to 1,341. In a larger draw of 30,000 chains, 2 chains held a pass
+above 1,280 cycles under the second set, the longest 1,283 cycles. The price
+of the second set is the wait: a held entry's delete comes about one pass
+after its clearing instead of about the window after it. The chains are a
+sample, not a proof. In a run of passes that each hold 256 expiring words
+the bound has no margin, because each such pass rereads the words carried in
+plus its own less those it carries out. Every edge on which nothing can be
+issued then raises the carry by one, and a later pass whose words lie in two
+partitions can carry out only 20. No issue rule has been shown to meet 1,280
+cycles for every sequence of passes with 10 slots.
 
 The second set was tried in the drop's RTL, top testbench and top layout
 (``runs/pass_study_1.rst``). In simulation of its RTL, test=confirm_late
-took 1,280 cycles in both alignments, against 1,332 and 1,324 with the
-rules of this release, and every run and the mutation check of the drop's
-top bench passed. The
-drop's top did not close with it: the layout missed setup by up to 15.5 ps
-in the flow's own timing, on the learn port's input and on the arriving
-mask's flag into the sequencer's choice, and it was not signed off. The
-second set is therefore not in this release, and section 8.6 of the
+took 1,280 cycles in both alignments, against 1,332 and 1,324 with the rules
+of this release, and every run and the mutation check of the drop's top
+bench passed. The drop's top did not close with it: the layout missed setup
+by up to 15.5 ps in the flow's own timing, on the learn port's input and on
+the arriving mask's flag into the sequencer's choice, and it was not signed
+off. The second set is therefore not in this release, and section 8.6 of the
 Interface Specification gives the rules above.
 
 With the rules of this release, the passes of the last four rows are a

@@ -62,7 +62,7 @@ second set             0 of 7,200                  1,280      1,372
 A larger draw of the second set (``--chains 200``, seeds 0 to 199, 30,000
 chains) left 2 chains with a pass above 1,280 cycles, the longest 1,283
 cycles (seed 184, passes of 1,267, 1,280, 1,280 and 1,283 cycles), and a
-longest wait of 1,428 cycles. Both misses come after runs of full passes.
+longest wait of 1,428 cycles.
 
 An earlier draft of the second set, explored with a different draw of
 distributions before the model was written for the project, left 3 of
@@ -104,8 +104,15 @@ learn FIFO's ready register (-15.5 ps, through a chain of repair buffers
 and a hold buffer) and the delete queue's registered arrival flag into the
 sequencer's sweep_word (-8.5 ps, 25 cells, with the capture clock 92 ps
 earlier than the launch clock). The second is the arriving word that the
-new rules read at E9 in the list lengths and the end-of-pass test. Neither
-layout was taken to the sign-off command.
+new rules read at E9 in the list lengths and the end-of-pass test. The
+learn port's paths lost about 40 ps against release 1.1, where the same
+kind of path (learn_index[13] into notify_valid) had +29.8 ps. The clock
+latency to which the port's input delay is referred rose from 682.9 to
+745.4 ps. The capture clocks of the two end registers were 611.7 ps
+(notify_valid, release 1.1) and 660.2 ps (the learn FIFO's ready register),
+and both layouts carry a hold buffer on the input (55.5 and 39.8 ps). The
+learn FIFO's clock was not compared between the two layouts.
+Neither layout was taken to the sign-off command.
 
 The top testbench's reference model was brought to the second set from
 its statement, and the tests that waited for a word's reread at its due
