@@ -1141,11 +1141,15 @@ The second set was tried in the drop's RTL, top testbench and top layout
 (``runs/pass_study_1.rst``). In simulation of its RTL, test=confirm_late
 took 1,280 cycles in both alignments, against 1,332 and 1,324 with the rules
 of this release, and every run and the mutation check of the drop's top
-bench passed. The drop's top did not close with it: the layout missed setup
-by up to 15.5 ps in the flow's own timing, on the learn port's input and on
-the arriving mask's flag into the sequencer's choice, and it was not signed
-off. The second set is therefore not in this release, and section 8.6 of the
-Interface Specification gives the rules above.
+bench passed. The first versions of its RTL missed setup in the drop's top
+by up to 15.5 ps, through the arriving mask's flag. A third version, which
+counts an arriving word in its list's length and as waiting only from the
+second edge after E8, with the same pass lengths in the model, met timing
+in the sign-off command's timing group at every corner (+10.1 ps of setup
+at the slow corner, +4.7 ps of hold at the fast). Its bench, the rest of
+its sign-off and the full rebuild were not run, so the second set is not in
+this release, and section 8.6 of the Interface Specification gives the
+rules above.
 
 With the rules of this release, the passes of the last four rows are a
 known miss of the specification's target of 1,280 cycles, with the figures

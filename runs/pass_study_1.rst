@@ -76,29 +76,34 @@ an empty edge raises the carry by one.
 =================================================
 
 The second set was written into the drop's sweep sequencer and reread
-lists, in two versions. The second moves each partition's candidate logic
+lists, in three versions. The second moves each partition's candidate logic
 into its reread list, out of the box that the flow keeps at the middle of
 the spine, and the equivalence checker found the two versions' top
 netlists equal register by register with scan_en at 0. The RTL is kept as
-``runs/pass_study_1_rtl.patch``, applied on top of the drop's patch.
+``runs/pass_study_1_rtl.patch``, applied on top of the drop's patch, and
+version 3 as ``runs/pass_study_1_rtl3.patch``.
 
 The release's RTL was compared under the release's rules on rows 6, 8 and
-11, and both versions under the second set on rows 0, 1, 3, 5, 6, 7, 8 and
-11. No edge differed from the model in any of them.
+11, and every version under the second set on rows 0, 1, 3, 5, 6, 7, 8 and
+11, version 3 against its own model (below). No edge differed from the
+model in any of them.
 
-=============================================  ============  ============  ============
-Figure                                         Release 1.1   Version 1     Version 2
-=============================================  ============  ============  ============
-top cells after synthesis                      15,943        16,668        16,652
-sequencer's own cells, in the middle box       1,503         1,769         1,515
-setup slack at slow after detailed routing     +22.1 ps      -63.8 ps      -71.0 ps
+=============================================  ==========  ==========  ==========  ==========
+Figure                                         Release     Version 1   Version 2   Version 3
+                                               1.1
+=============================================  ==========  ==========  ==========  ==========
+top cells after synthesis                      15,943      16,668      16,652      16,631
+sequencer's own cells, in the middle box       1,503       1,769       1,515       1,535
+setup slack at slow after detailed routing     +22.1 ps    -63.8 ps    -71.0 ps    -14.5 ps
 (layout flow's own timing)
-after the first repair on the routed database  +21.1 ps      -9.3 ps       -7.6 ps
-after the second repair                        +21.1 ps      9 routing     -8.5 ps
-                                                             shorts left
-=============================================  ============  ============  ============
+after the first repair on the routed database  +21.1 ps    -9.3 ps     -7.6 ps     +6.6 ps
+after the second repair                        +21.1 ps    9 shorts    -8.5 ps     +4.1 ps
+hold slack at fast after the second repair     +6.1 ps     (none)      +8.5 ps     +5.6 ps
+=============================================  ==========  ==========  ==========  ==========
 
-Version 2 routed without faults. Its worst paths in the layout flow's final
+The second repair of version 1 left 9 routing shorts in a few gcells of
+the middle of the spine, on nets of the sequencer's own logic, and
+extraction refused the layout. Version 2 routed without faults. Its worst paths in the layout flow's final
 timing at the slow corner are the learn port's input learn_valid into the
 learn FIFO's ready register (-15.5 ps, through a chain of repair buffers
 and a hold buffer) and the delete queue's registered arrival flag into the
@@ -112,7 +117,32 @@ latency to which the port's input delay is referred rose from 682.9 to
 (notify_valid, release 1.1) and 660.2 ps (the learn FIFO's ready register),
 and both layouts carry a hold buffer on the input (55.5 and 39.8 ps). The
 learn FIFO's clock was not compared between the two layouts.
-Neither layout was taken to the sign-off command.
+
+Version 3 takes the arriving mask's flag out of the new conditions: a word
+arriving at E8 counts in its list's length and as waiting only from the
+second edge after E8, read from the list registers. The model gives the
+same pass lengths and forced rereads for this as for version 2, and waits
+that differ by one cycle in two rows. Version 3 matched its model edge for
+edge on the eight rows in the unit simulation, and its top (laid out from
+``runs/pass_study_1_rtl3.patch``) closed in the layout flow's own timing.
+The sign-off command's timing group on that layout (``signoff run
+signoff/age_engine_confirm.toml --only timing -j 4``, 26 minutes,
+excerpt in ``runs/pass_study_1_timing.txt``) passed all eight of its
+checks (parasitics, electrical, slack, corners, clocks, constrained,
+exceptions and sdc), with the worst slacks below, and ended SIGNOFF
+PARTIAL because the other groups were left out.
+
+========  ============  ===========
+Corner    Setup slack   Hold slack
+========  ============  ===========
+slow      +10.1 ps      +18.6 ps
+typical   +121.0 ps     +11.8 ps
+fast      +176.9 ps     +4.7 ps
+========  ============  ===========
+
+The worst setup path at the slow corner runs from the delete queue's
+expiry word into a reread list's count. The top bench was not run with
+version 3, and no other check of the sign-off was run on it.
 
 The top testbench's reference model was brought to the second set from
 its statement, and the tests that waited for a word's reread at its due
@@ -151,12 +181,11 @@ and by the comparison with the model.
 ===========================================
 
 The second set meets the bound of 1,280 cycles in every alignment that the
-testbench measures and in every row of the model's table, and its bench
-passes every run and the mutation check. The drop's top does not yet close
-with it: its layout misses setup by 15.5 ps in the flow's own timing, and
-neither the sign-off of its top nor a full rebuild was run. The rules of
-release 1.1 and its sign-off stand. Building the second set needs the
-arriving mask's flag taken out of the issue path, for example by counting
-an arriving word one edge later in the rules, the learn port's input path
-placed again, the Interface Specification's section 8.6 changed, and the
-drop's top closed and signed off again.
+testbench measures and in every row of the model's table, its bench passes
+every run and the mutation check, and its version 3 top meets timing in
+the sign-off command's timing group. It is not in the release because
+the rest was not done within the session: the bench's model of the arrival
+edge of version 3, the sign-off of the drop's top on every group, the
+Interface Specification's section 8.6, and the full rebuild and sign-off
+of both revisions from a clean checkout. The rules of release 1.1 and its
+sign-off stand.
