@@ -1140,16 +1140,18 @@ cycles for every sequence of passes with 10 slots.
 The second set was tried in the drop's RTL, top testbench and top layout
 (``runs/pass_study_1.rst``). In simulation of its RTL, test=confirm_late
 took 1,280 cycles in both alignments, against 1,332 and 1,324 with the rules
-of this release, and every run and the mutation check of the drop's top
-bench passed. The first versions of its RTL missed setup in the drop's top
-by up to 15.5 ps, through the arriving mask's flag. A third version, which
+of this release. The first versions of its RTL missed setup in the drop's
+top by up to 15.5 ps, through the arriving mask's flag. A third version
 counts an arriving word in its list's length and as waiting only from the
-second edge after E8, with the same pass lengths in the model, met timing
-in the sign-off command's timing group at every corner (+10.1 ps of setup
-at the slow corner, +4.7 ps of hold at the fast). Its bench, the rest of
-its sign-off and the full rebuild were not run, so the second set is not in
-this release, and section 8.6 of the Interface Specification gives the
-rules above.
+second edge after E8, with the same pass lengths in the model. With it the
+drop's top bench passed every run and its mutation check, and the top met
+timing in the sign-off command's timing group at every corner (+10.1 ps of
+setup at the slow corner, +4.7 ps of hold at the fast) and passed its other
+sign-off groups that were run, lvs and drc included, except power, whose
+activity run used the release's bench. The drop's patch, a whole sign-off
+run and the full rebuild were not done, so the second set is not in this
+release, and section 8.6 of the Interface Specification gives the rules
+above.
 
 With the rules of this release, the passes of the last four rows are a
 known miss of the specification's target of 1,280 cycles, with the figures

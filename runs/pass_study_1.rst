@@ -127,7 +127,7 @@ edge on the eight rows in the unit simulation, and its top (laid out from
 ``runs/pass_study_1_rtl3.patch``) closed in the layout flow's own timing.
 The sign-off command's timing group on that layout (``signoff run
 signoff/age_engine_confirm.toml --only timing -j 4``, 26 minutes,
-excerpt in ``runs/pass_study_1_timing.txt``) passed all eight of its
+excerpts in ``runs/pass_study_1_timing.txt``) passed all eight of its
 checks (parasitics, electrical, slack, corners, clocks, constrained,
 exceptions and sdc), with the worst slacks below, and ended SIGNOFF
 PARTIAL because the other groups were left out.
@@ -141,8 +141,22 @@ fast      +176.9 ps     +4.7 ps
 ========  ============  ===========
 
 The worst setup path at the slow corner runs from the delete queue's
-expiry word into a reread list's count. The top bench was not run with
-version 3, and no other check of the sign-off was run on it.
+expiry word into a reread list's count. The groups lock, size, structure,
+placement, crossings, equiv, frozen, design, grid, macros, rtl and routing
+passed on the same layout (``--only`` with those groups). Its lvs check
+first failed against a GDS left from release 1.1, because only the routed
+database had been rebuilt, and passed (7 of 7) once the GDS was streamed
+again. drc passed (3 of 3). The power group failed to run: it drives the
+release's bench on the final netlist for its activity, and that bench's
+model follows the release's rules, so its workload run stopped at the first
+reread that the rules place differently. Excerpts of these runs are in
+``runs/pass_study_1_timing.txt``.
+
+The reference model was then brought to version 3's arrival edge
+(``runs/pass_study_1_bench3.patch``, after the bench patch below). With
+version 3, the twelve sign-off runs (16 of 16 items) and the five directed
+runs passed, with the FIGURE lines of version 1 below, and the mutation
+check caught 26 of 30 and 19 of 20, with the survivors of release 1.1.
 
 The top testbench's reference model was brought to the second set from
 its statement, and the tests that waited for a word's reread at its due
@@ -181,11 +195,13 @@ and by the comparison with the model.
 ===========================================
 
 The second set meets the bound of 1,280 cycles in every alignment that the
-testbench measures and in every row of the model's table, its bench passes
-every run and the mutation check, and its version 3 top meets timing in
-the sign-off command's timing group. It is not in the release because
-the rest was not done within the session: the bench's model of the arrival
-edge of version 3, the sign-off of the drop's top on every group, the
-Interface Specification's section 8.6, and the full rebuild and sign-off
-of both revisions from a clean checkout. The rules of release 1.1 and its
-sign-off stand.
+testbench measures and in every row of the model's table. With version 3 of
+its RTL, its bench passes every run and the mutation check, and the drop's
+top passes every sign-off group that was run on it except power, which could
+not run with the release's bench. Bench, coverage, mutants, gatesim and ir
+were not run by the sign-off on that layout, and the bench and mutants
+passed in runs of their own. It is not in the release because the rest was
+not yet done: the drop's patch, the Interface Specification's section 8.6
+and the Plan's figures, the whole sign-off of the drop's top in one run, and
+the full rebuild and sign-off of both revisions from a clean checkout. The
+rules of release 1.1 and its sign-off stand.
