@@ -79,8 +79,10 @@ R2-3   A read without clear misses hits still      high      Code 2 ORs the row'
        their sweep.                                          Specification, section 6.6).
 R2-4   With a long window the owners' ten masks    medium    The window is limited to 64 cycles, and     test=confirm_aligned,
        cannot hold every waiting word and still              the store is sized for it plus the round    test=confirm_spread,
-       finish a pass in 1,280 cycles.                        trip. Some alignments still exceed 1,280    test=confirm_late (listed miss),
-                                                             cycles (R3-1).                              drop testbench, not yet run
+       finish a pass in 1,280 cycles.                        trip. The alignments of R3-1 exceeded       test=confirm_late
+                                                             1,280 cycles under the issue rules of
+                                                             release 1.1, and end within it under those
+                                                             of release 1.2.
 R2-5   The top's IR-drop limit leaves out the      medium    The sign-off command charges each           the top's own IR check (make
        power of the partitions.                              hardened partition at the top with its      top-ir-check), 0.77% with every
                                                              own run's power by default. No limit        partition's power; sign-off's ir
@@ -97,16 +99,17 @@ M-1    A learn accepted at the edge that loads     high      A learn accepted at
        see the delete, takes the delete as the               (Plan, section 5.3).
        later one and drops the entry, which the
        owner keeps live at full age.
-R3-1   Pass k has an expiry in each of words 768   high      None in this release. Confirmation is       test=confirm_late (listed miss),
-       to 1023, and pass k+1 in words 0 to 191               kept, no clearing falls back to code 1,     test=confirm_aligned, drop
-       and the last 64 words of partition 0. Pass            and these passes are listed as a known      testbench, not yet run; edge
-       k+1 takes 1,335 cycles with 55 forced                 miss with their figures (Plan, section      model of the issue rules (make
-       rereads, above the 1,280 of the target,               12.5). Partition 0 would need 65 slots      pass-study)
-       and no pass test held such an alignment.              before no reread is forced. A second set
-                                                             of issue rules, which holds words until
-                                                             their partition fills or the pass ends,
-                                                             meets the bound in the edge model and is
-                                                             not built (Plan, section 12.5).
+R3-1   Pass k has an expiry in each of words 768   high      Issue rules that hold a word until its      test=confirm_late,
+       to 1023, and pass k+1 in words 0 to 191               partition fills, its next clearing nears    test=confirm_aligned, edge model
+       and the last 64 words of partition 0. Pass            or its pass ends, with a budget that        of the issue rules (make
+       k+1 takes 1,335 cycles with 55 forced                 counts every edge without a clearing        pass-study)
+       rereads, above the 1,280 of the target,               (Plan, section 12.5; Interface
+       and no pass test held such an alignment.              Specification, section 8.6), from release
+                                                             1.2. The pass then takes 1,280 cycles.
+                                                             Under the rules of release 1.1 it took
+                                                             1,335 cycles (1,332 measured), and
+                                                             partition 0 would have needed 65 slots
+                                                             before no reread was forced.
 R3-2   The drop's cells fill about 61 to 63% of    high      None within the architecture, which holds   drop's synthesis and placement,
        the frozen core against the 56% of the                the masks in the owners. The estimate is    not yet run
        specification. The held masks alone place             stated as a known miss with its cause, and
@@ -145,15 +148,16 @@ R3-8   The drop's second read-modify-write         medium    The message and pip
        R3-7 is the kind of same-edge case that
        the pipeline model finds.
 R3-9   The delete delay is stated only for a       low       The ports give at least W + 8 cycles and    test=confirm_sweep_stop,
-       round trip of 8, with no maximum at the               at most about W + 1,368 while passes end    test=confirm_aligned, drop
-       ports, and the maximum in the plan held               within 1,280 cycles, with what exceeds it   testbench, not yet run
-       only while the sweep ran.                             (Interface Specification, section 8.7).
-                                                             After R3-4 a stopped sweep adds nothing.
-R3-10  The plan left forced rereads out of the     low       Every reread counts. A forced reread is     test=confirm_late, drop testbench,
-       budget of 256 and the interface counted               issued even when the budget is spent, and   not yet run
-       them, so the RTL and the testbench could              a due reread that is not forced waits. The
-       follow different rules.                               pass figures were worked again with this
-                                                             rule and are unchanged.
+       round trip of 8, with no maximum at the               below 1,536 while passes end within 1,280   test=confirm_aligned
+       ports, and the maximum in the plan held               cycles (Interface Specification, section
+       only while the sweep ran.                             8.7). After R3-4 a stopped sweep adds
+                                                             nothing.
+R3-10  The plan left forced rereads out of the     low       Every reread counts. A forced reread is     test=confirm_late
+       budget of 256 and the interface counted               issued even when the budget is spent, and
+       them, so the RTL and the testbench could              a reread that is not forced waits. From
+       follow different rules.                               release 1.2 the budget counts every edge
+                                                             without a clearing, empty edges included
+                                                             (R3-1).
 R3-11  A write of 0x0080 to CONFIRM_WINDOW is      low       The whole 16-bit data word is checked, and  test=confirm_window, drop
        either refused as above 64 or sets the                0x0080 fails with the error bit (Interface  testbench, not yet run
        window to 0, because unused bits ignore               Specification, section 8.3).

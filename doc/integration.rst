@@ -367,19 +367,26 @@ Figure                                 Base                Final drop
 first delete of a word loaded into     E10 of its sweep    E(W + 18) of its clearing for a held
 notify, at the earliest                                    entry
 added delay of a delete, least         none                W + 8 cycles, 72 at W = 64
-added delay of a delete, most while    none                about W + 1,368 cycles, 1,432 at
-every pass ends within 1,280 cycles                        W = 64
-pass length without back-pressure      1,024 cycles        1,024 cycles plus one for each reread
-                                                           and each idle edge
+added delay of a delete, most while    none                below 1,536 cycles, about one pass for
+every pass ends within 1,280 cycles                        most words
+pass length without back-pressure      1,024 cycles        1,024 cycles plus one for each edge
+                                                           without a clearing, within 1,280 in
+                                                           every measured alignment and in all
+                                                           but 2 of 30,000 modelled chains
 =====================================  ==================  ======================================
 
-The maximum holds while every pass ends within 1,280 cycles. Some
-alignments of expiring words make a pass longer, up to 1,335 cycles found
-in the plan and 1,332 measured (test=confirm_late), and add the excess to
-the delay. Back-pressure at the notify port adds to
-every figure, as in the base. Stopping the sweep adds nothing, because a
-waiting word is still reread at its due edge. The figures are derived in
-section 12.6 of the Design Plan, and the pass lengths in section 12.5.
+The drop holds a word until its partition fills, its next clearing nears or
+its pass ends, so a held entry's delete comes about one pass after its
+clearing rather than about the window after it. The most holds while every
+pass ends within 1,280 cycles. The Design Plan's model of the issue rules
+(section 12.5) gives waits of up to 1,322 cycles in its table and up to
+1,428 cycles in its chains of passes. Back-pressure at the notify port adds to every
+figure, as in the base. Stopping the sweep adds nothing, because a waiting
+word is then reread at its due edge. The figures are derived in section
+12.6 of the Design Plan, and the pass lengths in section 12.5. Release 1.1
+issued a due reread ahead of the clearing; its delete delay was about the
+window for most words, and some alignments made its passes longer than
+1,280 cycles (up to 1,332 measured in test=confirm_late).
 
 9.5 Partition sweep port
 ------------------------

@@ -853,26 +853,39 @@ mask. Its own due edge is A + W, or A + 1 when W is 0, with W as held by the
 main domain at A. The waiting words of each partition form a list in
 arrival order of at most 10 words. A word becomes due at the later of its
 own due edge and one edge after the word before it in its list became due.
-Only the oldest word of a list can be reread.
+Only the oldest word of a list can be reread. The sequencer learns at
+A + 1 whether a mask is zero and writes a non-zero one into its list there,
+so a word that arrives at A counts in its list's length (step 2) and as
+waiting (step 3) from A + 2. Its slot is reserved throughout.
 
 Each edge X the sequencer issues at most one command, chosen by the first of
 the steps below that applies. Let n be the next word of the sweep and p its
-partition n[2:0].
+partition n[2:0]. Let S be the number of edges since the last clearing of
+word 0, or since the main reset, at which no clearing was issued, counted
+up to 256. The pass budget is open while S is below 256.
 
 1. Forced reread. The clearing of n is held back, either because W is not
    0 and all 10 slots of p are reserved or because n waits. The oldest word
    of p is due, and rules a, b and e allow its reread. That word is reread,
-   however many rereads the pass has issued.
-2. Due reread. Fewer than 256 rereads, forced ones included, were issued
-   since the last clearing of word 0 or the main reset, or
-   CONTROL.sweep_enable is 0. The oldest word of each partition whose
-   oldest word is due and allowed by rules a to e is a candidate, and the
-   first candidate after the partition last reread, in the order 0 to 7, is
-   reread. After a main reset the search starts at partition 0.
-3. Clearing. CONTROL.sweep_enable is 1, rule f allows it, and n does not
+   whatever S is.
+2. Early reread. The oldest word of a partition b is a candidate when it is
+   due, rules a to e allow its reread, and one of the following holds: all
+   10 slots of b are reserved; the word is one of the words n to n + 8 of
+   the sweep; the pass budget is open and at least 8 words of b wait; or
+   CONTROL.sweep_enable is 0. The first candidate after the partition last
+   reread, in the order 0 to 7, is reread. After a main reset the search
+   starts at partition 0.
+3. End of the pass. n is word 0, the pass budget is open and a word waits
+   in one of the lists. The oldest word of the first partition after the
+   one last reread, in the order 0 to 7, whose oldest word rules a, b, d
+   and e allow, is reread. Partition 0 is passed over while S is 251 or
+   more and its oldest word has macro 0, and while S is 250 or more and its
+   oldest word is word 0, so that rule f cannot hold the clearing of word 0
+   past S = 256. When no word qualifies, nothing is issued.
+4. Clearing. CONTROL.sweep_enable is 1, rule f allows it, and n does not
    wait. It is issued with code 3 when W is not 0 and fewer than 10 slots of
    p are reserved, and with code 1 when W is 0 and rule e holds for it.
-4. Nothing is issued.
+5. Nothing is issued.
 
 The rules for a reread of word v of partition b = v[2:0] and age macro
 x = v[3] at edge X are listed below.
@@ -883,7 +896,7 @@ Rule   Condition
 a      no reread for partition b was issued at X-5 to X-1
 b      no command owned by partition b for age macro x was issued at X-5
 c      none of the words n to n+4 is a word of partition b and macro x
-       (not applied to a forced reread, nor at an edge at which step 3
+       (not applied to a forced reread, nor at an edge at which step 4
        cannot issue a clearing)
 d      the word is due
 e      the free entries of the delete queue are at least the code 1 and
@@ -895,14 +908,23 @@ f      for the clearing of n, no reread for partition p and macro n[3] was
 A slot of partition p is reserved from the issue of a code 3 command of p
 until the edge after the arrival of its mask if that is 0, because the
 sequencer learns there that the mask is zero, or else until the issue of the
-word's reread. Every reread, forced or not, counts toward the 256 of step
-2, and a due reread that is not forced waits while they are spent. The pass
-is counted between clearings of word 0, so a reread of word 0 neither starts
-a pass nor counts in PASSES. A pass lasts 1,024 cycles plus one for each
-reread and each edge at which nothing is issued. REREADS counts every
-reread. No command is issued during a reset or the initialization. Section
-12.5 of the Odiham-AGE Plan gives the pass lengths that these rules
-produce, with the alignments that exceed 1,280 cycles.
+word's reread. Every edge without a clearing, whether it issues a reread or
+nothing, counts in S. Outside the end of a pass, a word is reread only when
+its partition's slots are all reserved, when its partition holds 8 words
+and the pass budget is open, when its next clearing is at most 8 words
+ahead, or while the sweep is stopped. Step 1 rereads it at the latest when
+its next clearing is held back for it. At the end of a pass the budget that
+is left goes to the waiting words, so that a pass carries few words into the
+next, and those it carries are the ones cleared last. The pass is counted
+between clearings of word 0, so a reread of word 0 neither starts a pass
+nor counts in PASSES. A pass lasts 1,024 cycles plus one for each edge
+without a clearing, so it ends within 1,280 cycles unless rereads or edges
+at which nothing is issued come after S has reached 256. REREADS counts
+every reread. No command is issued during a reset or the initialization.
+Section 12.5 of the Odiham-AGE Plan gives the pass lengths that these rules
+produce, and those of the rules of release 1.1, which issued a due reread
+ahead of the clearing while fewer than 256 rereads had been issued in the
+pass.
 
 8.7 Deletes and learns at the ports
 -----------------------------------
@@ -919,12 +941,13 @@ sweep order.
 
 Confirmation delays every delete of a held entry by at least W + 8 cycles
 against the base, where the first delete is loaded at E10 of the clearing.
-While every pass ends within 1,280 cycles, it delays it by at most about
-W + 1,368 cycles, which is 1,432 at a window of 64. A longer pass, which
-some alignments of expiring words produce, adds its excess over 1,280
-cycles, and back-pressure at the notify port adds to both figures as in
-section 2.3. Stopping the sweep adds nothing, because a word that waits is
-still reread once it is due while CONTROL.sweep_enable is 0.
+A word is reread before its next clearing at the latest, so while every pass
+ends within 1,280 cycles the added delay stays below 1,536 cycles. It is
+about one pass for most words, because section 8.6 rereads a word early only
+when its partition fills, when its next clearing nears or at the end of its
+pass. Back-pressure at the notify port adds to both figures as in section
+2.3. Stopping the sweep adds nothing, because a word that waits is reread
+once it is due while CONTROL.sweep_enable is 0.
 
 The outcomes seen at the ports for a held entry are listed below.
 

@@ -872,9 +872,10 @@ therefore cannot overflow, and the owner asserts that it never does.
 The count is sized from the time that a word holds its place in it, from the
 issue of its clearing to the issue of its reread. That is at least the round
 trip plus the window, 8 + 64 = 72 cycles. A partition owns at most one word
-in 8 issue edges, so a partition whose every word expires holds 9 slots as
-long as its rereads leave at their due edges. Rereads that wait past their
-window take the rest, and section 12.5 shows when the count reaches 10.
+in 8 issue edges, so a partition whose every word expires needs 9 slots if
+its rereads leave at their due edges. The issue rules of section 12.5 keep
+words waiting until 8 of them are listed or all 10 slots are reserved, so
+such a partition runs with 9 or 10 slots reserved.
 
 12.4 Confirmation at the owner
 ------------------------------
@@ -953,212 +954,136 @@ before its due edge and at most 63 after it, so the 7-bit compare cannot
 wrap. The lists mirror the owners' slots entry for entry.
 
 Each list also keeps in registers its oldest word's row, flags of its count
-(empty, any word due, and at least 8, 9 and 10 words) and the result of
-comparing the oldest row with the row of the next clearing. Each of them is
-loaded from its next value, chosen at the end of the cycle by the reread and
-the clearing that the sequencer issues, so the issue choice reads registers
-only. They add 104 flops and change nothing that is issued. The learn FIFO
-of the drop loads its entries by enable rather than behind clock gates,
-because a gate takes its clock well ahead of the registers' mean, from which
-the budgets of learn_valid and learn_index count.
+(empty, any word due, and at least 8, 9 and 10 words), the result of
+comparing the oldest row with the row of the next clearing, and whether the
+oldest word is one of the next nine words of the sweep. The sequencer keeps
+the row after the next clearing's and the marks of 250 and 251 edges of the
+budget in the same way. Each of them is loaded from its next value, chosen
+at the end of the cycle by the reread and the clearing that the sequencer
+issues, so the issue choice reads registers only, and they change nothing
+that is issued. A word written into its list at A + 1 therefore counts in
+the list's length and as waiting from A + 2. The learn FIFO of the drop
+loads its entries by enable rather than behind clock gates, because a gate
+takes its clock well ahead of the registers' mean, from which the budgets
+of learn_valid and learn_index count.
 
-Each edge the sequencer issues a forced reread, a due reread, the next
-clearing or nothing, in that order of priority. The exact conditions are
-given in section 8.6 of the Interface Specification, and the choices behind
-them are these.
+Each edge the sequencer issues a forced reread, an early reread, a reread
+at the end of the pass, the next clearing or nothing, in that order of
+priority. The exact conditions are given in section 8.6 of the Interface
+Specification, and the choices behind them are these.
 
-* A due reread goes before the clearing, so that a word waits long past its
-  window only when the budget is spent.
-* Every reread, forced or not, counts toward the pass's budget of
-  REREAD_BUDGET = 256, counted from the clearing of word 0. While the budget
-  is spent, a due reread that is not forced waits into the next pass. A
-  pass therefore takes at most 1,024 + 256 = 1,280 cycles, unless forced
-  rereads beyond the budget or idle edges add to it.
-* A clearing that finds the 10 slots of its partition reserved forces the
-  reread of that partition's oldest word as soon as it is due, even when the
-  budget is spent. A full store thus stalls the sweep for at most the window
-  and never deadlocks. While CONTROL.sweep_enable is 0, no clearing is
-  issued and rereads go without the budget, so that every waiting word is
-  confirmed.
+* A pass lasts 1,024 cycles plus one for each edge without a clearing. The
+  budget S counts those edges from the clearing of word 0, up to 256, so
+  the early rereads that the budget allows and the rereads at the end of
+  the pass stop once the pass has reached 1,280 cycles.
+* A pass with 256 expiring words must reread as many words as it holds
+  expiring ones, less what it carries out and plus what it carried in. A
+  pass whose expiring words lie in two partitions can carry out at most
+  the 20 words of their slots, so it can take in no more than about 20
+  from the pass before it. The rules of release 1.1 issued a due reread
+  ahead of the clearing while fewer than 256 rereads had been issued in the
+  pass, and so spent the budget as soon as words fell due. The words still
+  waiting at the end of a pass were then the last ones cleared, not yet
+  due, and pass k of the worst alignment ended after 1,216 cycles with 64
+  of them, which pass k+1 could not absorb when its own words lay in one
+  or two partitions (1,325 to 1,335 cycles). In the last row of the table
+  below no order of rereads within pass k+1 does better: it must reread
+  the 64 words carried in and all but the 20 that the slots of partitions 0
+  and 4 can hold of its own 256, so it takes at least 1,324 cycles once
+  pass k leaves 64 words waiting.
+* A word is therefore reread early only when its partition's 10 slots are
+  reserved, when its next clearing is at most 8 words ahead, or, within
+  the budget, when its partition holds 8 words. The lists stay nearly full
+  and hold old words, and at word 0 the rest of the budget goes to them
+  before the pass ends, one per edge while they are spread over six or
+  more partitions. A pass then carries out only the words cleared in its
+  last edges, and the budget that its own words leave unspent.
+* A forced reread still serves a partition whose slots are all reserved,
+  or a word whose next clearing is held back for it, even when the budget
+  is spent. A full store thus stalls the sweep for at most the window and
+  never deadlocks. The early rereads at 10 reserved slots and at 8 words
+  ahead make a forced reread rare, which matters because a forced reread
+  at the clearing may be held by rule a or b and leave edges empty.
 * A reread for partition b and age macro x waits while one of the next five
   words of the sweep belongs to the same partition and macro. This keeps the
   rule of 5 cycles without blocking a clearing. The wait is waived for a
-  forced reread, and at every edge at which no clearing can be issued
-  because the sweep is stopped, rule f holds it, its partition's slots are
-  all reserved or n waits. Rule f still holds the next clearing off the
-  fifth edge after the reread. Without the waiver, a word could wait for as
-  long as the sweep is stopped, and idle edges would lengthen a pass.
-* Among the partitions whose oldest word is due, the choice is round robin,
-  starting after the partition last reread.
+  forced reread, at every edge at which no clearing can be issued, and at
+  the end of the pass, where the clearing of word 0 waits for the rereads.
+  Rule f still holds the next clearing off the fifth edge after the reread,
+  so at the end of the pass partition 0's words of macro 0 and word 0 are
+  passed over in the last 5 or 6 edges of the budget.
+* While CONTROL.sweep_enable is 0, every due word is a candidate, so that
+  every waiting word is confirmed while no clearing is issued.
+* Among the candidates, the choice is round robin, starting after the
+  partition last reread.
 
+The pass lengths below come from an edge model of the rules (make
+pass-study, ``model/pass/reread_issue.py``), with the window at 64, a round
+trip of 8, notify_ready high, room in the delete queue, the sweep enabled
+and a word's expiring entries known at its clearing, as the testbench
+aligns them. The same model with the rules of release 1.1 reproduces that
+release's figures, which had been worked by hand (1,216, 1,280 and 1,088
+cycles for the worst alignment, 1,335 cycles with 55 forced rereads), and
+its longest waits of 909 and 948 cycles. The edges that it issues matched
+the RTL's at every edge in a unit simulation of the sequencer, for rows 0,
+1, 3, 5, 6, 7, 8 and 11 of the table below under the present rules and
+rows 6, 8 and 11 under those of release 1.1 (``runs/pass_study_1.rst``).
 The worst alignment puts one expiring entry in each of words 768 to 1023 of
-pass k and in each of words 0 to 255 of pass k+1. Worked through the rules
-edge by edge, with the window at 64, a round trip of 8 and notify_ready high,
-it gives the pass lengths below, without and with the budget.
+pass k and in each of words 0 to 255 of pass k+1. The alignment over
+partitions 0 to 3 takes the words of those partitions among words 512 to
+1023 in pass k and among words 0 to 511 in pass k+1, and in the last four
+rows pass k holds words 768 to 1023. The random row is the longest pass of
+20 draws. Forced rereads are the most in one pass, and waits are from a
+word's clearing to its reread.
 
-=====  ==============  ===============
-Pass   Due reread      With the budget
-       first (cycles)  (cycles)
-=====  ==============  ===============
-k      1,216           1,216
-k+1    1,344           1,280
-k+2    1,024           1,088
-=====  ==============  ===============
-
-Pass k sweeps words 0 to 767 in 768 cycles. Rereads fall due from 72 cycles
-after word 768, and 192 of them are issued among the 256 expiring words, so
-pass k ends at 768 + 256 + 192 = 1,216 cycles with 64 words still waiting.
-Pass k+1 then has those 64 and its own 256 due. Without the budget it issues
-all 320 and takes 1,024 + 320 = 1,344 cycles. The budget issues 256 in
-pass k+1, the 64 carried words and the first 192 of its own, so pass k+1
-takes 1,280 cycles. Its last 64 words wait into pass k+2, which they
-lengthen to 1,088 cycles. No partition reserves more than 9 slots, so no
-reread is forced. The longest wait past a window is 837 cycles, for the
-carried words.
-
-The bound was worked through edge by edge for the distributions listed
-below, with the window at 64, a round trip of 8, notify_ready high and every
-reread counted in the budget. Each has at most 256 expiring words in a pass.
-The worst alignment over partitions 0 to 3 takes the words of those
-partitions among words 512 to 1023 in pass k and among words 0 to 511 in
-pass k+1. In the last four rows, pass k holds words 768 to 1023 as in the
-worst alignment. The random row is the longest pass of 20 draws.
-
-=====================================================  ========  ========
-Expiring words in each pass                            Longest   Forced
-                                                       pass      rereads
-                                                       (cycles)
-=====================================================  ========  ========
-none                                                   1,024     0
-every fourth word (partitions 0 and 4)                 1,280     0
-every word of partitions 0 and 1                       1,280     0
-every word of partition 0 (128 words)                  1,152     0
-256 words at random                                    1,280     0
-64 words at the start of each quarter of the table     1,280     0
-worst alignment over all partitions                    1,280     0
-worst alignment over partitions 0 to 3                 1,280     0
-pass k+1 holding words 0 to 191 and the last 64        1,335     55
+=====================================================  =================  =================
+Expiring words in each pass                            Release 1.1 rules  Present rules
+                                                       (cycles, forced    (cycles, forced
+                                                       rereads, wait)     rereads, wait)
+=====================================================  =================  =================
+none                                                   1,024, 0, 0        1,024, 0, 0
+every fourth word (partitions 0 and 4)                 1,280, 0, 82       1,280, 0, 1,033
+every word of partitions 0 and 1                       1,280, 0, 82       1,280, 0, 1,032
+every word of partition 0 (128 words)                  1,152, 0, 73       1,208, 0, 73
+256 words at random                                    1,280, 0, 151      1,280, 0, 1,091
+64 words at the start of each quarter of the table     1,280, 0, 128      1,280, 0, 322
+worst alignment over all partitions                    1,280, 0, 909      1,280, 0, 1,080
+worst alignment over partitions 0 to 3                 1,280, 0, 609      1,280, 0, 1,052
+pass k+1 holding words 0 to 191 and the last 64        1,335, 55, 136     1,280, 0, 1,142
 words of partition 0
-pass k+1 holding words 0 to 199 and the last 56        1,328     48
+pass k+1 holding words 0 to 199 and the last 56        1,328, 48, 948     1,280, 0, 1,134
 words of partition 0
-pass k+1 holding words 0 to 191 and the last 64        1,325     46
+pass k+1 holding words 0 to 191 and the last 64        1,325, 45, 136     1,280, 0, 1,074
 words of partitions 0 and 1
-pass k+1 holding every word of partitions 0 and 4      1,325     46
-=====================================================  ========  ========
+pass k+1 holding every word of partitions 0 and 4      1,325, 45, 136     1,280, 0, 1,322
+=====================================================  =================  =================
 
-The bound of 1,280 cycles is met by the first eight rows, which include
-every even spread, random words and the worst alignment. It is missed by
-alignments that concentrate late expiring words in one or two partitions
-after the budget is spent, as in the last four rows. The worst found is
-1,335 cycles. In its pass k+1 the 64 carried words and words 0 to 191 spend
-the budget, so the last 64 words of partition 0 are cleared and held while
-no due reread may leave. Once the 10 slots of partition 0 are reserved,
-each further clearing of that partition forces a reread, and the 55 forced
-rereads add one cycle each. More slots would not remove the miss, because
-partition 0 would need 65 of them before no reread is forced.
+Every row meets the bound of 1,280 cycles with the present rules, and no
+reread is forced. The same model also ran chains of two to seven passes
+drawn from 254 distributions of at most 256 expiring words each, most of
+them held in two to four partitions or at the end of a pass. In 7,200 chains
+(make pass-study, seeds 0 to 47) no pass took more than 1,280 cycles, where
+the rules of release 1.1 left 3,118 chains with a pass above 1,280 cycles,
+up to 1,341 (``--rules due --chains 48``). In 30,000 chains (``--chains
+200``) 2 held a pass above 1,280 cycles, the longest 1,282 cycles.
 
-For the last row no other order of rereads within pass k+1 does better. The
-64 words carried in must each be reread before their next clearing, which
-falls in pass k+1, and at its end only the 20 slots of partitions 0 and 4
-can hold its own words. Pass k+1 therefore rereads at least
-64 + 256 - 20 = 300 words and takes at least 1,324 cycles under any issue
-rule. Meeting the bound there needs pass k to end with at most 20 words
-waiting, where the rules above leave 64. Clearing the late words of pass k
-without rereads between them and rereading them all after word 1023 would
-leave none in that alignment, but a pass whose expiring words lie in two
-partitions then waits for its last words, because two rereads of one
-partition must be 6 cycles apart.
+The bound has no margin in a run of passes that each hold 256 expiring
+words. Each such pass rereads the words carried in plus its own, less the
+words it carries out, so every edge on which nothing can be issued raises
+the carry by one, and a later pass whose words lie in two partitions can
+carry out only 20. No issue rule has been shown to meet 1,280 cycles for
+every sequence of passes with 10 slots, and the chains are a sample, not a
+proof. Confirmation holds in every pass whatever its length. An entry hit
+since its sweep is never deleted, and no clearing is issued with code 1
+while the window is not 0. The runs that measure the passes are listed in
+section 12.10.
 
-A second set of issue rules was derived for these alignments and checked in
-an edge model of the sequencer (make pass-study, ``runs/pass_study_1.rst``).
-It keeps rules a to f, the slots, the lists and the forced reread, and
-changes three things.
-
-1. The budget counts every edge of the pass without a clearing, rereads and
-   empty edges alike, up to 256, so a pass ends within 1,280 cycles unless
-   a reread is forced or an edge stays empty after the budget is spent.
-2. The due reread becomes an early reread. The oldest due word of a
-   partition is a candidate only when all 10 slots of the partition are
-   reserved, when the word is one of the next nine words of the sweep (n to
-   n + 8), when the budget is open and 8 words of the partition wait, or
-   while CONTROL.sweep_enable is 0.
-3. While n is word 0, the budget is open and a word waits, the clearing of
-   word 0 waits and the rest of the budget goes to the waiting words, round
-   robin over those that rules a, b, d and e allow. Partition 0 is passed
-   over in the last 5 or 6 edges of the budget when its oldest word has
-   macro 0 or is word 0, so that rule f cannot hold word 0 past 1,280
-   cycles.
-
-The lists then stay nearly full of old words, and a pass carries into the
-next only the words cleared in its last edges and those that its own budget
-could not reread. The model follows the sequencer edge by edge, with the
-arriving word seen one edge after E8 as the RTL sees it. Under the rules
-above it reproduces every figure of the table above, the 46 forced rereads
-of the last rows included (45 in pass k+1 and one in pass k+2), and the
-longest waits of 909 and 948 cycles of section 12.6. Under the second set,
-every row ends within 1,280 cycles and no reread is forced, as listed below.
-Waits are from a word's clearing to its reread.
-
-=====================================================  ========  ========  ========
-Expiring words in each pass, second set of rules       Longest   Forced    Longest
-                                                       pass      rereads   wait
-                                                       (cycles)            (cycles)
-=====================================================  ========  ========  ========
-none                                                   1,024     0         0
-every fourth word (partitions 0 and 4)                 1,280     0         1,033
-every word of partitions 0 and 1                       1,280     0         1,032
-every word of partition 0 (128 words)                  1,208     0         73
-256 words at random                                    1,280     0         1,092
-64 words at the start of each quarter of the table     1,280     0         321
-worst alignment over all partitions                    1,280     0         1,080
-worst alignment over partitions 0 to 3                 1,280     0         1,052
-pass k+1 holding words 0 to 191 and the last 64        1,280     0         1,142
-words of partition 0
-pass k+1 holding words 0 to 199 and the last 56        1,280     0         1,134
-words of partition 0
-pass k+1 holding words 0 to 191 and the last 64        1,280     0         1,074
-words of partitions 0 and 1
-pass k+1 holding every word of partitions 0 and 4      1,280     0         1,322
-=====================================================  ========  ========  ========
-
-The model also ran 7,200 chains of two to seven passes drawn from 254
-distributions of at most 256 expiring words, most of them held in two to
-four partitions or at the end of a pass. Under the second set no pass of
-them took more than 1,280 cycles, and the longest wait was 1,372 cycles.
-Under the rules of this release, 3,118 of the chains held a pass above 1,280
-cycles, up to 1,341. In a larger draw of 30,000 chains, 2 chains held a pass
-above 1,280 cycles under the second set, the longest 1,283 cycles. The price
-of the second set is the wait: a held entry's delete comes about one pass
-after its clearing instead of about the window after it. The chains are a
-sample, not a proof. In a run of passes that each hold 256 expiring words
-the bound has no margin, because each such pass rereads the words carried in
-plus its own less those it carries out. Every edge on which nothing can be
-issued then raises the carry by one, and a later pass whose words lie in two
-partitions can carry out only 20. No issue rule has been shown to meet 1,280
-cycles for every sequence of passes with 10 slots.
-
-The second set was tried in the drop's RTL, top testbench and top layout
-(``runs/pass_study_1.rst``). In simulation of its RTL, test=confirm_late
-took 1,280 cycles in both alignments, against 1,332 and 1,324 with the rules
-of this release. The first versions of its RTL missed setup in the drop's
-top by up to 15.5 ps, through the arriving mask's flag. A third version
-counts an arriving word in its list's length and as waiting only from the
-second edge after E8, with the same pass lengths in the model. With it the
-drop's top bench passed every run and its mutation check, and the top met
-timing in the sign-off command's timing group at every corner (+10.1 ps of
-setup at the slow corner, +4.7 ps of hold at the fast) and passed its other
-sign-off groups that were run, lvs and drc included, except power, whose
-activity run used the release's bench. The drop's patch, a whole sign-off
-run and the full rebuild were not done, so the second set is not in this
-release, and section 8.6 of the Interface Specification gives the rules
-above.
-
-With the rules of this release, the passes of the last four rows are a
-known miss of the specification's target of 1,280 cycles, with the figures
-of the table. Confirmation itself holds in them. An entry hit since its
-sweep is never deleted, and no clearing is issued with code 1 while the
-window is not 0. The runs that measure the passes are listed in section
-12.10.
+The present rules replaced those of release 1.1 in release 1.2. They were
+first tried on a copy of the drop (``runs/pass_study_1.rst``). Two earlier
+versions of their RTL read the arriving mask's flag in the list lengths and
+the end-of-pass test, and missed setup in the drop's top by up to 15.5 ps.
+The version built reads the list registers instead, as above, which gives
+the same pass lengths in the model.
 
 12.6 Delete delay
 -----------------
@@ -1167,20 +1092,21 @@ The first delete of a word can be loaded into the notify register at E10 of
 its reread at the earliest, and the reread is issued at the word's due edge
 at the earliest, which is E8 plus the window after the clearing. The drop
 therefore delays every delete by at least the window plus the round trip of
-8 cycles, 72 at a window of 64 and 9 at a window of 1. A word waits past its
-due edge only for the issue rules, the delete queue and the budget. While
-every pass ends within 1,280 cycles, it waits at most until the pass after
-the one in which it fell due has issued the words carried into it, at most
-80. The added delay then stays below about W + 8 + 1,280 + 80 cycles, which
-is 1,432 at a window of 64. The worst alignment gives 909 cycles from a
-clearing to its reread, and the longest wait in the table of section 12.5 is
-948 cycles.
+8 cycles, 72 at a window of 64 and 9 at a window of 1.
 
-Two things can exceed the maximum. A pass of the known miss of section 12.5
-adds its excess over 1,280 cycles, up to 55, and back-pressure at the notify
-port adds to every figure as in the base. Stopping the sweep does not,
-because rereads then go on without the budget and with rule c waived, and a
-waiting word is reread at its due edge.
+The issue rules of section 12.5 keep most words waiting well past their due
+edge, until their partition holds 8 words, the pass ends or their next
+clearing is 8 words ahead. A word is reread before its next clearing at the
+latest, so its reread follows its clearing by at most the 1,023 other
+clearings between the two and the edges without a clearing among them. While
+every pass ends within 1,280 cycles those are at most 256 at the end of the
+word's pass and 256 at the start of the next, so the added delay stays below
+1,536 cycles and is about one pass in most cases. The table of section 12.5
+gives at most 1,322 cycles from a clearing to its reread, and its chains
+up to 1,372 cycles in 7,200 and 1,428 in 30,000. Under the rules of release 1.1 the longest wait in the table
+was 948 cycles. Back-pressure at the notify port adds to every figure as in
+the base. Stopping the sweep does not, because every due word is then
+reread with rule c waived and without the budget.
 
 12.7 Resets and window changes
 ------------------------------
@@ -1304,8 +1230,9 @@ test=confirm_late         pass k as in test=confirm_aligned, then pass k+1
                           with words 0 to 191 and the last 64 words of
                           partition 0, and a second time with every word of
                           partitions 0 and 4. Prints ``FIGURE
-                          confirm_late_pass_cycles N`` and fails above 1,280,
-                          a listed miss of section 12.5 (1,335 and 1,325)
+                          confirm_late_pass_cycles N`` and fails above 1,280.
+                          Under the rules of release 1.1 these passes took
+                          1,335 and 1,325 cycles (section 12.5)
 test=confirm_sweep_stop   one entry in each word of partition 0 from 896 to
                           1016 expires, and CONTROL.sweep_enable is cleared
                           after the clearing of word 1000, one cycle later in

@@ -20,9 +20,10 @@ PERIOD_PLUSARG = +period_ns=0.8889
 # which the ports do not show, so the bench is built with its probes.
 TOP_DIRECTED_BENCH = model/ref/age_ref_pkg.sv tb/age_engine_tb.sv
 TOP_DIRECTED_BUILD = +incdir+tb +define+CONFIRM_PROBES
-# test=confirm_late measures the alignments for which the Design Plan
-# (section 12.5) gives passes of 1,335 and 1,325 cycles, against 1,280. It
-# fails, and stands as a listed miss.
+# test=confirm_late measures the alignments of pass k+1 that took 1,335 and
+# 1,325 cycles under the first set of reread rules (Design Plan section
+# 12.5); under the rules of the Interface Specification (section 8.6) each
+# must end within 1,280 cycles.
 TOP_DIRECTED_RUNS  = confirm_late:21 confirm_sweep_stop:22 confirm_window:23 confirm_cases:31 confirm_cases_queue:32
 
 PARTITION_DIRECTED_BENCH = tb/partition/partition_model_pkg.sv tb/age_partition_tb.sv

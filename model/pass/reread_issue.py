@@ -57,19 +57,23 @@ class Sequencer:
         longest_wait = 0
         edge = 0
         limit = (len(self.passes) + 2) * 2 * WORDS
+        prev_arrived = [0] * 8
 
         while edge < limit:
             # The sequencer learns at A + 1 whether a mask is zero, so at A
-            # the slot of a zero mask is still reserved and an arriving word
-            # is neither counted in its list nor seen as waiting.
-            arrived = [0] * 8
+            # the slot of a zero mask is still reserved. The rules of the
+            # second set read the list registers, so an arriving word is
+            # neither counted in its list nor seen as waiting at A and A + 1.
+            arrived = list(prev_arrived)
+            prev_arrived = [0] * 8
             zero = [0] * 8
             arrival = history.get(edge - ROUND_TRIP)
             if arrival and arrival[0] == 3:
                 word, expiring = arrival[1], arrival[2]
                 in_flight[word & 7] -= 1
                 if expiring:
-                    arrived[word & 7] = 1
+                    arrived[word & 7] += 1
+                    prev_arrived[word & 7] = 1
                 else:
                     zero[word & 7] = 1
                 if expiring:
