@@ -189,18 +189,20 @@ R3-15  The top adds about 2,680 cells against the  low       Stated as a known d
 The drop's testbenches were run after the table above was written
 (``runs/drop_verification_1.rst`` and ``runs/drop_verification_2.rst``),
 and its layout was built (``runs/drop_layout_1.rst`` and
-``runs/drop_layout_2.rst``). The state of the cases named in the column
-"Covered by" is given below.
+``runs/drop_layout_2.rst``). The issue rules of R3-1 were changed in
+release 1.2 (``runs/pass_study_1.rst``, ``runs/signoff_full_5.rst``). The
+state of the cases named in the column "Covered by" is given below.
 
 ==========================================  ==================================================
 Named case                                  State
 ==========================================  ==================================================
 test=confirm_aligned                        run as top test=confirm, 1,280 cycles, passes
-test=confirm_spread                         run as top test=sparse, 1,264 cycles, passes from
+test=confirm_spread                         run as top test=sparse, 1,280 cycles, passes from
                                             every start state
 partition test=confirm_slot_free            runs and passes; not seen to fail on a bad RTL
-test=confirm_late                           written as a directed run; fails with 1,332 and
-                                            1,324 cycles against 1,280 (R3-1, listed miss)
+test=confirm_late                           written as a directed run; 1,280 cycles in both
+                                            alignments, passes (1,332 and 1,324 under the
+                                            rules of release 1.1, R3-1)
 test=confirm_sweep_stop                     written as a directed run, passes
 test=confirm_window                         written as a directed run, passes; writes of 65
                                             and 0x0080 are refused
@@ -208,5 +210,6 @@ cases C1 to C7 and R1 to R5                 written as directed runs, pass; R4 f
                                             checker without the word spacings of Interface
                                             8.10, which it now checks
 drop's synthesis and placement              done: partition 34,764 cells and 59.9% placed
-                                            (R3-2, R3-14), top 15,935 cells (R3-15)
+                                            (R3-2, R3-14), top 16,623 cells (R3-15; 15,935
+                                            under the rules of release 1.1)
 ==========================================  ==================================================

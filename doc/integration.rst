@@ -134,7 +134,8 @@ REREADS with the other counters.
 
 A ring reset alone returns CONFIRM_WINDOW to 64 and does not interrupt
 aging. Words that wait keep their due edges, and masks that arrive once the
-main domain holds 64 wait 64 cycles. HELD, KEPT and REREADS are kept.
+main domain holds 64 are due 64 cycles after they arrive. HELD, KEPT and
+REREADS are kept.
 Software that uses another window must write it again after each ring
 reset, with the rest of the configuration. The outcome of each reset is
 given in section 8.9 of the Interface Specification.
@@ -311,8 +312,9 @@ in this section and in section 8 of the Interface Specification.
 ----------------
 
 While CONFIRM_WINDOW is not 0, an entry that a sweep finds expiring is set
-to age 0 but not deleted. Its word waits for the window and is then reread
-from all eight partitions. An entry that was hit in the meantime is set to
+to age 0 but not deleted. Its word waits at least for the window, and
+mostly until its partition fills or its pass ends, and is then reread from
+all eight partitions (Interface Specification, section 8.6). An entry that was hit in the meantime is set to
 FULL and kept, one that was learned again is kept as it is, and the others
 are deleted (Interface Specification, section 8.1). A refresh of a waiting
 entry finds age 0 and does nothing, so a learn engine that refreshes an
@@ -321,8 +323,8 @@ edges up to which a hit or a learn still counts are given in section 8.7 of
 the Interface Specification.
 
 A window of 0 turns confirmation off, and the drop then behaves as the base.
-Words that already wait when 0 is written are still reread at their due
-edges and deleted or kept. A new window applies to masks that arrive after
+Words that already wait when 0 is written are still reread, before their
+next clearing at the latest, and deleted or kept. A new window applies to masks that arrive after
 the main domain takes it, within three ``clk_ring`` cycles of the write, and
 moves no due edge that a word already has (Interface Specification, section
 8.9).

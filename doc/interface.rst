@@ -734,11 +734,12 @@ drop is described in section 12 of the Odiham-AGE Plan.
 
 While CONFIRM_WINDOW is not 0, an entry that a sweep finds at age 1 and not
 hit is set to age 0 as in the base, but it is not deleted at once. Its word
-waits until its due edge and is then reread from all eight partitions
-without clearing. Each waiting entry that was hit since its sweep is set to
-FULL and kept. Each that was learned in the meantime is kept as it is. The
-others are deleted. While CONFIRM_WINDOW is 0, every word is swept with code
-1 and the engine behaves as the base revision.
+waits at least until its due edge and is then reread from all eight
+partitions without clearing, when section 8.6 issues the reread. Each
+waiting entry that was hit since its sweep is set to FULL and kept. Each
+that was learned in the meantime is kept as it is. The others are deleted.
+While CONFIRM_WINDOW is 0, every word is swept with code 1 and the engine
+behaves as the base revision.
 
 8.2 Sweep codes
 ---------------
@@ -1026,16 +1027,17 @@ initialization is issued with code 3 unless the window is 0.
 
 A ring reset alone returns CONFIRM_WINDOW to 64 and does not interrupt the
 main domain. Words that wait keep their due edges, and words whose masks
-arrive after the main domain holds 64 wait 64 cycles. HELD, KEPT and REREADS
-are kept. When both resets are applied, the main reset's outcome holds and
+arrive after the main domain holds 64 are due 64 cycles after their
+arrival. HELD, KEPT and REREADS are kept. When both resets are applied, the main reset's outcome holds and
 the window is 64 from three ``clk_ring`` cycles after the later R. The
 minimum reset lengths of section 5 are unchanged.
 
 A write of CONFIRM_WINDOW while words wait changes no due edge that a word
 already has. The new value applies to masks that arrive from the edge at
 which the main domain takes it, and to the code of clearings issued from
-that edge. After a write of 0, words that wait are still reread at their due
-edges and deleted or kept as section 8.5 gives. After the window is lowered,
+that edge. After a write of 0, words that wait are still reread by the
+rules of section 8.6, before their next clearing at the latest, and deleted
+or kept as section 8.5 gives. After the window is lowered,
 a word can become due later than its own due edge, by the rule of one edge
 after the word before it in its list.
 

@@ -205,3 +205,30 @@ not yet done: the drop's patch, the Interface Specification's section 8.6
 and the Plan's figures, the whole sign-off of the drop's top in one run, and
 the full rebuild and sign-off of both revisions from a clean checkout. The
 rules of release 1.1 and its sign-off stand.
+
+5. Into the drop
+================
+
+The second set, with version 3 of its RTL and the bench and model changes
+of ``runs/pass_study_1_bench.patch`` and ``runs/pass_study_1_bench3.patch``,
+became the drop's patch (``eco/confirm/confirm.patch``) in release 1.2. The
+Interface Specification's section 8.6 and the Plan's sections 12.3, 12.5
+and 12.6 now state it. The edge model (``model/pass/reread_issue.py``) was
+brought to version 3's arrival edge, which it had modelled one edge early
+for the list lengths and the end-of-pass test. Its table under the second
+set changed only in two waits, 1,091 cycles for the random row (1,092
+before) and 322 for the quarters (321). Its chains gave the figures below.
+
+=====================  ==========================  =========  ================
+Draw of the second     Chains with a pass above    Longest    Longest wait,
+set, version 3         1,280 cycles                pass       clearing to
+                                                   (cycles)   reread (cycles)
+=====================  ==========================  =========  ================
+seeds 0 to 47          0 of 7,200                  1,280      1,372
+seeds 0 to 199         2 of 30,000                 1,282      1,428
+=====================  ==========================  =========  ================
+
+The longest pass of the larger draw came from seed 65, in a chain of passes
+of 1,280, 1,280, 1,273, 1,280, 1,280 and 1,282 cycles. Both draws took 2
+and 15 minutes on 8 processes. The drop's layout and sign-off with the
+patch are recorded in ``runs/signoff_full_5.rst``.

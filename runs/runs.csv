@@ -71,3 +71,7 @@ signoff_full_4,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_4.rst
 signoff_full_4,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_4.rst
 signoff_full_4,age_partition_confirm,sign-off,43.5,0.0,11.8,0,0,5424,signoff_full_4.rst
 signoff_full_4,age_engine_confirm,sign-off,18.5,0.0,2.4,0,0,3175,signoff_full_4.rst
+signoff_full_5,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_5.rst
+signoff_full_5,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_5.rst
+signoff_full_5,age_partition_confirm,sign-off,43.5,0.0,11.8,0,0,5424,signoff_full_5.rst
+signoff_full_5,age_engine_confirm,sign-off,10.1,0.0,4.7,0,0,3243,signoff_full_5.rst

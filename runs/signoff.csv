@@ -15,23 +15,23 @@ age_engine,synth_cells,10987
 age_engine,timed_endpoints,13056
 age_engine,wire_length_um,369687
 age_engine_confirm,bench_confirm_pass_cycles,1280
-age_engine_confirm,bench_cycles,3375
+age_engine_confirm,bench_cycles,3414
 age_engine_confirm,bench_pass_cycles,1024
-age_engine_confirm,bench_spread_pass_cycles,1264
-age_engine_confirm,bench_workload_pass_cycles,1102
-age_engine_confirm,cell_area_um2,3174.65
+age_engine_confirm,bench_spread_pass_cycles,1280
+age_engine_confirm,bench_workload_pass_cycles,1124
+age_engine_confirm,cell_area_um2,3242.8
 age_engine_confirm,core_area_um2,146400
 age_engine_confirm,die_area_um2,146400
 age_engine_confirm,excepted_endpoints,508
 age_engine_confirm,exceptions,16
-age_engine_confirm,hold_slack_ns,0.002406
+age_engine_confirm,hold_slack_ns,0.004692
 age_engine_confirm,max_delays_ns,10.8888
 age_engine_confirm,period_ns,0.8888
-age_engine_confirm,power_mw,672.061
-age_engine_confirm,setup_slack_ns,0.01853
-age_engine_confirm,synth_cells,15935
-age_engine_confirm,timed_endpoints,18808
-age_engine_confirm,wire_length_um,396312
+age_engine_confirm,power_mw,672.03
+age_engine_confirm,setup_slack_ns,0.010067
+age_engine_confirm,synth_cells,16623
+age_engine_confirm,timed_endpoints,18880
+age_engine_confirm,wire_length_um,407155
 age_partition,bench_cycles,4199
 age_partition,bench_hit_drops,484
 age_partition,bench_hits_offered,16796
