@@ -59,11 +59,12 @@ and its worst hold at FF is +4.7 ps (+2.4 ps). Its bench's passes were
 release 1.1), 1,124 for the workload (1,102) and 1,024 for a pass in which
 no word waits. The mutation check caught 26 of 30 and 19 of 20, with the
 five survivors of release 1.1 (``runs/drop_verification_3.rst``). The
-bench leaves 5 of 1,285 lines and 6 of 495 branches uncovered, among them
-the case of a reread list popped at the edge at which the next clearing
-steps (``rtl/top/reread_list.sv``) and rule f's hold after a reread of the
-next word of the sweep (``rtl/top/sweep_sequencer.sv``), both new in this
-release.
+bench leaves 5 of 1,285 lines and 6 of 495 branches uncovered. Two are new
+in this release: rule f's hold after a reread of the next word of the sweep
+(``rtl/top/sweep_sequencer.sv``), which no sign-off run reaches, and the
+reread list's case for a reread and a clearing at one edge
+(``rtl/top/reread_list.sv``), which cannot occur because the sequencer
+issues one command per edge.
 
 2. The project's own checks
 ===========================
