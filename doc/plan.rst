@@ -1239,6 +1239,14 @@ test=confirm_sweep_stop   one entry in each word of partition 0 from 896 to
                           each of 16 passes. Fails unless every held word's
                           delete is offered within W + 20 cycles of its
                           clearing while the sweep stays stopped
+test=confirm_forced_near  notify_ready held low from the start of a pass in
+                          which words of partitions 0 to 3 expire, so that
+                          rule e stops every reread and words wait into the
+                          next pass. One edge of notify_ready high at each
+                          stop of the sweep. Fails unless each word that
+                          waits into that pass is reread by the forced step
+                          and cleared at least 7 cycles later, and prints
+                          ``FIGURE confirm_forced_near_rereads N``
 test=confirm_window       writes of 65 and 0x0080 to CONFIRM_WINDOW fail with
                           the error bit and leave it unchanged. A new window
                           applies to every mask that arrives from three

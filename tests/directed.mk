@@ -23,8 +23,11 @@ TOP_DIRECTED_BUILD = +incdir+tb +define+CONFIRM_PROBES
 # test=confirm_late measures the alignments of pass k+1 that took 1,335 and
 # 1,325 cycles under the first set of reread rules (Design Plan section
 # 12.5); under the rules of the Interface Specification (section 8.6) each
-# must end within 1,280 cycles.
-TOP_DIRECTED_RUNS  = confirm_late:21 confirm_sweep_stop:22 confirm_window:23 confirm_cases:31 confirm_cases_queue:32
+# must end within 1,280 cycles. test=confirm_forced_near stalls the delete
+# queue so that the sweep reaches words that still wait, each reread by step
+# 1 and then held by rule f, a case that none of the twelve runs reaches.
+TOP_DIRECTED_RUNS  = confirm_late:21 confirm_sweep_stop:22 confirm_window:23 confirm_forced_near:24 \
+                     confirm_cases:31 confirm_cases_queue:32
 
 PARTITION_DIRECTED_BENCH = tb/partition/partition_model_pkg.sv tb/age_partition_tb.sv
 PARTITION_DIRECTED_RUNS  = confirm_cases:26
