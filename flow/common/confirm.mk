@@ -3,11 +3,12 @@
 # Final drop, built from a patched copy of the sources
 # ----------------------------------------------------------------------------
 
-# The drop's RTL and bench changes stand as one patch against the frozen
-# base. It is applied to a copy of the sources, and the drop is built there
-# by the base's own scripts and settings, so the base still rebuilds as it
-# was frozen.
-CONFIRM_PATCH   = eco/confirm/confirm.patch
+# The drop's changes stand as two patches against the frozen base: the RTL's
+# (rtl.patch), then the bench's and the reference model's (bench.patch). They
+# are applied in that order to a copy of the sources, and the drop is built
+# there by the base's own scripts and settings, so the base still rebuilds
+# as it was frozen.
+CONFIRM_PATCHES = eco/confirm/rtl.patch eco/confirm/bench.patch
 CONFIRM_DIR     = $(BUILD_DIR)/confirm
 CONFIRM_SRC     = $(CONFIRM_DIR)/src
 CONFIRM_STAMP   = $(CONFIRM_DIR)/src.sha256
@@ -40,13 +41,13 @@ CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abs
 
 # The copy is refreshed by content, so a file that the patch leaves as it
 # was keeps its date and its stages in the copy stay done.
-$(eval $(call content_stamp,$(CONFIRM_STAMP),$(CONFIRM_PATCH) \
+$(eval $(call content_stamp,$(CONFIRM_STAMP),$(CONFIRM_PATCHES) \
     $(sort $(shell find $(CONFIRM_SOURCES) -type f 2>/dev/null))))
 $(CONFIRM_SRC)/.patched: $(CONFIRM_STAMP)
 	rm -rf $(CONFIRM_DIR)/patched
 	mkdir -p $(CONFIRM_DIR)/patched $(CONFIRM_SRC)
 	cp -a $(CONFIRM_SOURCES) $(CONFIRM_DIR)/patched/
-	patch -s -p1 -d $(CONFIRM_DIR)/patched < $(CONFIRM_PATCH)
+	for p in $(CONFIRM_PATCHES); do patch -s -p1 -d $(CONFIRM_DIR)/patched < $$p || exit 1; done
 	rsync -rlc --delete --exclude .patched $(CONFIRM_DIR)/patched/ $(CONFIRM_SRC)/
 	rm -rf $(CONFIRM_DIR)/patched
 	touch $@
