@@ -13,7 +13,7 @@ SIZE_LEFS = $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(ASAP7)/lef/fakeram7_64x256.lef \
             $(TOP_PARTITION_LEF)
 
-SIZE_RUN = python3 $(SIZE_SCRIPT) $(addprefix --lef ,$(SIZE_LEFS))
+SIZE_RUN = python3 $(SIZE_SCRIPT) --kinds $(addprefix --lef ,$(SIZE_LEFS))
 
 # The place stage writes each DEF beside its database
 $(SIZE_DIR)/unit_cells_age_partition.txt: $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb \
@@ -41,3 +41,14 @@ size-report: $(SIZE_DIR)/unit_cells_age_partition.txt $(SIZE_DIR)/unit_cells_age
 	cat $^
 
 .PHONY: size-report
+
+# Buffers of the placement's repair by the net that they were added to
+# (make partition-repair-roots, make confirm-partition-repair-roots)
+$(PARTITION_DIR)/reports/repair_roots.txt: $(PARTITION_DIR)/6_3_place.odb scripts/repair_roots.tcl
+	mkdir -p $(@D)
+	CORNERS= ROOTS_DB=$< ROOTS_REPORT=$@ $(PNR_RUN) -log $@.log scripts/repair_roots.tcl
+
+partition-repair-roots: $(PARTITION_DIR)/reports/repair_roots.txt
+	head -40 $<
+
+.PHONY: partition-repair-roots

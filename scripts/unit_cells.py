@@ -21,6 +21,8 @@ PARTITION_UNITS = [
     (r"u_overflow_flags\.", "overflow flags"),
     (r"u_hit_ingress\.", "hit ingress"),
     (r"u_bitmap_return\.", "bitmap return"),
+    (r"u_age_unit\.u_held_store\.", "held store"),
+    (r"u_age_unit\.(reread_|u_reread_)", "reread pipeline"),
     (r"u_age_unit\.", "age unit"),
     (r"u_delete_relay\.", "delete relay"),
     (r"u_sweep_control\.", "sweep control"),
@@ -377,6 +379,60 @@ def print_stage(stage, path, level, masters):
     return total, missing
 
 
+# ----------------------------------------------------------------------------
+# Kinds of cell
+# ----------------------------------------------------------------------------
+
+# Each cell of the level, macros and fill left out, by what it is: the
+# layout's own additions by their names (as LAYOUT_CELLS), the rest by
+# master.
+KINDS = ["scan flops", "plain flops", "clock gates", "logic", "tie cells",
+         "port buffers", "repair buffers", "clock tree", "hold buffers",
+         "scan output buffers", "partition pin ties", "taps and end caps"]
+
+
+def kind_of(row, master):
+    if row in KINDS:
+        return row
+    if master.startswith("SDF"):
+        return "scan flops"
+    if re.match(r"(DFF|ASYNC_DFF)", master):
+        return "plain flops"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if master.startswith("TIE"):
+        return "tie cells"
+    return "logic"
+
+
+def print_kinds(stage, path, level, masters):
+    units = [(re.compile(pattern), unit) for pattern, unit in LEVELS[level]]
+    layout = [(re.compile(pattern), category) for pattern, category in LAYOUT_CELLS]
+    reader = read_def if path.endswith(".def") else read_verilog
+    cells, nets, ports = reader(path)
+    row, _ = attribute(cells, nets, ports, masters, units, layout)
+    rows = defaultdict(lambda: {"cells": 0, "area": 0.0})
+    for name, master in cells.items():
+        if row[name] in APART or row[name] == "fill":
+            continue
+        entry = rows[kind_of(row[name], master)]
+        entry["cells"] += 1
+        entry["area"] += masters[master]["area"] if master in masters else 0.0
+    print(f"{level}, {stage} by kind ({path})")
+    print()
+    print(f"{'kind':<26}{'cells':>8}{'area (um2)':>12}")
+    total = {"cells": 0, "area": 0.0}
+    for name in KINDS:
+        entry = rows.get(name)
+        if entry is None or entry["cells"] == 0:
+            continue
+        print(f"{name:<26}{entry['cells']:>8}{entry['area']:>12.1f}")
+        for key in total:
+            total[key] += entry[key]
+    print(f"{'total':<26}{total['cells']:>8}{total['area']:>12.1f}")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
@@ -386,6 +442,7 @@ def main():
     parser.add_argument("--check-rule", action="append", default=[],
                         help="LEVEL=NETLIST, a Verilog netlist with hierarchical names on its logic cells")
     parser.add_argument("--least-pct", type=float, help="least agreement that the rule check must reach")
+    parser.add_argument("--kinds", action="store_true", help="also tabulate each stage by kind of cell")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -405,6 +462,8 @@ def main():
     for stage, path in stages:
         try:
             total, missing = print_stage(stage, path, args.level, masters)
+            if args.kinds:
+                print_kinds(stage, path, args.level, masters)
         except OSError as error:
             print(f"FAIL {path}: {error}")
             failed = True
