@@ -114,6 +114,8 @@ signoff-confirm: $(CONFIRM_SRC)/.patched $(PARTITION_DIR)/frozen_start.def $(TOP
 	$(call signoff_checks,$(CONFIRM_MAKE),$(CONFIRM_SIGNOFF),$(CONFIRM_SIGNOFF)/summary.txt,confirm-)
 	$(call confirm_floorplan,partition,$(PARTITION_DIR))
 	$(call confirm_floorplan,top,$(TOP_DIR))
+	if $(SIGNOFF_MAKE) drop-module-equiv > $(CONFIRM_SIGNOFF)/drop-module-equiv.log 2>&1; then echo "pass  confirm-drop-module-equiv"; \
+	else echo "FAIL  confirm-drop-module-equiv"; fi | tee -a $(CONFIRM_SIGNOFF)/summary.txt
 	if $(CONFIRM_MAKE) directed > $(CONFIRM_SIGNOFF)/directed.log 2>&1; then echo "pass  confirm-directed"; \
 	else echo "FAIL  confirm-directed"; fi | tee -a $(CONFIRM_SIGNOFF)/summary.txt
 

@@ -80,6 +80,7 @@ background=()
 
 # The drop's sources are the base's with its patch applied, in a copy
 step confirm_sources make BUILD_DIR="$build" confirm-src
+step drop_module_equiv make BUILD_DIR="$build" drop-module-equiv
 background_signoff_step confirm_partition_function signoff/age_partition_confirm.toml \
     -D build="$build/confirm" --only lock,design,bench,coverage,mutants
 background_signoff_step confirm_top_function signoff/age_engine_confirm.toml \

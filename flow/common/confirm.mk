@@ -85,3 +85,19 @@ confirm-frozen: $(PARTITION_DIR)/frozen_start.def $(TOP_DIR)/frozen_start.def
 $(CONFIRM_PINS)/%.tcl: $(BUILD_DIR)/%/frozen_start.def scripts/pin_plan.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_plan.py $< $@
+
+# ----------------------------------------------------------------------------
+# Modules that the drop recodes for area
+# ----------------------------------------------------------------------------
+
+# A module that the drop's RTL patch writes anew for area alone keeps the
+# base's registers, and is proved equal to the base's module register for
+# register (runs/area_recovery_1.rst).
+DROP_EQUIV_MODULES = overflow_flags
+
+.PHONY: drop-module-equiv
+drop-module-equiv: $(CONFIRM_SRC)/.patched tests/equiv/module_equiv.sh
+	for module in $(DROP_EQUIV_MODULES); do \
+	    bash tests/equiv/module_equiv.sh $$module rtl/partition/$$module.sv \
+	        $(CONFIRM_SRC)/rtl/partition/$$module.sv $(CONFIRM_DIR)/equiv/$$module || exit 1; \
+	done
