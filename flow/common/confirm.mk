@@ -33,9 +33,17 @@ CONFIRM_MIDDLE  = u_sequencer.[a-fh-z_]* u_merge.* u_delete_queue.* u_notify.* u
 # runs twice as well: the top closed against the views of a partition so
 # repaired, and missed by 44 ps against those of one round
 # (runs/drop_layout_2.rst).
+# The drop's partition places with its own repair settings
+# (flow/partition/place.tcl): the placer keeps none of the buffers that it
+# adds while the cells still overlap, and setup is repaired once on the
+# placement instead. From the same netlist that took the placement from
+# 5,048 to 4,950 um2 of cells and taps, 1.1 points of the core
+# (runs/area_recovery_1.rst, section 3).
+CONFIRM_PLACE   = PLACE_KEEP_RESIZE=0 PLACE_SETUP_MARGIN=0
 CONFIRM_PINS    = $(CONFIRM_DIR)/pins
 CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
                   PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 PARTITION_ECO_ROUNDS=2 TOP_REGION_BUFFERS=1 \
+                  $(CONFIRM_PLACE) \
                   PARTITION_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_partition.tcl) \
                   TOP_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_engine.tcl)
 

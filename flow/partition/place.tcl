@@ -13,7 +13,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+# Settings that only a level's own make call gives (the final drop's, in
+# flow/common/confirm.mk); unset, placement runs as the base was frozen.
+#   PLACE_KEEP_RESIZE   the placer's -keep_resize_below_overflow; 0 keeps
+#                       none of the repairs that the placer makes while the
+#                       cells still overlap
+#   PLACE_SETUP_MARGIN  setup is repaired to this margin on the placement,
+#                       after the design repair and before legalization
+proc place_setting {name} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return ""
+}
+
+set keep_resize {}
+if {[place_setting PLACE_KEEP_RESIZE] ne ""} {
+    set keep_resize [list -keep_resize_below_overflow [place_setting PLACE_KEEP_RESIZE]]
+}
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) {*}$keep_resize
 
 # Every switching port gets a buffer of its own, so that no port meets logic
 # directly. The clocks get their trees later, and scan_en a buffer tree from
@@ -23,6 +41,9 @@ buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER_CELL)
 
 estimate_parasitics -placement
 repair_design
+if {[place_setting PLACE_SETUP_MARGIN] ne ""} {
+    repair_timing -setup -setup_margin [place_setting PLACE_SETUP_MARGIN]
+}
 
 detailed_placement
 check_placement -verbose
