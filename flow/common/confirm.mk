@@ -40,10 +40,18 @@ CONFIRM_MIDDLE  = u_sequencer.[a-fh-z_]* u_merge.* u_delete_queue.* u_notify.* u
 # 5,048 to 4,950 um2 of cells and taps, 1.1 points of the core
 # (runs/area_recovery_1.rst, section 3).
 CONFIRM_PLACE   = PLACE_KEEP_RESIZE=0 PLACE_SETUP_MARGIN=0
+# The top's repair on its routed database buffers each partition output at
+# its pin where the pin sees more slew than design repair aims at: a scan
+# output routed past the limit was mended with buffers along its wire and
+# missed by 26 ps in sign-off. It aims setup at 20 ps and keeps 15 ps of
+# setup where it pads hold, since the west ports' budgets read about 10 ps
+# worse in sign-off than in the flow, and hold cells on their shared stems
+# took the rest (runs/drop_layout_3.rst).
+CONFIRM_ECO     = TOP_ECO_PIN_BUFFER_CELL=BUFx4_ASAP7_75t_SL TOP_ECO_SETUP_MARGIN=20 TOP_ECO_HOLD_SETUP_MARGIN=15
 CONFIRM_PINS    = $(CONFIRM_DIR)/pins
 CONFIRM_MAKE    = $(MAKE) --no-print-directory -C $(CONFIRM_SRC) BUILD_DIR=$(abspath $(CONFIRM_DIR)) \
                   PARTITION_UTILIZATION_MAX=56 SPINE_MIDDLE_PATTERNS='$(CONFIRM_MIDDLE)' TOP_ECO_ROUNDS=2 PARTITION_ECO_ROUNDS=2 TOP_REGION_BUFFERS=1 \
-                  $(CONFIRM_PLACE) \
+                  $(CONFIRM_PLACE) $(CONFIRM_ECO) \
                   PARTITION_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_partition.tcl) \
                   TOP_PIN_PLAN=$(abspath $(CONFIRM_PINS)/age_engine.tcl)
 

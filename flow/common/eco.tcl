@@ -208,6 +208,55 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "eco hold cells taken off late paths: [llength $unpadded]"
 
+    # Outputs of hardened blocks whose pin, extracted, sees more slew than
+    # ECO_PIN_BUFFER_SLEW_PS get a buffer at the pin, which then drives the
+    # net. Design repair mends such a net with buffers along its wire, and
+    # left a partition's scan output with 10 fF of wire to its first buffer,
+    # 247 ps of slew at the pin and a path 38 ps short. Only where
+    # ECO_PIN_BUFFER_CELL names a cell, in the first round.
+    set pin_buffers 0
+    set pin_places {}
+    if {$round == 1 && [info exists ::env(ECO_PIN_BUFFER_CELL)] && $::env(ECO_PIN_BUFFER_CELL) ne ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+                set name [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+                set pin [get_pins -quiet $name]
+                if {$pin eq ""} continue
+                set rise [get_property $pin slew_max_rise]
+                set fall [get_property $pin slew_max_fall]
+                if {$rise eq "" || $fall eq ""} continue
+                set slew [expr {max($rise, $fall)}]
+                if {$slew <= $::env(ECO_PIN_BUFFER_SLEW_PS)} continue
+                lassign [$iterm getAvgXY] - x y
+                insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $::env(ECO_PIN_BUFFER_CELL) \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_buffer_$pin_buffers
+                puts [format "eco pin buffer at %s: %.1f ps of slew" [get_full_name $pin] $slew]
+                lappend pin_places $x $y
+                incr pin_buffers
+            }
+        }
+        # Cells that stand within 4 um of such a pin may move aside, so that
+        # the buffer finds its place at the pin rather than where the fill
+        # left room: in a full spine that was 37 um off, behind 10 fF of wire.
+        set reach [expr {4 * $dbu}]
+        foreach {x y} $pin_places {
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} continue
+                if {[[$inst getMaster] getType] ne "CORE"} continue
+                lassign [$inst getLocation] ix iy
+                if {abs($ix - $x) <= $reach && abs($iy - $y) <= $reach} {
+                    $inst setPlacementStatus PLACED
+                }
+            }
+        }
+    }
+    puts "eco pin buffers: $pin_buffers"
+
     if {$::env(ECO_DESIGN_REPAIR)} {
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) \
             {*}$::env(REPAIR_TOOL_ARGS)

@@ -140,7 +140,8 @@ $(TOP_TARGETS): export GROUTE_REPAIR_ROUNDS     = 2
 # On the routed database: hold is padded to 5 ps on extracted wires, setup
 # is repaired where it misses, and slew and load misses are mended first.
 $(TOP_TARGETS): export ECO_HOLD_MARGIN       = 5
-$(TOP_TARGETS): export ECO_SETUP_MARGIN      = 10
+TOP_ECO_SETUP_MARGIN ?= 10
+$(TOP_TARGETS): export ECO_SETUP_MARGIN      = $(TOP_ECO_SETUP_MARGIN)
 # Setup repair may not use the weakest inverters: its INVx1 pairs across
 # 100 um of spine broke the 320 ps slew limit once routed.
 $(TOP_TARGETS): export ECO_SETUP_DONT_USE    = INVx1_* INVxp33_* INVxp67_*
@@ -148,12 +149,19 @@ $(TOP_TARGETS): export ECO_DESIGN_REPAIR     = 1
 # Hold padding keeps 5 ps of setup, and design repair aims 10% inside the
 # slew and load limits, since the flow's two-corner session reads both a few
 # percent better than sign-off
-$(TOP_TARGETS): export ECO_HOLD_SETUP_MARGIN = 5
+TOP_ECO_HOLD_SETUP_MARGIN ?= 5
+$(TOP_TARGETS): export ECO_HOLD_SETUP_MARGIN = $(TOP_ECO_HOLD_SETUP_MARGIN)
 $(TOP_TARGETS): export ECO_SLEW_MARGIN       = 10
 # Leaf groups more than 22 ps ahead of the mean at SS, late, get a delay
 # buffer, which keeps port registers inside sign-off's 30 ps
 $(TOP_TARGETS): export ECO_CLOCK_EARLY_PS   = 22
 $(TOP_TARGETS): export ECO_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Outputs of the partitions with more slew at the pin than design repair
+# aims at (320 ps less its 10%) get a buffer at the pin in the first round,
+# of the cell that TOP_ECO_PIN_BUFFER_CELL names; the base names none
+TOP_ECO_PIN_BUFFER_CELL ?=
+$(TOP_TARGETS): export ECO_PIN_BUFFER_CELL    = $(TOP_ECO_PIN_BUFFER_CELL)
+$(TOP_TARGETS): export ECO_PIN_BUFFER_SLEW_PS = 288
 # Rounds of repair on the routed database, each judged on the parasitics
 # that the round before extracted
 TOP_ECO_ROUNDS ?= 1
@@ -272,7 +280,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha256, \
     $(TOP_DIR)/7_route.odb flow/common/eco.tcl $(TOP_COMMON) tools/layout_settings.tcl, \
     CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_DESIGN_REPAIR ECO_TOOL_ARGS HOLD_DELAY_CELLS \
     ECO_CLOCK_EARLY_PS ECO_CLOCK_DELAY_CELL ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_DONT_USE REPAIR_TOOL_ARGS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_SEED DETAILED_ROUTE_CALLS FILL_CELLS \
-    ECO_ROUNDS REGION_BUFFERS))
+    ECO_ROUNDS REGION_BUFFERS ECO_PIN_BUFFER_CELL ECO_PIN_BUFFER_SLEW_PS))
 $(TOP_DIR)/7_eco.odb: $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	ECO_FROM=7_route.odb ECO_TO=7_eco.odb $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log flow/common/eco.tcl
