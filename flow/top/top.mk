@@ -303,6 +303,16 @@ $(TOP_DIR)/8_final.gds: $(TOP_STAMPS)/gds.sha256
 $(TOP_DIR)/route.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
+# The same layout without the supply nets, whose straps on M6 and M7 cover
+# the spine and the partitions' outlines in the routed picture, and the
+# middle of the spine, 150 um of it, with its cells alone
+$(TOP_DIR)/overview.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_SUPPLY=0 PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M2 M3 M4 M5" \
+	    $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+$(TOP_DIR)/spine.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_SUPPLY=0 PICTURE_AREA="250 95 400 133" PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="" \
+	    $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -379,7 +389,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/4_3_place.odb $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/4_3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=6000 PICTURE_LAYERS=M7 $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
 .PHONY: top-synth top-floorplan top-taps top-grid top-scan top-place top-cts top-groute top-route \
-        top-eco top-final top-gds top-pictures top-route-picture top-flat-timing top-clock-check \
+        top-eco top-final top-gds top-pictures top-route-picture top-overview-picture top-flat-timing top-clock-check \
         top-feed-points
 
 top-synth:     $(TOP_DIR)/synth.v
@@ -395,6 +405,7 @@ top-eco:       $(TOP_DIR)/7_eco.odb
 top-final:     $(TOP_DIR)/8_final.odb
 top-gds:       $(TOP_DIR)/8_final.gds
 top-route-picture: $(TOP_DIR)/route.png
+top-overview-picture: $(TOP_DIR)/overview.png $(TOP_DIR)/spine.png
 top-feed-points: $(TOP_DIR)/feed_points.toml
 top-pictures:  $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png
 
