@@ -75,3 +75,34 @@ signoff_full_5,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_5.rst
 signoff_full_5,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_5.rst
 signoff_full_5,age_partition_confirm,sign-off,43.5,0.0,11.8,0,0,5424,signoff_full_5.rst
 signoff_full_5,age_engine_confirm,sign-off,10.1,0.0,4.7,0,0,3243,signoff_full_5.rst
+area_recovery_1_0,age_partition_confirm,placement,13.8,0.0,,,,5152,area_recovery_1.rst
+area_recovery_1_1a,age_partition_confirm,placement,-332.0,-310708.0,,,,4931,area_recovery_1.rst
+area_recovery_1_1a,age_partition_confirm,global route,-39.3,-94.4,12.0,,,5394,area_recovery_1.rst
+area_recovery_1_1b,age_partition_confirm,placement,,,,,,5167,area_recovery_1.rst
+area_recovery_1_1c,age_partition_confirm,placement,57.4,0.0,,,,5073,area_recovery_1.rst
+area_recovery_1_2,age_partition_confirm,placement,44.6,0.0,,,,5048,area_recovery_1.rst
+area_recovery_1_2,age_partition_confirm,global route,35.4,0.0,12.0,,,5243,area_recovery_1.rst
+area_recovery_1_2c,age_partition_confirm,placement,-97.9,-97.9,,,,5028,area_recovery_1.rst
+area_recovery_1_2c,age_partition_confirm,global route,29.9,0.0,12.0,,,5292,area_recovery_1.rst
+area_recovery_1_2d,age_partition_confirm,placement,24.4,0.0,,,,5019,area_recovery_1.rst
+area_recovery_1_2d,age_partition_confirm,global route,37.1,0.0,12.0,,,5242,area_recovery_1.rst
+area_recovery_1_2e,age_partition_confirm,placement,-8.3,-9.1,,,,5015,area_recovery_1.rst
+area_recovery_1_2e,age_partition_confirm,global route,23.9,0.0,12.0,,,5291,area_recovery_1.rst
+area_recovery_1_2f,age_partition_confirm,placement,38.1,0.0,,,,4982,area_recovery_1.rst
+area_recovery_1_2f,age_partition_confirm,global route,16.3,0.0,12.0,,,5222,area_recovery_1.rst
+area_recovery_1_2g,age_partition_confirm,placement,7.1,0.0,,,,5014,area_recovery_1.rst
+area_recovery_1_2g,age_partition_confirm,global route,35.8,0.0,12.0,,,5328,area_recovery_1.rst
+area_recovery_1_2h,age_partition_confirm,placement,64.6,0.0,,,,4950,area_recovery_1.rst
+area_recovery_1_2h,age_partition_confirm,global route,31.9,0.0,12.0,,,5246,area_recovery_1.rst
+area_recovery_1_3,age_partition_confirm,placement,42.4,0.0,,,,5147,area_recovery_1.rst
+drop_layout_3_t1,age_engine_confirm,final,-47.4,-648.5,,,,,drop_layout_3.rst
+drop_layout_3_t2,age_engine_confirm,final,-38.1,-38.1,-0.9,,,,drop_layout_3.rst
+drop_layout_3_t2,age_engine_confirm,sign-off slack,-25.5,-45.9,,,,,drop_layout_3.rst
+drop_layout_3_t4,age_engine_confirm,final,3.2,0.0,5.5,,,,drop_layout_3.rst
+drop_layout_3_t4,age_engine_confirm,sign-off slack,-6.2,-39.7,5.0,,,,drop_layout_3.rst
+drop_layout_3_t5,age_engine_confirm,final,-2.8,,5.1,,,,drop_layout_3.rst
+drop_layout_3_t5,age_engine_confirm,sign-off slack,-4.6,-11.3,4.9,,,,drop_layout_3.rst
+drop_layout_3_t6,age_engine_confirm,final,-164.0,,5.1,,,,drop_layout_3.rst
+drop_layout_3_t6,age_engine_confirm,sign-off slack,-154.4,-157.9,5.0,,,,drop_layout_3.rst
+drop_layout_3_t7,age_engine_confirm,final,4.1,0.0,6.0,,,,drop_layout_3.rst
+drop_layout_3_t7,age_engine_confirm,sign-off slack,2.8,0.0,4.5,,,,drop_layout_3.rst
