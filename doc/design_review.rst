@@ -209,7 +209,8 @@ test=confirm_window                         written as a directed run, passes; w
 cases C1 to C7 and R1 to R5                 written as directed runs, pass; R4 found the port
                                             checker without the word spacings of Interface
                                             8.10, which it now checks
-drop's synthesis and placement              done: partition 34,764 cells and 59.9% placed
-                                            (R3-2, R3-14), top 16,623 cells (R3-15; 15,935
-                                            under the rules of release 1.1)
+drop's synthesis and placement              done: partition 33,023 cells and 57.6% placed in
+                                            release 1.3 (34,764 and 59.9% in release 1.2;
+                                            R3-2, R3-14), top 16,580 cells (R3-15; 16,623 in
+                                            release 1.2, 15,935 under the rules of release 1.1)
 ==========================================  ==================================================

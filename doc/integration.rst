@@ -308,6 +308,14 @@ own layouts, so its timing views differ from the base's and are taken from
 its folders (section 2.1). Its behaviour at the ports differs as given
 in this section and in section 8 of the Interface Specification.
 
+From release 1.3 the drop's partition is rebuilt for area with the same
+function (its overflow flags proved equal to the base's, and its own
+placement settings), so its timing views differ from release 1.2's. A top
+takes the views of the partition that it was closed with: the drop's top
+of release 1.3 was closed again on them, with 2.8 ps of setup and 4.5 ps of
+hold left in sign-off, and any rebuild of either level rebuilds and closes
+both (``make confirm-top-final``).
+
 9.2 Confirmation
 ----------------
 

@@ -1181,6 +1181,19 @@ pipeline. Those two alone place about 650 um2. The outline does not move.
 The age channel, where the pipeline belongs, is already at 59.9%, so the
 slots are placed in the street and the centre region.
 
+Measured, the drop's partition placed 5,152 um2 in release 1.2, 59.9%, of
+which the held store took 350 um2, the reread pipeline 294, and HELD and
+KEPT with their snapshot bits 88 (``runs/area_recovery_1.rst``). Release
+1.3 recovered 202 um2 without a change of function: the overflow flags
+decode each source's word once, register for register equal to the base's
+(851 um2 placed against 963), and the drop's placement keeps none of the
+placer's early repairs and repairs setup once on the placement (placement's
+buffers 255 um2 against 430). The partition then places 4,950 um2, 57.6%,
+and 136 um2 above the specification's 56%. The drop's own state, 724 um2,
+still exceeds the 310 um2 that 56% leaves; sharing the reread's registers
+with the sweep's would need issue spacings that section 8.6 of the
+Interface Specification does not have.
+
 The top's additions are estimated below in the same way.
 
 ===============================================  =====  ======

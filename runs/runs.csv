@@ -106,3 +106,7 @@ drop_layout_3_t6,age_engine_confirm,final,-164.0,,5.1,,,,drop_layout_3.rst
 drop_layout_3_t6,age_engine_confirm,sign-off slack,-154.4,-157.9,5.0,,,,drop_layout_3.rst
 drop_layout_3_t7,age_engine_confirm,final,4.1,0.0,6.0,,,,drop_layout_3.rst
 drop_layout_3_t7,age_engine_confirm,sign-off slack,2.8,0.0,4.5,,,,drop_layout_3.rst
+signoff_full_6,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_6.rst
+signoff_full_6,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_6.rst
+signoff_full_6,age_partition_confirm,sign-off,57.1,0.0,12.7,0,0,5247,signoff_full_6.rst
+signoff_full_6,age_engine_confirm,sign-off,2.8,0.0,4.5,0,0,3483,signoff_full_6.rst

@@ -19,19 +19,19 @@ age_engine_confirm,bench_cycles,3414
 age_engine_confirm,bench_pass_cycles,1024
 age_engine_confirm,bench_spread_pass_cycles,1280
 age_engine_confirm,bench_workload_pass_cycles,1124
-age_engine_confirm,cell_area_um2,3242.8
+age_engine_confirm,cell_area_um2,3482.83
 age_engine_confirm,core_area_um2,146400
 age_engine_confirm,die_area_um2,146400
 age_engine_confirm,excepted_endpoints,508
 age_engine_confirm,exceptions,16
-age_engine_confirm,hold_slack_ns,0.004692
+age_engine_confirm,hold_slack_ns,0.004477
 age_engine_confirm,max_delays_ns,10.8888
 age_engine_confirm,period_ns,0.8888
-age_engine_confirm,power_mw,672.03
-age_engine_confirm,setup_slack_ns,0.010067
-age_engine_confirm,synth_cells,16623
+age_engine_confirm,power_mw,675.508
+age_engine_confirm,setup_slack_ns,0.002779
+age_engine_confirm,synth_cells,16572
 age_engine_confirm,timed_endpoints,18880
-age_engine_confirm,wire_length_um,407155
+age_engine_confirm,wire_length_um,424835
 age_partition,bench_cycles,4199
 age_partition,bench_hit_drops,484
 age_partition,bench_hits_offered,16796
@@ -53,16 +53,16 @@ age_partition_confirm,bench_cycles,4199
 age_partition_confirm,bench_hit_drops,515
 age_partition_confirm,bench_hits_offered,16796
 age_partition_confirm,bench_pass_cycles,1078
-age_partition_confirm,cell_area_um2,5423.61
+age_partition_confirm,cell_area_um2,5247.24
 age_partition_confirm,core_area_um2,13956.2
 age_partition_confirm,die_area_um2,14533.3
 age_partition_confirm,excepted_endpoints,364
 age_partition_confirm,exceptions,16
-age_partition_confirm,hold_slack_ns,0.011842
+age_partition_confirm,hold_slack_ns,0.012667
 age_partition_confirm,max_delays_ns,0.8888
 age_partition_confirm,period_ns,0.8888
-age_partition_confirm,power_mw,83.1977
-age_partition_confirm,setup_slack_ns,0.043467
-age_partition_confirm,synth_cells,34754
-age_partition_confirm,timed_endpoints,28628
-age_partition_confirm,wire_length_um,388990
+age_partition_confirm,power_mw,83.5965
+age_partition_confirm,setup_slack_ns,0.057098
+age_partition_confirm,synth_cells,33023
+age_partition_confirm,timed_endpoints,28792
+age_partition_confirm,wire_length_um,380783

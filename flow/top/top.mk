@@ -304,10 +304,11 @@ $(TOP_DIR)/route.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 
 # The same layout without the supply nets, whose straps on M6 and M7 cover
-# the spine and the partitions' outlines in the routed picture, and the
-# middle of the spine, 150 um of it, with its cells alone
+# the spine and the partitions' outlines in the routed picture, and with
+# the wires of M2 and M3 alone; and the middle of the spine, 150 um of it,
+# with its cells alone
 $(TOP_DIR)/overview.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
-	PICTURE_SUPPLY=0 PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M2 M3 M4 M5" \
+	PICTURE_SUPPLY=0 PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M2 M3" \
 	    $(PICTURE_RUN) $(TOP_SCRIPTS)/picture.tcl
 $(TOP_DIR)/spine.png: $(TOP_DIR)/8_final.def $(TOP_SCRIPTS)/picture.tcl
 	PICTURE_SUPPLY=0 PICTURE_AREA="250 95 400 133" PICTURE_DEF=$(TOP_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="" \
