@@ -162,7 +162,12 @@ scan_in, scan_out                  own       4,000        4,000         shift mo
 Inputs are taken as driven by a BUFx4_ASAP7_75t_R. The pipe outputs drive
 4 fF and the west outputs 10 fF. Each pipe port has its own buffer at the
 die edge. ``clk`` has a period of 888.8 ps (1.125 GHz), ``clk_ring`` 5.0 ns,
-and the two are asynchronous. In shift mode both run at 10 ns.
+and the two are asynchronous. In func mode ``clk`` must run faster than four
+times ``clk_ring``, because the main domain loads the configuration up to
+four ``clk`` edges after the ring domain sends it, and the ring domain holds
+each send for one ``clk_ring`` cycle (Design Plan, section 7.1). At
+888.8 ps and 5.0 ns the margin is about 1.4 ns. In shift mode both run at
+10 ns.
 
 5. Deletes
 ==========
@@ -202,7 +207,7 @@ again then. Otherwise a pipe drops an entry that the engine keeps live.
 The ring enters and leaves on the west edge, and passes the top node and
 then the partitions in the order P0, P1, P2, P3, P7, P6, P5, P4. A request
 names its node by a hop count from 0 (top) to 8 (P4). Responses come out in
-the order of their requests, 27 ``clk_ring`` cycles after the request went
+the order of their requests, 17 ``clk_ring`` cycles after the request went
 in. Frames, registers and error rules are given in section 4 of the Interface
 Specification.
 

@@ -162,13 +162,16 @@ the edge that loads it until the edge at which notify_valid and notify_ready
 are both high, which is the transfer edge T. notify_index stays constant over
 that time. A loaded delete is never withdrawn, except by a main reset. A new
 delete can be loaded at the transfer edge, so one delete per cycle is
-transferred while notify_ready stays high.
+transferred while notify_ready stays high, except in a cycle that a cancel
+costs (section 6.2).
 
 Deletes are offered in sweep order. Deletes from one word are offered in
 ascending order of e[5:0]. The first delete of a word is loaded at E10 when
-the delete queue is empty and the notify register is empty during C9 or
-transfers at E10. Otherwise it follows the deletes ahead of it. In the
-final drop, deletes follow the rereads that confirm them (section 8.7).
+no other delete waits in the delete queue or its staging registers (section
+2.4) and the notify register is empty during C9 or transfers at E10.
+Otherwise it follows the deletes ahead of it, and in either case a cancel
+can delay it by a cycle (section 6.2). In the final drop, deletes follow the
+rereads that confirm them (section 8.7).
 
 At the transfer edge T the top registers the delete for broadcast. Every
 partition samples it at T+1 and registers it on ``del_*`` at T+2, so every
@@ -184,10 +187,19 @@ learn_ready is sampled high (section 5.1). It then issues one word per cycle
 while CONTROL.sweep_enable is 1 and the number of free entries of the
 16-entry delete queue is at least the number of words in flight plus one. A
 word is in flight from its issue at E0 until the sequencer registers its
-expiry mask at E8. Only a non-zero mask takes an entry of the delete
-queue, and an entry is freed in the cycle in which its last delete leaves it
-for the notify register. When the sequencer stalls it keeps the next word
-number, so no word is skipped.
+expiry mask at E8. From E8 to E9 that mask takes an entry when it is not 0
+as it arrives, before the learn filter cancels bits of it. From E9 it keeps
+an entry only when the filter leaves it non-zero, and an entry is freed in
+the cycle in which its last delete is loaded into the notify register. When
+the sequencer stalls it keeps the next word number, so no word is skipped.
+
+The queue hands its deletes on in order to two staging registers in front
+of the notify register whenever the second of them is empty. An entry whose
+deletes not yet handed on are all cancelled by the learn filter is freed in
+that cycle or the next, even while its handed-on deletes still wait, and so
+is an entry whose last handed-on delete a learn cancels. An entry that the
+filter empties behind the head is freed once every delete ahead of it has
+been handed on, one such entry a cycle.
 
 A pass lasts from the issue of word 0 to the next issue of word 0. It is
 1,024 cycles when the sequencer does not stall. This length is read
@@ -299,7 +311,9 @@ Each bank queue holds HIT_QUEUE_DEPTH entries, each a bitmap row with a
 64-bit mask. A hit to a row already in the queue is ORed into that entry's
 mask. Hits of one cycle to one new row share one entry. Each bank writes at
 most one entry per cycle, and never writes the row that its sweep read
-samples at the same edge.
+samples at the same edge. A hit allocated at H+1 to a row whose entry is
+written into the bank at H+1 keeps the entry, which then holds the new hit
+alone.
 
 Which sweep sees a hit depends on how long it waits in the queue. A hit
 sampled at H to an entry of word w is seen by the first clearing read of w
@@ -466,10 +480,13 @@ CONTROL and FULL_AGE are held in the ring domain and copied to the main
 domain in each ``clk_ring`` cycle, whether or not they changed. The main
 domain uses a new value no later than two ``clk_ring`` cycles after the edge
 that executed the write. A sweep update formed in that time can use either
-value, so a test changes FULL_AGE only when no sweep is
-running or accepts either value for the words swept then. In the final
-drop, CONFIRM_WINDOW reaches the main domain within three ``clk_ring``
-cycles of its write (section 8.3).
+value. A learn or refresh takes FULL_AGE as the main domain holds it when
+the owner applies the command, at most 24 cycles after the owner sampled it
+(48 in the final drop), so it can take either value too. A test therefore
+changes FULL_AGE only when no sweep is running and no learn or refresh is
+outstanding, or accepts either value for the words swept and the entries
+learned then. In the final drop, CONFIRM_WINDOW reaches the main domain
+within three ``clk_ring`` cycles of its write (section 8.3).
 
 Counters are kept in the main domain. The ring domain requests a copy of all
 counters of its node without pause, and a read returns the latest copy. A
@@ -565,8 +582,13 @@ shift  1        1          scan shift, both clocks at 10 ns
 =====  =======  =========  ===============================================
 
 When test_mode is 1 the synchronized resets are held inactive, so that scan
-shift is not disturbed by reset. scan_out is 0 in the RTL. Chains are
-stitched after placement, and the chain plan is given in the Odiham-AGE Plan.
+shift is not disturbed by reset. Shift mode leaves every register of both
+domains undefined, so both resets are applied, with test_mode at 0, before
+func mode is used.
+
+In the RTL, scan_out[8:0] of both levels is 0 and scan_out[9] of the top
+follows scan_in[9]. Chains are stitched after placement, and the chain plan
+is given in the Odiham-AGE Plan.
 
 6. Requests that meet
 =====================
@@ -604,9 +626,11 @@ edge that would load the delete into the notify register, and that learn is
 ordered at or after the issue of w. This holds wherever the delete is at the
 time of the learn: in the owner's pipeline, on its way back to the top, in
 the delete queue, or about to be loaded. When the learn is accepted at the
-very edge that would load the delete, nothing is loaded at that edge, and the
-next delete follows one cycle later. A cancelled delete is counted in CANCELS
-and is neither offered on the notify port nor broadcast.
+edge that would load the delete, or at one of the two edges before it,
+nothing may be loaded at that edge, and the next delete then follows one
+cycle later. An entry that the filter has emptied can cost a cycle in the
+same way when it reaches the head of the delete queue. A cancelled delete is
+counted in CANCELS and is neither offered on the notify port nor broadcast.
 
 With FULL_AGE of 2 or more, the outcome at the ports is therefore exact. After
 a learn of e is accepted at edge A, no delete of e is loaded into the notify
@@ -631,12 +655,13 @@ the reread keeps its entry without a delete (section 8.7).
 
 For a code 1 command of word w sampled at E1, the bank's row is read at E2
 and cleared at E3. The clear write stores the OR of the masks that the queue
-held for that row during C2, and those entries are freed at E3. A hit in them
-is therefore seen by the next clearing read of w. A hit that joins the queue
-for that row at E3 or later is kept in a fresh entry and written after the
-clear, and is also seen by the next clearing read. Within the window given
-in section 3.3, a hit is seen by one of two consecutive clearing reads and
-never by both.
+held for that row during C2, so a hit in them is seen by the next clearing
+read of w. Their entries are freed at E3, except that a hit that joins the
+queue for that row at E3 keeps the row's entry, which then holds that hit
+alone and stays in use. A later hit takes an entry as section 3.3 gives.
+Both are written after the clear, and are also seen by the next clearing
+read. Within the window given in section 3.3, a hit is seen by one of two
+consecutive clearing reads and never by both.
 
 6.4 Hits on one bank or one row in one cycle
 --------------------------------------------
@@ -854,10 +879,10 @@ mask. Its own due edge is A + W, or A + 1 when W is 0, with W as held by the
 main domain at A. The waiting words of each partition form a list in
 arrival order of at most 10 words. A word becomes due at the later of its
 own due edge and one edge after the word before it in its list became due.
-Only the oldest word of a list can be reread. The sequencer learns at
-A + 1 whether a mask is zero and writes a non-zero one into its list there,
-so a word that arrives at A counts in its list's length (step 2) and as
-waiting (step 3) from A + 2. Its slot is reserved throughout.
+Only the oldest word of a list can be reread. The sequencer writes a
+non-zero mask into its list at A + 1, so a word that arrives at A counts in
+its list's length (step 2) and as waiting (step 3) from A + 2. Its slot is
+reserved throughout.
 
 Each edge X the sequencer issues at most one command, chosen by the first of
 the steps below that applies. Let n be the next word of the sweep and p its
@@ -907,10 +932,10 @@ f      for the clearing of n, no reread for partition p and macro n[3] was
 =====  ===================================================================
 
 A slot of partition p is reserved from the issue of a code 3 command of p
-until the edge after the arrival of its mask if that is 0, because the
-sequencer learns there that the mask is zero, or else until the issue of the
-word's reread. Every edge without a clearing, whether it issues a reread or
-nothing, counts in S. Outside the end of a pass, a word is reread only when
+until the arrival of its mask at A if that is 0, so the issue at A + 1 no
+longer counts it, or else until the issue of the word's reread. Every edge
+without a clearing, whether it issues a reread or nothing, counts in S.
+Outside the end of a pass, a word is reread only when
 its partition's slots are all reserved, when its partition holds 8 words
 and the pass budget is open, when its next clearing is at most 8 words
 ahead, or while the sweep is stopped. Step 1 rereads it at the latest when

@@ -255,10 +255,11 @@ Specification and the window of the learn filter (section 5.3) move with it.
 The sequencer issues a word only while the free entries of the delete queue are
 at least the words in flight plus one. At most 8 words are in flight, and
 each can need one entry, so the queue never overflows. Only non-zero masks
-take an entry, and an entry is freed in the cycle of its last delete, so a
-pass with sparse expiries is not slowed. When one word in four holds two
-expiries, the head of the queue spends two cycles on each of those words, which
-the 16 entries absorb, and the pass stays at 1,024 cycles.
+take an entry, and an entry is freed in the cycle in which its last delete
+is loaded into the notify register (section 5.4), so a pass with sparse
+expiries is not slowed. When one word in four holds two expiries, the head
+of the queue spends two cycles on each of those words, which the 16 entries
+absorb, and the pass stays at 1,024 cycles.
 
 5. Ordering
 ===========
@@ -352,12 +353,24 @@ A refresh cancels nothing, because it finds an age of 0.
 5.4 Reservation
 ---------------
 
-A word is in flight from its issue until its expiry mask is written into the
-delete queue, so an arrival register in front of the queue counts as in
-flight. The reservation of section 4.3 needs its extra entry, because
-without it the queue overflows when all words in flight return a mask. A
-queue entry that the filter has emptied keeps its place until it reaches the
-head, where it is dropped in one cycle without a load.
+A word is in flight from its issue at E0 until the sequencer registers its
+expiry mask at E8. From E8 to E9 the mask stands in an arrival register in
+front of the queue, and takes an entry when it is not 0 as it arrives,
+before the learn filter cancels bits of it. From E9 it keeps an entry only
+when the filter leaves it non-zero. The reservation of section 4.3 needs its
+extra entry, because without it the queue overflows when all words in flight
+return a mask.
+
+An entry is freed in the cycle in which its last delete is loaded into the
+notify register. The queue hands its deletes on in order to two staging
+registers in front of the notify register whenever the second of them is
+empty, which keeps the late notify_ready off the queue's control. An entry
+whose deletes not yet handed on are all cancelled by the filter is freed in
+that cycle or the next, even while its handed-on deletes still wait, and so
+is an entry whose last handed-on delete a learn cancels. An entry that the
+filter empties behind the head keeps its place until every delete ahead of
+it has been handed on, and is then dropped at the head without a load, one
+such entry a cycle.
 
 6. Memories
 ===========
@@ -422,12 +435,18 @@ clk_ring    5.0 ns (200 MHz)          asynchronous  ring nodes and their
                                                     registers
 ==========  ========================  ============  ==========================
 
-The configuration (CONTROL, FULL_AGE) is held in the ring domain and copied
-to the main domain every second ring cycle, as held data qualified by a
-synchronized toggle. The held data is stable for two ring cycles, far longer
-than the three main cycles that the toggle takes to cross. Counters cross
-the other way as snapshots taken on a synchronized request and acknowledged
-by a synchronized toggle, one loop after another without pause. The main
+The configuration (CONTROL, FULL_AGE) is held in the ring domain and sent
+to the main domain again in every ring cycle, as held data qualified by a
+toggle that flips with each send and is synchronized on ``clk``. The main
+side loads the held data at the third ``clk`` edge after the toggle changes,
+behind the two synchronizer stages and the edge detector, or at the fourth
+when the change comes too late for the first stage. The held data is
+therefore stable long enough only while four ``clk`` periods are shorter
+than one ``clk_ring`` period. That leaves about 1.4 ns of margin at 888.9 ps
+and 5 ns, and none below 800 MHz, so ``clk`` must run faster than four
+times ``clk_ring``. Counters cross the other way as snapshots taken on a
+synchronized request and acknowledged by a synchronized toggle, one loop
+after another without pause. The main
 domain's busy state crosses into the ring domain through a ``sync_cell``.
 Each crossing is bounded in the constraints to one main clock period.
 
@@ -503,8 +522,9 @@ shift  1        1          both at 10 ns
 Each flop is a scan flop, and each clock gate is a ``clock_gate`` whose
 test enable is scan_en. Each chain stays in one clock domain, and none ends
 on the first stage of a synchronizer. Chains are stitched by location after
-the first global placement, so scan_out is 0 in the RTL. The chains of each
-level are listed below.
+the first global placement. In the RTL, scan_out[8:0] of both levels is 0
+and scan_out[9] of the top follows scan_in[9]. The chains of each level are
+listed below.
 
 =========  ======  ========  ====================================================
 Level      Chain   Clock     Contents
@@ -828,9 +848,10 @@ included) is refused with the error bit and changes nothing, like a write of
 0 to FULL_AGE. A value of 0 turns confirmation off, and a pass in which no
 word waits then takes 1,024 cycles (FIGURE pass_cycles). The register is
 kept in the ring domain and copied to the main domain by a third
-``config_crossing`` of 7 bits, as CONTROL is. The copy is made every second
-ring cycle behind a toggle that takes three main cycles to cross, so a new
-value reaches the main domain within three ring cycles of the write.
+``config_crossing`` of 7 bits, as CONTROL is. The value is sent again in
+every ring cycle behind a toggle, and the main side loads it at most four
+``clk`` edges after the toggle changes (section 7.1), so a new value reaches
+the main domain within three ring cycles of the write.
 
 Only the sequencer uses the value. It chooses code 3 or code 1 for each
 clearing from the value held at the clearing's issue edge, and it sets the
@@ -861,13 +882,13 @@ the row against sweep_word.
 
 The top keeps a count of reserved slots for each partition, 0 to 10. The
 count rises at the issue of each code 3 command of the partition. It falls
-one edge after the arrival (E8) of a zero mask of such a command, when the
-top has registered that the mask is zero, and at the issue of a reread of
-the partition. A code 3 command is issued only while the count of
-its partition is below 10. The owner writes a slot seven edges after the
-count rose and frees one seven edges after it fell, so a clearing issued
-after a reread writes its slot after the reread has freed one. The store
-therefore cannot overflow, and the owner asserts that it never does.
+at the arrival (E8) of a zero mask of such a command, so the issue at E9 no
+longer counts it, and at the issue of a reread of the partition. A code 3
+command is issued only while the count of its partition is below 10. The
+owner writes a slot seven edges after the count rose and frees one seven
+edges after it fell, so a clearing issued after a reread writes its slot
+after the reread has freed one. The store therefore cannot overflow, and the
+owner asserts that it never does.
 
 The count is sized from the time that a word holds its place in it, from the
 issue of its clearing to the issue of its reread. That is at least the round
@@ -1332,8 +1353,8 @@ before the load edge. The message model found the learn accepted at the load
 edge itself, which the learn engine takes as earlier than the delete, and
 the fourth place of section 5.3 was added for it. The models also fixed the
 window of the second place to the round trip, the reach of the filter to the
-arriving mask, the count of the arrival register as in flight, the owed
-credit counter of section 5.2 and the two flags per field of section 5.1.
+arriving mask, the count of a non-zero arriving mask as a queue entry, the
+owed credit counter of section 5.2 and the two flags per field of section 5.1.
 They showed that rule 3's guard and the E6 bypass are not needed for
 correctness. Each counterexample is kept as a directed case for the
 testbenches (cases N1 to N6 for delete and learn order, A1 to A5 for the

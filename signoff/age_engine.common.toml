@@ -72,7 +72,7 @@ load_ff = 10
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location after the first placement, behind the partitions' chains; the RTL ties scan_out low"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched by location after the first placement, behind the partitions' chains; in the RTL scan_out[8:0] is 0 and scan_out[9] follows scan_in[9]"
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
