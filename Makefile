@@ -53,11 +53,13 @@ pass-study:
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_full
 
-# Both levels from RTL to GDS, with the partition's hand-off views
-SIGNOFF_LAYOUT = partition-views partition-gds top-final top-gds
+# Both levels from RTL to GDS, with the partition's hand-off views and the
+# memory views of the power and IR runs
+SIGNOFF_LAYOUT = partition-views partition-gds top-final top-gds macro-power-views
 SIGNOFF_BUILD  = $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/6_3_place.odb $(PARTITION_DIR)/10_final.def \
                  $(PARTITION_DIR)/10_final.gds $(PARTITION_VIEW_FILES) \
-                 $(TOP_DIR)/synth.v $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.gds
+                 $(TOP_DIR)/synth.v $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.gds \
+                 $(MACRO_POWER_VIEWS)
 
 # The project's own checks after sign-off of both levels, the hand-off views
 # of both levels last

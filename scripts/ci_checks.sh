@@ -108,6 +108,7 @@ step partition_equiv    make BUILD_DIR="$build" THREADS="$threads" partition-equ
 # ----------------------------------------------------------------------------
 
 step top_synth make BUILD_DIR="$build" THREADS="$threads" top-synth
+step macro_power_views make BUILD_DIR="$build" macro-power-views
 signoff_step partition_early signoff/age_partition.toml --early "$build/age_partition/6_3_place.def"
 signoff_step top_early       signoff/age_engine.toml    --early "$build/age_engine/synth.v"
 

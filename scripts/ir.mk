@@ -3,6 +3,28 @@
 # Static IR drop of the top's straps
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Memory views of the power and IR runs
+# ----------------------------------------------------------------------------
+
+# The sign-off limits add a fixed power to each memory macro (Design Plan,
+# section 10). The kit's views charge their own internal power and leakage
+# on top, about 72.9 mW in all in a partition, so the power and IR runs read
+# copies without them. Timing reads the same copies only at the typical
+# corner, where their arcs are the kit's line for line.
+MACRO_POWER_DIR    = $(BUILD_DIR)/macro_power
+MACRO_POWER_MACROS = fakeregfile_128x64 fakeram7_64x256
+MACRO_POWER_KIT    = $(foreach macro,$(MACRO_POWER_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+MACRO_POWER_VIEWS  = $(foreach macro,$(MACRO_POWER_MACROS),$(MACRO_POWER_DIR)/$(macro).lib)
+
+$(eval $(call content_stamp,$(MACRO_POWER_DIR)/views.sha256,scripts/macro_power_view.py $(MACRO_POWER_KIT)))
+$(MACRO_POWER_VIEWS): $(MACRO_POWER_DIR)/views.sha256
+	python3 scripts/macro_power_view.py --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(@F) --out $@
+
+.PHONY: macro-power-views
+macro-power-views: $(MACRO_POWER_VIEWS)
+	python3 scripts/macro_power_view.py --self-test
+
 TOP_IR_SCRIPT     = scripts/top_ir.py
 TOP_IR_DEF       ?= $(TOP_DIR)/8_final.def
 TOP_IR_LEF       ?= $(TOP_PARTITION_LEF)

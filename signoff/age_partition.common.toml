@@ -7,13 +7,18 @@
 # Macros
 # ----------------------------------------------------------------------------
 
+# The limits charge each memory its fixed power, so the typical views, which
+# the power and IR runs read, are the kit's without its own macro power
+# (make macro-power-views). Their timing arcs are the kit's.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$build/macro_power/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["model/macros/fakeram7_64x256.sv"]
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$build/macro_power/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
