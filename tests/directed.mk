@@ -26,8 +26,13 @@ TOP_DIRECTED_BUILD = +incdir+tb +define+CONFIRM_PROBES
 # must end within 1,280 cycles. test=confirm_forced_near stalls the delete
 # queue so that the sweep reaches words that still wait, each reread by step
 # 1 and then held by rule f, a case that none of the twelve runs reaches.
+# test=confirm_window_lowered writes CONFIRM_WINDOW from 64 to 1 as words of
+# one partition wait, and its deletes and passes must follow the Interface
+# Specification, section 8.6.
+# test=confirm_shift_resume shifts while words wait, then resets both domains.
+# No checker may fire, and the checked run after the resets must pass.
 TOP_DIRECTED_RUNS  = confirm_late:21 confirm_sweep_stop:22 confirm_window:23 confirm_forced_near:24 \
-                     confirm_cases:31 confirm_cases_queue:32
+                     confirm_cases:31 confirm_cases_queue:32 confirm_window_lowered:33 confirm_shift_resume:34
 
 PARTITION_DIRECTED_BENCH = tb/partition/partition_model_pkg.sv tb/age_partition_tb.sv
 PARTITION_DIRECTED_RUNS  = confirm_cases:26
