@@ -417,6 +417,7 @@ module age_partition #(
     .clk_ring      (clk_ring),
     .reset_n       (reset_n),
     .ring_reset_n  (ring_reset_n),
+    .scan_en       (scan_en),
     .busy          (busy),
     .hit_valid     (hit_valid),
     .sweep_valid   (sweep_valid),

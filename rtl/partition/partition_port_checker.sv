@@ -8,6 +8,7 @@ module partition_port_checker (
   input logic        clk_ring,
   input logic        reset_n,
   input logic        ring_reset_n,
+  input logic        scan_en,
   input logic        busy,
   input logic [3:0]  hit_valid,
   input logic        sweep_valid,
@@ -28,12 +29,16 @@ module partition_port_checker (
 
   // Checks of the main clock start three edges after a reset is first seen,
   // because from a random power-up state the sender's own reset synchronizer
-  // can still pass a stale level for two edges.
+  // can still pass a stale level for two edges. Shift mode loads every
+  // register behind an open clock gate, so scan_en holds them off until the
+  // next reset.
   logic [1:0] arming = 2'd0;
   logic       checks_enabled;
 
   always @(posedge clk) begin
-    if ((!reset_n || (arming != 2'd0)) && (arming != 2'd3)) begin
+    if (scan_en) begin
+      arming <= 2'd0;
+    end else if ((!reset_n || (arming != 2'd0)) && (arming != 2'd3)) begin
       arming <= arming + 2'd1;
     end
   end

@@ -524,6 +524,7 @@ module age_engine (
   ) u_sequencer (
     .clk                (clk),
     .reset_n            (main_reset_n),
+    .scan_en            (scan_en),
     .busy               (busy),
     .sweep_enable       (sweep_enable),
     .queue_occupancy    (queue_occupancy),
@@ -604,6 +605,7 @@ module age_engine (
   notify_interface u_notify (
     .clk             (clk),
     .reset_n         (main_reset_n),
+    .scan_en         (scan_en),
     .candidate_valid (candidate_valid),
     .candidate_index (candidate_index),
     .candidate_last  (candidate_last),

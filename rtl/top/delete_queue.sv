@@ -337,11 +337,13 @@ module delete_queue (
 
   // Checks start once a reset has been seen, because a random power-up state
   // can hold reset_n high before the synchronizer has passed the pin's level.
+  // Shift mode loads every register behind an open clock gate, so scan_en
+  // holds the checks off until the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk)
-    if (!reset_n)
-      checks_armed <= 1'b1;
+    if (!reset_n || scan_en)
+      checks_armed <= !scan_en;
 
   logic [4:0] stored;
 

@@ -6,6 +6,7 @@
 module notify_interface (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        candidate_valid,
   input  logic [15:0] candidate_index,
@@ -211,11 +212,13 @@ module notify_interface (
 
   // Checks start once a reset has been seen, because a random power-up state
   // can hold reset_n high before the synchronizer has passed the pin's level.
+  // Shift mode loads every register behind an open clock gate, so scan_en
+  // holds the checks off until the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk)
-    if (!reset_n)
-      checks_armed <= 1'b1;
+    if (!reset_n || scan_en)
+      checks_armed <= !scan_en;
 
   assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !$past(notify_valid && !notify_ready) || (notify_valid && (notify_index == $past(notify_index))))

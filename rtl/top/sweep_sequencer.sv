@@ -8,6 +8,7 @@ module sweep_sequencer #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        busy,
   input  logic        sweep_enable,
 
@@ -155,11 +156,13 @@ module sweep_sequencer #(
 
   // Checks start once a reset has been seen, because a random power-up state
   // can hold reset_n high before the synchronizer has passed the pin's level.
+  // Shift mode loads every register behind an open clock gate, so scan_en
+  // holds the checks off until the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk)
-    if (!reset_n)
-      checks_armed <= 1'b1;
+    if (!reset_n || scan_en)
+      checks_armed <= !scan_en;
 
   // Every issued word returns its expiry mask a fixed number of edges later,
   // which the learn filter's history depth relies on.
