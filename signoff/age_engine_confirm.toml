@@ -6,6 +6,11 @@
 include = ["signoff/age_engine.limits.toml", "signoff/age_engine.common.toml"]
 design  = "designs/age_engine_confirm.json"
 
+# The timing audit of the top (clocks, sdc, constrained, exceptions) runs
+# one timer for about 40 minutes alone and did not end within the default
+# hour beside the other checks, so every time-out is doubled.
+patience = 2
+
 # The drop is built in its own folder from the patched sources; the base's
 # layouts stay in theirs.
 [vars]
