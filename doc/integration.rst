@@ -247,35 +247,38 @@ The top's share assumes that the chip's M8 straps of each supply lie at
 most 21.6 um apart over the block, with a feed point at every crossing with
 a top M7 strap of the same net.
 
-``make top-ir-check`` is the project's IR check of the top. It reads the
-drop from the feed points to the partitions' M6 pins on the routed top, once
-with each partition's current spread along its strips and once with each
-cell drawn at its nearest crossing. The figures of run ``top_ir_2``, taken
-on the base's layout, are listed below against the limit of 2.0%.
+For the analysis each fakeregfile_128x64 draws 1.5 mW and each
+fakeram7_64x256 2.5 mW, and the standard cells draw the power of the
+workload run (Design Plan, section 10). A partition then draws 27.1 mW
+(27.7 mW in the final drop) and the top 222.5 mW (228.3 mW) in run
+signoff_full_7. The sign-off command's ir check of that run gives the drops
+listed below.
 
-=====  ==========================  ==========================
-Net    Current along the strips    Each cell at its crossing
-=====  ==========================  ==========================
-VDD    0.773%                      1.815%
-VSS    0.789%                      1.773%
-=====  ==========================  ==========================
+===============  ============  ===============  ===============  =====
+Level            Net           Base             Final drop       Share
+===============  ============  ===============  ===============  =====
+age_partition    VDD / VSS     0.65% / 0.73%    0.61% / 0.64%    1.0%
+age_engine       VDD / VSS     1.52% / 1.57%    1.55% / 1.60%    2.0%
+===============  ============  ===============  ===============  =====
 
-With each cell at its crossing the margin is 0.19% (VDD), and the figure
-depends on how each macro's current reaches the strips. With one feed point
-in ten the check fails, as it must, and reads 14.4% (VDD) with the current
-along the strips. In the clean-checkout sign-offs of releases 1.0 and 1.1
-the check read 0.79% and 1.84% on the base's top and 0.79% and 1.83% on the
-final drop's (``runs/signoff_full_3.rst``, ``runs/signoff_full_4.rst``). The
-run with one feed point in ten was not repeated on those layouts.
+The command draws each partition's current at the middles of the
+partition's M6 strips, not at their crossings with the top's straps, so
+its top figures lie on the high side. ``make top-ir-check`` is the
+project's IR check of the top. It reads the drop from the feed points to
+the partitions' M6 pins on the routed top, once with each partition's
+current spread along its strips and once with each cell drawn at its
+nearest crossing. Its figures in the same sign-off are listed below
+against the limit of 2.0%.
 
-The sign-off command's ir check of the top stays open for a reason of the
-tool, and is listed among the sign-off's pending rows. It draws each
-partition's current at one node tied to the middle of each of the
-partition's M6 strips, not at their crossings with the top's straps. In
-partitions 0 and 4 the current then runs 4.4 um (VDD) and 5.3 um (VSS) along
-M6 to the nearest strap, which raises the reading over the limit. A
-partition's own grid joins its strips along their whole length, so the
-reading is a limit of the check on an abstract with whole-strip pins.
+=====  ============  ============  ============  ============
+Net    Base, strips  Base, cells   Drop, strips  Drop, cells
+=====  ============  ============  ============  ============
+VDD    0.251%        0.415%        0.257%        0.438%
+VSS    0.256%        0.530%        0.262%        0.451%
+=====  ============  ============  ============  ============
+
+With one feed point in ten the check fails, as it must, and reads 4.68%
+(VDD) with the current along the strips.
 
 8. Scan
 =======

@@ -706,9 +706,24 @@ The IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. A partition may drop 1.0% from its M6 pins to its cells, and the
 top 2.0% from its feed points to the partitions' pins. For the analysis every
 fakeregfile_128x64 draws 1.5 mW and each fakeram7_64x256 2.5 mW, which is
-17 mW of macros in each partition. The standard cells' power comes from the
-workload run's activity. At the top each partition counts with the power of
-its own run.
+17 mW of macros in each partition. The kit's views of both macros carry
+internal power and leakage of their own, so the power and IR runs read
+copies of their typical views without it, and each macro draws exactly its
+figure. The standard cells' power comes from the workload run's activity.
+At the top each partition counts with the power of its own run.
+
+The power and the static drops so analysed in run signoff_full_7 are
+listed below.
+
+===============  =========  =============  ================  =====
+Level            Power      Of it, macros  Drop, VDD / VSS   Share
+===============  =========  =============  ================  =====
+age_partition    27.1 mW    17.0 mW        0.65% / 0.73%     1.0%
+age_engine       222.5 mW   136.1 mW       1.52% / 1.57%     2.0%
+===============  =========  =============  ================  =====
+
+In the final drop a partition draws 27.7 mW and drops 0.61% (VDD) and
+0.64% (VSS), and the top draws 228.3 mW and drops 1.55% and 1.60%.
 
 11. Timing budgets
 ==================

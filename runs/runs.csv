@@ -110,3 +110,7 @@ signoff_full_6,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_6.rst
 signoff_full_6,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_6.rst
 signoff_full_6,age_partition_confirm,sign-off,57.1,0.0,12.7,0,0,5247,signoff_full_6.rst
 signoff_full_6,age_engine_confirm,sign-off,2.8,0.0,4.5,0,0,3483,signoff_full_6.rst
+signoff_full_7,age_partition,sign-off,53.9,0.0,12.3,0,0,4615,signoff_full_7.rst
+signoff_full_7,age_engine,sign-off,3.4,0.0,3.0,0,0,2373,signoff_full_7.rst
+signoff_full_7,age_partition_confirm,sign-off,57.1,0.0,12.7,0,0,5247,signoff_full_7.rst
+signoff_full_7,age_engine_confirm,sign-off,2.8,0.0,4.5,0,0,3483,signoff_full_7.rst

@@ -9,7 +9,7 @@ age_engine,exceptions,16
 age_engine,hold_slack_ns,0.003001
 age_engine,max_delays_ns,10.8888
 age_engine,period_ns,0.8888
-age_engine,power_mw,669.76
+age_engine,power_mw,222.462
 age_engine,setup_slack_ns,0.003436
 age_engine,synth_cells,10987
 age_engine,timed_endpoints,13056
@@ -27,7 +27,7 @@ age_engine_confirm,exceptions,16
 age_engine_confirm,hold_slack_ns,0.004477
 age_engine_confirm,max_delays_ns,10.8888
 age_engine_confirm,period_ns,0.8888
-age_engine_confirm,power_mw,675.508
+age_engine_confirm,power_mw,228.249
 age_engine_confirm,setup_slack_ns,0.002779
 age_engine_confirm,synth_cells,16572
 age_engine_confirm,timed_endpoints,18880
@@ -44,7 +44,7 @@ age_partition,exceptions,16
 age_partition,hold_slack_ns,0.012282
 age_partition,max_delays_ns,0.8888
 age_partition,period_ns,0.8888
-age_partition,power_mw,82.964
+age_partition,power_mw,27.0519
 age_partition,setup_slack_ns,0.053859
 age_partition,synth_cells,32428
 age_partition,timed_endpoints,23330
@@ -61,7 +61,7 @@ age_partition_confirm,exceptions,16
 age_partition_confirm,hold_slack_ns,0.012667
 age_partition_confirm,max_delays_ns,0.8888
 age_partition_confirm,period_ns,0.8888
-age_partition_confirm,power_mw,83.5965
+age_partition_confirm,power_mw,27.6892
 age_partition_confirm,setup_slack_ns,0.057098
 age_partition_confirm,synth_cells,33023
 age_partition_confirm,timed_endpoints,28792
